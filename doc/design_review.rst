@@ -1,0 +1,72 @@
+Design review
+=============
+
+The plan was reviewed before design work started, against the requirements alone. The reviewers
+worked concrete cases through it and reported only faults that they could show. Every fault below
+was fixed in the plan before the RTL was written, and each row names the test or run that covers
+the fix. Runs of the testbench are named by their plusargs (``test=pending``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A ray crosses 40 non-opaque segments ahead of its opaque hit while ``sm_cand_ready`` is low. Every candidate wins, and a 5-bit pending count wraps at the 32nd, so the hit is returned with candidates outstanding and their verdicts land on the next ray in the slot.
+     - high
+     - A winner whose slot already has 31 candidates out waits at the hit-record port, and issue stops behind it through the result-queue credits. Verdicts keep flowing. A verdict for a slot with no pending candidate is dropped and counted. On a core reset the SM discards its candidates.
+     - testbench run ``test=pending`` (40 non-opaque hits on one ray with ``sm_cand_ready`` held low, then the slot reloaded)
+   * - 2
+     - A strand of radius 50 um and length 2 mm seen from 1.5 m. The discriminants subtract terms of the squared distance and leave a remainder of the squared radius, below FP32 resolution, so most rays miss or land several radii off.
+     - high
+     - The engine moves the ray origin to the point of the ray nearest ``a`` (``m3 = d.oa``, ``oa = oa - m3*d``) and adds ``m3`` back to ``t`` at the end. The operation counts stay at 30, 12 and 6.
+     - ``model/check_precision.py`` (hair, fur and cable against the double-precision reference, with the bound in :doc:`spec`) and testbench run ``test=corners`` on the same cases
+   * - 3
+     - The divider's toggle register owned by the core reset stops ``axi_clk`` during a core reset. Owned by the AXI reset, ``axi_clk`` stops and the AXI synchroniser never sees the release. With no reset it stays unknown.
+     - high
+     - The toggle register is cleared only while both reset inputs are asserted, and every unit's clock gate is enabled while its domain is in reset.
+     - testbench runs ``test=core_reset`` and ``test=axi_reset`` (``axi_clk_out`` checked running), and the four-state reset simulation ``scripts/xprop_reset.sh``
+   * - 4
+     - An opaque win for slot 7 waits on ``trv_upd`` while ``trv_upd_ready`` is low. The end of slot 7 returns the hit, the SM reloads slot 7, and the stale update culls the new ray.
+     - medium
+     - The hit waits while an update for that slot is held, and no update is sent once the end of the ray has been seen.
+     - testbench run ``test=overtake``
+   * - 5
+     - With ``trv_upd_ready`` low, verdicts stop, the SM stops taking candidates, the queues fill and ``trv_prim_ready`` drops for good.
+     - medium
+     - A verdict is taken only with space reserved in ``trv_upd`` and ``sm_hit``. ``trv_upd_ready``, ``sm_hit_ready`` and ``sm_cand_ready`` never wait on the block's ready outputs (:doc:`interface`).
+     - testbench run ``test=backpressure``
+   * - 6
+     - Three lanes, a request one cycle after slot 0 with the pipeline empty. The wait of 9 cycles was left out of the budget, and a three-stage multiply-add gives about 80 cycles.
+     - medium
+     - Two-stage multiply-add, four-stage interpolator, FIFO bypass when empty, discriminant operations started on their inputs, and the wait counted in the budget (:doc:`schedule`).
+     - testbench run ``test=latency`` (every arrival phase, figure ``update_latency_cycles``)
+   * - 7
+     - ``a = (0,0,0)``, ``ra = 4``, ``b = (5,0,0)``, ``rb = 1``, ``o = (8,-5,0)``, ``d = (-0.8,0.6,0)`` gives ``k2 = 0``, and ``(-s - k1) * rcp(0)`` rejects the cone root (5.0) for a cap root of 5.48. With ``a = b``, ``h*rsqrt(h)`` is NaN.
+     - medium
+     - A square root of 0 is forced to 0, and the cone root uses ``k0 * rcp(s - k1)`` when ``k1 < 0``. The NaN rule applies to inputs only.
+     - ``model/test_model.py`` and testbench run ``test=corners`` (this case, ``a = b``, tangent rays)
+   * - 8
+     - An ``ICGx1`` driving a unit's subtree adds 86 ps in RVT, about 333 ps of insertion in LVT and 425 ps in RVT against 350 ps.
+     - medium
+     - ``ICGx4`` gates in LVT, LVT clock cells, clock wires estimated on M5, and an insertion budget by stage in :doc:`spec`.
+     - the insertion and skew script on every built tree (first full pass through clock tree synthesis)
+   * - 9
+     - The any-hit pair (4 mW) stands in one corner beside the hit record (2 mW), which reads about 4.3% of drop against 2% with one feed point.
+     - medium
+     - Bumps on a 40 um pitch for each rail, each modelled as the M9 points under a 16 um pad, the 2 mW macros spread apart, and a power map in :doc:`spec`.
+     - the sign-off ``ir`` check with those sources (first full pass)
+   * - 10
+     - ``scan_out`` on ``core_clk`` in function mode has 1,250 - 1,100 - 38 = 112 ps, and an SDFH clock-to-output with a port buffer takes 153 ps.
+     - low
+     - Each ``scan_out`` is gated by ``scan_en``, so it is constant in function mode.
+     - the sign-off ``sdc`` and ``slack`` checks in function mode
+   * - 11
+     - The ray pair and the any-hit pair stand side by side facing west, so the second macro's pins face the first one's back, and about 125 SM pins fell in front of a macro flush with the east edge.
+     - low
+     - A channel at least the tap-row width between the members of a pair, and SM pins clear of any flush macro.
+     - ``scripts/check_floorplan.py`` in CI (pin sides, macro orientation, channels)
