@@ -23,7 +23,7 @@ the fix. Runs of the testbench are named by their plusargs (``test=pending``).
    * - 2
      - A strand of radius 50 um and length 2 mm seen from 1.5 m. The discriminants subtract terms of the squared distance and leave a remainder of the squared radius, below FP32 resolution, so most rays miss or land several radii off.
      - high
-     - The engine moves the ray origin to the point of the ray nearest ``a`` (``m3 = d.oa``, ``oa = oa - m3*d``) and adds ``m3`` back to ``t`` at the end. The operation counts stay at 30, 12 and 6.
+     - The engine moves the ray origin to the point of the ray nearest ``a`` (``m3 = d.oa``, ``oa = oa - m3*d``) and returns the root to the ray origin at the end. The shifted origin lies at ray parameter ``-m3``, so R6 subtracts ``m3`` (the plan's wording, to add it, was found wrong in the model). The operation counts stay at 30, 12 and 6.
      - ``model/check_precision.py`` (hair, fur and cable against the double-precision reference, with the bound in :doc:`spec`) and testbench run ``test=corners`` on the same cases
    * - 3
      - The divider's toggle register owned by the core reset stops ``axi_clk`` during a core reset. Owned by the AXI reset, ``axi_clk`` stops and the AXI synchroniser never sees the release. With no reset it stays unknown.

@@ -196,7 +196,7 @@ SM port (east edge)
      - ray slot
    * - ``*_t``
      - 32
-     - entry point ``t``, for ``sm_hit`` the ray's nearest hit, ``tmax`` when nothing was hit
+     - entry point ``t``, for ``sm_hit`` the ray's nearest hit, ``tmax`` when nothing was hit (a denormal ``tmax`` reads as zero of its sign)
    * - ``*_id``
      - 24
      - primitive ID, 0 when nothing was hit

@@ -1,0 +1,179 @@
+Whistler-LSS specification
+==========================
+
+Whistler-LSS is the linear swept-sphere intersector of one GPU ray-tracing core. A primitive is the
+convex hull of two spheres, with centres ``a`` and ``b`` and radii ``ra`` and ``rb``. Its surface is
+the cone tangent to both spheres, cut at the two tangency circles, plus the two sphere caps. For
+each request of the traversal unit the block finds the point at which the ray enters the hull, and
+keeps the nearest valid hit of each ray in a hit record. Hair, fur and cables are drawn this way.
+
+The block is one flat level, ``whistler_lss``, in ASAP7 at 800 MHz (SS, 0.63 V, 100 C). It holds
+about 50,000 standard cells and seven SRAM macros, and the GPU has 96 of them, one per ray-tracing
+core. The ports and registers are specified in :doc:`interface`. The faults found in review of this
+plan, and their fixes, are in :doc:`design_review`.
+
+Operation
+---------
+
+A primitive request enters a 64-entry FIFO, which is bypassed when it is empty. A free-running
+counter divides time into test intervals of ``INTERVAL`` cycles, and one test starts at slot 0 of
+each interval. The test reads its ray from the ray memories, and the coefficient engine performs 30
+multiply-adds on ``LANES`` lanes in a fixed schedule. The discriminant unit forms 12 more on two
+multiply-add units, the reciprocal unit evaluates three reciprocal square roots and one reciprocal,
+and root selection forms the entry point with 6 more multiply-adds. The hit record then compares
+the entry point with the ray's nearest hit and writes it, sends the update to the traversal unit,
+or sends it to the SM as a candidate when the primitive is not opaque.
+
+.. list-table:: Sizing
+   :header-rows: 1
+
+   * - ``LANES``
+     - test interval (cycles)
+     - tests per second at 800 MHz
+   * - 2
+     - 15
+     - 53 M
+   * - 3 (built)
+     - 10
+     - 80 M
+   * - 4
+     - 8
+     - 100 M
+
+The interval is ``ceil(30 / LANES)``. We build three lanes, which came nearest the planned 50,000
+cells at the first synthesis (:doc:`runs <../runs/index>`).
+
+Arithmetic
+----------
+
+All values are FP32. Every operation is a fused multiply-add ``fma(x, y, z) = x*y + z`` with one
+rounding to nearest even. Denormal inputs are read as zero, and a result whose rounded magnitude
+is below 2^-126 is flushed to zero with the sign of the exact result. Any NaN input, ``inf * 0``
+and ``inf - inf`` give the quiet NaN 0x7FC00000. An exact zero sum of opposite signs is +0.
+Negating an operand flips its sign bit and is free. The ray direction ``d`` must have unit length.
+
+Hair is thin and usually far from the camera. Solved directly, the discriminants subtract terms
+that scale with the squared distance to leave a remainder that scales with the squared radius, and
+FP32 loses it. We therefore first move the ray origin to the point of the ray nearest ``a``
+(``m3 = d.oa``, then ``os = oa - m3*d``). The shifted origin is the point of the ray at parameter
+``-m3``, so its own ``m3`` is zero, and a root found in the shifted frame returns to the ray origin
+by subtracting ``m3`` at the end. The bound that this achieves is given in :doc:`model`.
+
+A dot product is ``dot(x, y) = fma(x.z, y.z, fma(x.y, y.y, fma(x.x, y.x, +0)))``. The model and
+the RTL perform exactly these operations:
+
+.. list-table:: Coefficient engine (30 operations)
+   :header-rows: 1
+
+   * - name
+     - operation
+   * - E1 to E3
+     - ``ba.c = fma(b.c, 1.0, -a.c)``
+   * - E4 to E6
+     - ``oa.c = fma(o.c, 1.0, -a.c)``
+   * - E7
+     - ``rr = fma(ra, 1.0, -rb)``
+   * - E8 to E10
+     - ``m3 = dot(d, oa)``
+   * - E11 to E13
+     - ``os.c = fma(-m3, d.c, oa.c)``
+   * - E14 to E16
+     - ``m0 = dot(ba, ba)``
+   * - E17 to E19
+     - ``m1 = dot(ba, os)``
+   * - E20 to E22
+     - ``m2 = dot(ba, d)``
+   * - E23 to E25
+     - ``m5 = dot(os, os)``
+   * - E26
+     - ``ra2 = fma(ra, ra, +0)``
+   * - E27
+     - ``q = fma(rr, ra, +0)``
+   * - E28
+     - ``d2 = fma(-rr, rr, m0)``
+   * - E29
+     - ``c5 = fma(-ra, ra, m5)``
+   * - E30
+     - ``g = fma(-rb, rb, m5)``
+
+.. list-table:: Discriminant unit (12 operations)
+   :header-rows: 1
+
+   * - name
+     - operation
+   * - D1
+     - ``k2 = fma(-m2, m2, d2)``
+   * - D2
+     - ``u = fma(q, 1.0, -m1)``
+   * - D3
+     - ``k1 = fma(m2, u, +0)``
+   * - D4
+     - ``s = fma(u, 1.0, q)``
+   * - D5
+     - ``p = fma(d2, m5, +0)``
+   * - D6
+     - ``p2 = fma(-m0, ra2, p)``
+   * - D7
+     - ``k0 = fma(m1, s, p2)``
+   * - D8
+     - ``r = fma(-k0, k2, +0)``
+   * - D9
+     - ``h = fma(k1, k1, r)``
+   * - D10
+     - ``e = fma(m1, -2.0, m0)``
+   * - D11
+     - ``c7 = fma(e, 1.0, g)``
+   * - D12
+     - ``h2 = fma(m2, m2, -c7)``
+
+The cap at ``a`` has ``h1 = -c5``, a sign flip. The reciprocal unit then evaluates
+``rh = rsqrt(h)``, ``rh1 = rsqrt(h1)``, ``rh2 = rsqrt(h2)`` and one reciprocal, of ``den`` when
+``k1 < 0`` and of ``k2`` otherwise. A square root is ``x * rsqrt(x)``, which is NaN for ``x = 0``,
+so the factor is forced to +0 when ``x`` is zero (``zh``, ``zh1``, ``zh2``).
+
+.. list-table:: Root selection (6 operations)
+   :header-rows: 1
+
+   * - name
+     - ``k1 < 0``
+     - otherwise
+   * - R1
+     - ``den = fma(h, zh, -k1)``
+     - ``num = fma(-h, zh, -k1)``
+   * - R2
+     - ``t = fma(k0, rcp(den), +0)``
+     - ``t = fma(num, rcp(k2), +0)``
+   * - R3
+     - ``y = fma(t, m2, -u)``
+     - same
+   * - R4
+     - ``t1 = fma(-h1, zh1, +0)``
+     - same
+   * - R5
+     - ``t2 = fma(-h2, zh2, m2)``
+     - same
+   * - R6
+     - ``tf = fma(tsel, 1.0, -m3)``
+     - same
+
+The two forms of R1 and R2 are the two expressions of one root of ``k2 t^2 + 2 k1 t + k0 = 0``.
+We use the one without cancellation, so a ray parallel to the side of the cone (``k2 = 0``) still
+finds its root through ``k0 / (s - k1)``. A compare with NaN is false, so a NaN rejects only the
+root that it belongs to:
+
+* The cone root is valid when ``d2 > 0``, ``h >= 0``, ``0 < y < d2`` and ``t`` is a number.
+  ``d2 <= 0`` means that one sphere holds the other, so only the caps remain.
+* The root of the cap at ``a`` is valid when ``h1 >= 0`` and ``t1`` is a number, the one at ``b``
+  when ``h2 >= 0`` and ``t2`` is a number.
+* A valid cone root is the entry point (kind 1), because the hull is convex. Otherwise the nearer
+  valid cap root is, with a tie going to the cap at ``a`` (kind 2 for ``a``, 3 for ``b``).
+* The chosen root returns to the ray origin (R6) and is a hit when ``tmin <= tf``. A NaN or an
+  infinity in a geometry input (``a``, ``b``, ``ra``, ``rb``, ``o``, ``d``), or a NaN in ``tmin`` or
+  ``tmax``, gives no hit. An infinite ``tmax`` is an ordinary ray, and denormal bounds read as zero.
+
+The hit record then takes the hit when ``tf < t`` of its entry, or, when the entry already holds a
+hit, when ``tf`` equals it and the primitive ID is smaller. The final record therefore does not
+depend on the order of updates.
+
+The reciprocal unit is described in :doc:`recip` and the multiply-add in :doc:`fma`. The schedule
+of every operation, and the latency budget against the 72-cycle bound, are in :doc:`schedule`.

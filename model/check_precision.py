@@ -1,0 +1,265 @@
+#!/usr/bin/env python3
+"""Holds the FP32 model to its error bound against the exact hull entry."""
+import argparse
+import importlib.util
+import math
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import lss_model  # noqa: E402
+import make_cases  # noqa: E402
+
+U = 2.0 ** -24
+
+
+def ulp(x):
+    x = abs(x)
+    if x < 2.0 ** -126:
+        return 2.0 ** -149
+    return 2.0 ** (math.frexp(x)[1] - 24)
+
+
+def _vector(patterns):
+    return np.array([lss_model.value(x) for x in patterns], dtype=np.float64)
+
+
+def local_coefficient_errors(length, span, ra, rb):
+    """Walk E14-E30 and D1-D12 with magnitude and first-order error bounds.
+
+    ba has norm length, the shifted origin norm span, d is unit, radii as given. ba and the
+    shifted origin are taken as exact here because their roundings are counted as moves of b
+    and of the ray. Returns the bounds on the cone polynomial (per unit of t up to span) and on
+    the two cap discriminants.
+    """
+    def fma(x, y, z=(0.0, 0.0)):
+        size = x[0] * y[0] + z[0]
+        return size, x[0] * y[1] + y[0] * x[1] + z[1] + U * size
+
+    def dot(x, y):
+        size = x[0] * y[0]
+        return size, x[0] * y[1] + y[0] * x[1] + 3 * U * size
+
+    ba, origin, direction = (length, 0.0), (span, 0.0), (1.0, 0.0)
+    radius_a, radius_b, one, two = (ra, 0.0), (rb, 0.0), (1.0, 0.0), (2.0, 0.0)
+    rr = (abs(ra - rb), U * abs(ra - rb))
+
+    m0, m1, m2, m5 = dot(ba, ba), dot(ba, origin), dot(ba, direction), dot(origin, origin)
+    ra2 = fma(radius_a, radius_a)
+    q = fma(rr, radius_a)
+    d2 = fma(rr, rr, m0)
+    c5 = fma(radius_a, radius_a, m5)
+    g = fma(radius_b, radius_b, m5)
+
+    k2 = fma(m2, m2, d2)
+    u = fma(q, one, m1)
+    k1 = fma(m2, u)
+    s = fma(u, one, q)
+    p = fma(d2, m5)
+    p2 = fma(m0, ra2, p)
+    k0 = fma(m1, s, p2)
+    e = fma(m1, two, m0)
+    c7 = fma(e, one, g)
+    h2 = fma(m2, m2, c7)
+
+    # D8 rounds k0*k2, which reads as one more rounding of k0
+    cone = k0[1] + U * k0[0] + 2 * span * k1[1] + span * span * k2[1]
+    return cone, c5[1], h2[1]
+
+
+def _geometry(prim, ray):
+    a, b = _vector(prim.a), _vector(prim.b)
+    o, d = _vector(ray.o), _vector(ray.d)
+    ra, rb = lss_model.value(prim.ra), lss_model.value(prim.rb)
+    ba, oa = b - a, o - a
+    length = float(np.linalg.norm(ba))
+    norm2 = float(np.dot(d, d))
+    unit = d / math.sqrt(norm2) if norm2 > 0 else d
+    distance = float(np.linalg.norm(oa - np.dot(oa, unit) * unit))
+    span = max(length + max(ra, rb), distance)
+    return ba, oa, ra, rb, length, norm2, span
+
+
+def outside_domain(prim, ray):
+    """Reason why the bound does not apply to a test, or None.
+
+    The bound needs finite inputs, a unit direction, two positive radii and intermediates that
+    stay clear of FP32 overflow and underflow (h scales as (length * radius)^4).
+    """
+    words = (list(prim.a) + list(prim.b) + [prim.ra, prim.rb] + list(ray.o) + list(ray.d)
+             + [ray.tmin, ray.tmax])
+    if not all(lss_model.is_finite(x) for x in words):
+        return "input not finite"
+    ba, oa, ra, rb, length, norm2, span = _geometry(prim, ray)
+    if abs(norm2 - 1.0) > 2.0 ** -10:
+        return "direction not unit"
+    if min(ra, rb) <= 2.0 ** -100:
+        return "radius zero"
+    if span > 2.0 ** 16 or float(np.linalg.norm(oa)) > 2.0 ** 32:
+        return "range"
+    if 0 < length * min(ra, rb) < 2.0 ** -28:
+        return "range"
+    return None
+
+
+def error_bound(prim, ray, t_exact):
+    """Radius change and along-ray slack for one test inside the domain."""
+    ba, oa, ra, rb, length, norm2, span = _geometry(prim, ray)
+    r_min = min(ra, rb)
+    delta2 = abs(norm2 - 1.0)
+    reach = float(np.linalg.norm(oa))
+
+    # world roundings E1-E6 and E11-E13 move b and the ray
+    world = math.sqrt(3) / 2 * (ulp(np.abs(oa).max()) + ulp(np.abs(ba).max())) + math.sqrt(3) * U * span
+
+    # residual of the origin shift, os.d, times the dropped terms
+    residual = (3 * U + delta2) * reach + U * span
+    shift = residual * span / r_min
+
+    # local coefficient roundings
+    cone, cap_a, cap_b = local_coefficient_errors(length, span, ra, rb)
+    local = max(cap_a / (2 * ra), cap_b / (2 * rb))
+    d2 = length * length - (ra - rb) ** 2
+    if d2 > 0:
+        local = max(local, cone / (2 * d2 * r_min))
+
+    grow = world + shift + local
+    slack = (math.sqrt(3) / 2 * ulp(np.abs(oa).max()) + 0.5 * ulp(t_exact)
+             + (8 * U + delta2) * span)
+    return grow, slack
+
+
+def _consistent(prim, ray, model_root, t_model, grow, slack):
+    outer = lss_model.entry_exact(prim, ray, grow)
+    inner = lss_model.entry_exact(prim, ray, -grow)
+    if not model_root:
+        return inner is None
+    if outer is None or t_model < float(outer[0]) - slack:
+        return False
+    return inner is None or t_model <= float(inner[0]) + slack
+
+
+def check_test(prim, ray, result, usage=False):
+    """Check one model result (kind, t) against the bound. Returns a dict of findings."""
+    kind, t_pattern = result
+    t_model = lss_model.value(t_pattern)
+    model_root = kind != lss_model.KIND_NONE and not math.isnan(t_model)
+    reason = outside_domain(prim, ray)
+    if reason is not None:
+        # outside the domain only a NaN or infinite input has a required result
+        return {"outside": reason, "ok": not (reason == "input not finite" and model_root),
+                "t_model": None, "exact": None, "bound": None}
+    exact = lss_model.entry_exact(prim, ray)
+    t_exact = float(exact[0]) if exact is not None else 0.0
+    bound = error_bound(prim, ray, t_exact if exact else t_model)
+    finding = {"t_model": t_model if model_root else None, "exact": exact, "bound": bound}
+    grow, slack = bound
+    finding["ok"] = _consistent(prim, ray, model_root, t_model, grow, slack)
+
+    # kind must match where the exact kind is the same across the whole band
+    if finding["ok"] and model_root and exact is not None:
+        outer = lss_model.entry_exact(prim, ray, grow)
+        inner = lss_model.entry_exact(prim, ray, -grow)
+        if inner is not None and outer[1] == exact[1] == inner[1] and kind != exact[1]:
+            finding["ok"] = False
+            finding["kind_mismatch"] = True
+
+    if usage:
+        low, high = 0.0, 1.0
+        if _consistent(prim, ray, model_root, t_model, 0.0, slack):
+            high = 0.0
+        elif finding["ok"]:
+            for _ in range(14):
+                middle = (low + high) / 2
+                if _consistent(prim, ray, model_root, t_model, middle * grow, slack):
+                    high = middle
+                else:
+                    low = middle
+        else:
+            high = float("inf")
+        finding["usage"] = high
+    return finding
+
+
+def load_model(path):
+    if path is None:
+        return lss_model
+    spec = importlib.util.spec_from_file_location("candidate_model", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("files", nargs="*", help="case files (default: the precision cases)")
+    parser.add_argument("--model", help="another model file with the same intersect()")
+    parser.add_argument("--usage", action="store_true", help="measure the share of the bound used")
+    args = parser.parse_args(argv)
+
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    files = args.files or [os.path.join(root, "tests", "cases", "cases_precision.hex")]
+    model = load_model(args.model)
+
+    violations = 0
+    stale = 0
+    classes = {}
+    for path in files:
+        for record in make_cases.read(path):
+            if record["last"]:
+                continue
+            prim, ray = make_cases.primitive(record), make_cases.ray(record)
+            hit, t, kind = model.intersect(prim, ray)
+            if model is lss_model and (hit, t, kind) != (record["hit"], record["t"], record["kind"]):
+                stale += 1
+            finding = check_test(prim, ray, (kind, t), args.usage)
+            name = make_cases.CATEGORY_NAMES.get(record["category"], str(record["category"]))
+            entry = classes.setdefault(name, {"tests": 0, "outside": 0, "roots": 0, "fail": 0, "ulps": [],
+                                              "radii": [], "usage": [], "worst": None})
+            entry["tests"] += 1
+            if "outside" in finding:
+                entry["outside"] += 1
+            radius = max(lss_model.value(prim.ra), lss_model.value(prim.rb))
+            if finding["t_model"] is not None:
+                entry["roots"] += 1
+                if finding["exact"] is not None:
+                    error = abs(finding["t_model"] - float(finding["exact"][0]))
+                    entry["ulps"].append(error / ulp(float(finding["exact"][0])))
+                    entry["radii"].append(error / radius)
+            if "usage" in finding:
+                entry["usage"].append(finding["usage"])
+                if entry["worst"] is None or finding["usage"] > entry["worst"][0]:
+                    entry["worst"] = (finding["usage"], record["index"])
+            if not finding["ok"]:
+                violations += 1
+                entry["fail"] += 1
+                if violations <= 10:
+                    exact = finding["exact"]
+                    print("violation: %s record %d model %s exact %s bound %s%s" % (
+                        os.path.basename(path), record["index"], finding["t_model"],
+                        None if exact is None else (float(exact[0]), exact[1]), finding["bound"],
+                        " (kind)" if finding.get("kind_mismatch") else ""))
+
+    print("%-14s %6s %7s %6s %5s %11s %10s %12s %10s" % (
+        "class", "tests", "outside", "roots", "fail", "max ulp(t)", "max err/r", "median err/r",
+        "max usage"))
+    for name, entry in classes.items():
+        ulps = max(entry["ulps"], default=0.0)
+        radii = max(entry["radii"], default=0.0)
+        median = float(np.median(entry["radii"])) if entry["radii"] else 0.0
+        usage = "%10.4f" % max(entry["usage"]) if entry["usage"] else "%10s" % "-"
+        worst = " (record %d)" % entry["worst"][1] if entry["worst"] is not None else ""
+        print("%-14s %6d %7d %6d %5d %11.1f %10.4f %12.5f %s%s" % (
+            name, entry["tests"], entry["outside"], entry["roots"], entry["fail"], ulps, radii, median,
+            usage, worst))
+    if stale:
+        print("%d results differ from the expected values in the file" % stale)
+    print("%d violations" % violations)
+    return 1 if violations or stale else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

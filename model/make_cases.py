@@ -1,0 +1,611 @@
+#!/usr/bin/env python3
+"""Writes the testbench case files of tests/cases from the reference model."""
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from lss_model import HitRecord, Primitive, Ray, bits, intersect  # noqa: E402
+
+# Record layout, 768 bits, most significant field first: (name, msb, width)
+FIELDS = (
+    ("first", 767, 4),
+    ("last", 763, 4),
+    ("opaque", 759, 4),
+    ("accept", 755, 4),
+    ("hit", 751, 4),
+    ("win", 747, 4),
+    ("kind", 743, 4),
+    ("slot", 735, 8),
+    ("id", 727, 24),
+    ("origin", 703, 96),
+    ("dir", 607, 96),
+    ("tmin", 511, 32),
+    ("tmax", 479, 32),
+    ("p0", 447, 96),
+    ("p1", 351, 96),
+    ("r0", 255, 32),
+    ("r1", 223, 32),
+    ("t", 191, 32),
+    ("record_t", 159, 32),
+    ("record_kind", 127, 4),
+    ("record_id", 119, 24),
+    ("ray", 95, 32),
+    ("index", 63, 32),
+    ("category", 31, 32),
+)
+RECORD_BITS = 768
+VECTORS = ("origin", "dir", "p0", "p1")
+END_OF_FILE = 0xFFFFFFFF << (RECORD_BITS - 32)
+
+CATEGORIES = (
+    (0, "random"),
+    (1, "tie"),
+    (2, "review"),
+    (3, "a_equals_b"),
+    (4, "tangent_cap"),
+    (5, "tangent_cone"),
+    (6, "inside"),
+    (7, "contained"),
+    (8, "cylinder"),
+    (9, "point_cone"),
+    (10, "nan"),
+    (11, "infinity"),
+    (12, "denormal"),
+    (13, "tmin_edge"),
+    (14, "tmax_edge"),
+    (15, "caps_only"),
+    (16, "axis_parallel"),
+    (17, "zero_direction"),
+    (18, "overflow"),
+    (19, "signed_zero"),
+    (20, "hair"),
+    (21, "fur"),
+    (22, "cable"),
+    (23, "workload"),
+)
+CATEGORY_NAMES = dict(CATEGORIES)
+CATEGORY_CODES = {name: code for code, name in CATEGORIES}
+
+
+# Record packing
+
+def pack(record):
+    word = 0
+    for name, msb, width in FIELDS:
+        field = record.get(name, 0)
+        if name in VECTORS:
+            field = field[0] | (field[1] << 32) | (field[2] << 64)
+        field = int(field)
+        if field >> width:
+            raise ValueError("%s does not fit in %d bits" % (name, width))
+        word |= field << (msb - width + 1)
+    text = "%0192x" % word
+    return "_".join(text[i:i + 8] for i in range(0, 192, 8))
+
+
+def unpack(word):
+    record = {}
+    for name, msb, width in FIELDS:
+        field = (word >> (msb - width + 1)) & ((1 << width) - 1)
+        if name in VECTORS:
+            field = (field & 0xFFFFFFFF, (field >> 32) & 0xFFFFFFFF, field >> 64)
+        record[name] = field
+    return record
+
+
+def read(path):
+    records = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("//")[0].strip()
+            if not line:
+                continue
+            word = int(line.replace("_", ""), 16)
+            if word == END_OF_FILE:
+                break
+            records.append(unpack(word))
+    return records
+
+
+def primitive(record):
+    return Primitive(record["p0"], record["p1"], record["r0"], record["r1"], record["id"],
+                     bool(record["opaque"]))
+
+
+def ray(record):
+    return Ray(record["origin"], record["dir"], record["tmin"], record["tmax"])
+
+
+# Values
+
+def f32(x):
+    return bits(x)
+
+
+def vec(x):
+    return tuple(bits(c) for c in x)
+
+
+def sub(x, y):
+    return [x[i] - y[i] for i in range(3)]
+
+
+def add(x, y):
+    return [x[i] + y[i] for i in range(3)]
+
+
+def scale(x, s):
+    return [c * s for c in x]
+
+
+def dot(x, y):
+    return sum(x[i] * y[i] for i in range(3))
+
+
+def cross(x, y):
+    return [x[1] * y[2] - x[2] * y[1], x[2] * y[0] - x[0] * y[2], x[0] * y[1] - x[1] * y[0]]
+
+
+def normalise(x):
+    return scale(x, 1.0 / math.sqrt(dot(x, x)))
+
+
+def random_unit(rng):
+    while True:
+        x = [rng.uniform(-1, 1) for _ in range(3)]
+        n = dot(x, x)
+        if 1e-4 < n <= 1:
+            return scale(x, 1 / math.sqrt(n))
+
+
+def perpendicular(axis, rng):
+    return normalise(cross(axis, random_unit(rng)))
+
+
+def log_uniform(rng, low, high):
+    return math.exp(rng.uniform(math.log(low), math.log(high)))
+
+
+def make_ray(origin, direction, tmin=0.0, tmax=1.0e4):
+    return Ray(vec(origin), vec(normalise(direction)), f32(tmin), f32(tmax))
+
+
+def raw_ray(origin, direction, tmin, tmax):
+    return Ray(tuple(origin), tuple(direction), tmin, tmax)
+
+
+def make_prim(a, b, ra, rb, prim_id=0, opaque=True):
+    return Primitive(vec(a), vec(b), f32(ra), f32(rb), prim_id, opaque)
+
+
+# Ray groups and records
+
+class CaseFile:
+    def __init__(self, name, seed, description):
+        self.name = name
+        self.seed = seed
+        self.description = description
+        self.records = []
+        self.rays = 0
+
+    def add_ray(self, ray, tests, category, slot=None):
+        """tests: list of (prim, accept) or (prim, accept, category). Records run in order."""
+        number = self.rays
+        self.rays += 1
+        slot = number % 256 if slot is None else slot
+        entry = HitRecord(ray.tmax)
+        common = {"slot": slot, "origin": ray.o, "dir": ray.d, "tmin": ray.tmin, "tmax": ray.tmax,
+                  "ray": number}
+        for position, test in enumerate(tests):
+            prim, accept = test[0], test[1]
+            test_category = test[2] if len(test) > 2 else category
+            hit, t, kind = intersect(prim, ray)
+            win = False
+            if hit:
+                win = entry.offer(t, prim.id, kind, prim.opaque or accept)
+            self._append(common, first=position == 0, last=0, opaque=int(prim.opaque),
+                         accept=int(accept and not prim.opaque), hit=int(hit), win=int(win),
+                         kind=kind, id=prim.id, p0=prim.a, p1=prim.b, r0=prim.ra, r1=prim.rb, t=t,
+                         entry=entry, category=test_category)
+        self._append(common, first=not tests, last=1, entry=entry, category=category,
+                     p0=(0, 0, 0), p1=(0, 0, 0))
+
+    def _append(self, common, entry, category, **fields):
+        record = dict(common)
+        record.update(fields)
+        record["first"] = int(record["first"])
+        record["record_t"], record["record_id"], record["record_kind"] = entry.entry()
+        record["index"] = len(self.records)
+        record["category"] = CATEGORY_CODES[category]
+        self.records.append(record)
+
+    def text(self):
+        fields = " ".join("%s[%d:%d]" % (name, msb, msb - width + 1) for name, msb, width in FIELDS)
+        seed = "" if self.seed is None else " (seed %d)" % self.seed
+        lines = [
+            "// Generated by model/make_cases.py%s. Do not edit." % seed,
+            "// %s: %d records, %d rays, then one end-of-file record (flags ffffffff)."
+            % (self.description, len(self.records), self.rays),
+            "// %s" % fields,
+        ]
+        lines += [pack(record) for record in self.records]
+        lines.append(pack_end())
+        return "\n".join(lines) + "\n"
+
+
+def pack_end():
+    text = "%0192x" % END_OF_FILE
+    return "_".join(text[i:i + 8] for i in range(0, 192, 8))
+
+
+# Random tests
+
+def random_primitive(rng, point, along, prim_id, opaque):
+    ra = log_uniform(rng, 0.05, 2.0)
+    shape = rng.random()
+    if shape < 0.25:
+        rb = ra
+    elif shape < 0.3:
+        rb = 0.0
+    else:
+        rb = log_uniform(rng, 0.05, 2.0)
+    length = 0.0 if rng.random() < 0.03 else log_uniform(rng, 0.01, 10.0)
+    axis = random_unit(rng)
+    reach = max(ra, rb) * rng.uniform(0.0, 1.6)
+    centre = add(point, scale(perpendicular(along, rng), reach))
+    start = add(centre, scale(axis, -length * rng.uniform(0.0, 1.0)))
+    end = add(start, scale(axis, length))
+    return make_prim(start, end, ra, rb, prim_id, opaque)
+
+
+def random_cases(seed, target):
+    rng = random.Random(seed)
+    cases = CaseFile("cases_random.hex", seed, "random primitives, several per ray")
+    while len(cases.records) < target:
+        origin = [rng.uniform(-20, 20) for _ in range(3)]
+        if rng.random() < 0.1:
+            origin = scale(origin, 20.0)
+        aim = [rng.uniform(-5, 5) for _ in range(3)]
+        direction = normalise(sub(aim, origin))
+        distance = math.sqrt(dot(sub(aim, origin), sub(aim, origin)))
+        count = rng.randint(1, 8)
+        ids = rng.sample(range(1, 1 << 24), count + 1)
+        tests = []
+        for i in range(count):
+            point = add(origin, scale(direction, distance * rng.uniform(0.2, 1.5)))
+            opaque = rng.random() < 0.7
+            tests.append((random_primitive(rng, point, direction, ids[i], opaque), rng.random() < 0.5))
+
+        # equal t from a copy under another ID, in either order
+        if rng.random() < 0.15:
+            prim, accept = tests[rng.randrange(count)]
+            copy = Primitive(prim.a, prim.b, prim.ra, prim.rb, ids[count], rng.random() < 0.7)
+            tests.insert(rng.randrange(len(tests) + 1), (copy, rng.random() < 0.5, "tie"))
+
+        tmin = 0.0 if rng.random() < 0.8 else distance * rng.uniform(0.0, 1.0)
+        tmax = 1.0e4 if rng.random() < 0.7 else distance * rng.uniform(0.5, 1.5)
+        cases.add_ray(make_ray(origin, direction, tmin, tmax), tests, "random")
+    return cases
+
+
+# Corner cases
+
+NAN_PATTERNS = (0x7FC00000, 0xFFC00000, 0x7F800001, 0x7FFFFFFF)
+DENORMALS = (0x00000001, 0x007FFFFF, 0x80000001, 0x80400000)
+
+
+def single(cases, prim, ray, category):
+    cases.add_ray(ray, [(prim, False)], category)
+
+
+def corner_cases():
+    cases = CaseFile("cases_corner.hex", None, "corner cases")
+    ids = iter(range(1, 1 << 24))
+
+    # review case: k2 is exactly zero and the ray enters the cone at t = 5
+    review = make_prim((0, 0, 0), (5, 0, 0), 4, 1, next(ids))
+    single(cases, review, raw_ray(vec((8, -5, 0)), vec((-0.8, 0.6, 0)), f32(0), f32(100)), "review")
+    single(cases, review, raw_ray(vec((8, -5, 0)), vec((-0.8, 0.6, 0)), f32(0), f32(5.5)), "review")
+
+    # a equal to b gives h = 0 on every ray
+    for ra, rb in ((0.5, 0.5), (1.0, 0.5), (0.5, 1.0)):
+        prim = make_prim((1, 2, 3), (1, 2, 3), ra, rb, next(ids))
+        for origin, direction in (((1, 2, -7), (0, 0, 1)), ((1.25, 2, -7), (0, 0, 1)),
+                                  ((-5, 2.5, 3), (1, 0, 0)), ((1 + max(ra, rb), 2, -7), (0, 0, 1)),
+                                  ((1 + 2 * max(ra, rb), 2, -7), (0, 0, 1)), ((7, 8, 9), (-1, -1, -1))):
+            single(cases, prim, make_ray(origin, direction), "a_equals_b")
+
+    # tangent rays: past the caps and along the cone
+    capsule = make_prim((0, 0, 0), (4, 0, 0), 1, 0.5, next(ids))
+    single(cases, capsule, make_ray((-1, 0, -10), (0, 0, 1)), "tangent_cap")
+    single(cases, capsule, make_ray((4.5, 0, -10), (0, 0, 1)), "tangent_cap")
+    single(cases, capsule, make_ray((0, -1, -10), (0, 0, 1)), "tangent_cap")
+    single(cases, capsule, make_ray((-1, -10, 0), (0, 1, 0)), "tangent_cap")
+    cylinder = make_prim((0, 0, 0), (4, 0, 0), 1, 1, next(ids))
+    single(cases, cylinder, make_ray((2, 1, -10), (0, 0, 1)), "tangent_cone")
+    single(cases, cylinder, make_ray((2, -10, 1), (0, 1, 0)), "tangent_cone")
+    cone = make_prim((0, 0, 0), (5, 0, 0), 4, 1, next(ids))
+    single(cases, cone, make_ray((4, 2, -10), (0, 0, 1)), "tangent_cone")
+    single(cases, cone, make_ray((3, 2.75, -10), (0, 0, 1)), "tangent_cone")
+    for offset in (-1, 1):
+        y = bits(2.0) + offset
+        single(cases, cone, raw_ray((f32(4), y, f32(-10)), vec((0, 0, 1)), f32(0), f32(1e4)),
+               "tangent_cone")
+        y = bits(1.0) + offset
+        single(cases, cylinder, raw_ray((f32(2), y, f32(-10)), vec((0, 0, 1)), f32(0), f32(1e4)),
+               "tangent_cone")
+
+    # origin inside the hull: the entry is behind tmin
+    for origin in ((2, 0, 0), (0.1, 0.2, 0.3), (4.2, 0.1, 0), (2, 0.6, 0)):
+        single(cases, capsule, make_ray(origin, (0.3, 0.4, 0.5)), "inside")
+        single(cases, capsule, make_ray(origin, (-1, 0, 0)), "inside")
+    single(cases, capsule, make_ray((2, 0, 0), (0, 0, 1), tmin=-5.0), "inside")
+
+    # one sphere holds the other (d2 < 0 and d2 = 0)
+    for b, ra, rb in (((1, 0, 0), 3, 1), ((2, 0, 0), 3, 1), ((0.5, 0, 0), 1, 2), ((0, 0, 1), 2, 0.75)):
+        prim = make_prim((0, 0, 0), b, ra, rb, next(ids))
+        for origin, direction in (((-10, 0, 0), (1, 0, 0)), ((10, 0.5, 0), (-1, 0, 0)),
+                                  ((1, 1, -10), (0, 0, 1)), ((0, 10, 10), (0, -1, -1)),
+                                  ((2.9, 0, -10), (0, 0, 1))):
+            single(cases, prim, make_ray(origin, direction), "contained")
+
+    # cylinders
+    for origin, direction in (((2, 0.5, -10), (0, 0, 1)), ((2, 0, -10), (0.3, 0.1, 1)),
+                              ((-10, 0.5, 0), (1, 0, 0)), ((14, 0.2, 0.3), (-1, 0, 0)),
+                              ((-3, -3, -3), (1, 1, 1)), ((2, 5, 5), (0, -1, -1))):
+        single(cases, cylinder, make_ray(origin, direction), "cylinder")
+
+    # cone to a point
+    point_cone = make_prim((0, 0, 0), (4, 0, 0), 1, 0, next(ids))
+    for origin, direction in (((3.5, 0.1, -10), (0, 0, 1)), ((3.9, 0, -10), (0, 0, 1)),
+                              ((10, 0, 0), (-1, 0, 0)), ((10, 0.01, 0), (-1, 0, 0)),
+                              ((4, 0, -10), (0, 0, 1)), ((2, 0.5, -10), (0, 0, 1))):
+        single(cases, point_cone, make_ray(origin, direction), "point_cone")
+
+    # NaN and infinity in every input word
+    base_prim = make_prim((0, 0, 0), (4, 0, 0), 1, 0.5, next(ids))
+    base_ray = make_ray((2, 0.25, -10), (0, 0, 1))
+    words = list(base_prim.a) + list(base_prim.b) + [base_prim.ra, base_prim.rb] + \
+        list(base_ray.o) + list(base_ray.d) + [base_ray.tmin, base_ray.tmax]
+    for position in range(len(words)):
+        for category, patterns in (("nan", NAN_PATTERNS[position % 4:position % 4 + 1] + (0x7FC00000,)),
+                                   ("infinity", (0x7F800000, 0xFF800000))):
+            for pattern in sorted(set(patterns)):
+                changed = list(words)
+                changed[position] = pattern
+                prim = Primitive(tuple(changed[0:3]), tuple(changed[3:6]), changed[6], changed[7],
+                                 base_prim.id, True)
+                test_ray = Ray(tuple(changed[8:11]), tuple(changed[11:14]), changed[14], changed[15])
+                single(cases, prim, test_ray, category)
+
+    # denormal words read as zero
+    for position in range(len(words)):
+        changed = list(words)
+        if words[position] & 0x7FFFFFFF == 0:
+            changed[position] = DENORMALS[position % 4]
+        else:
+            changed[position] = DENORMALS[position % 4] | (words[position] & 0x80000000)
+        prim = Primitive(tuple(changed[0:3]), tuple(changed[3:6]), changed[6], changed[7],
+                         base_prim.id, True)
+        test_ray = Ray(tuple(changed[8:11]), tuple(changed[11:14]), changed[14], changed[15])
+        single(cases, prim, test_ray, "denormal")
+    ball = make_prim((0, 0, 0), (0, 0, 0), 1, 1, next(ids))
+    for tmin in (0x00000001, 0x80000001, 0x00000000, 0x80000000):
+        single(cases, ball, raw_ray(vec((-1, 0, 0)), vec((1, 0, 0)), tmin, f32(10)), "denormal")
+    single(cases, ball, raw_ray(vec((-3, 0, 0)), vec((1, 0, 0)), f32(0), 0x00000001), "denormal")
+
+    # tmin and tmax edges around a known t
+    probe = make_ray((2, 0.25, -10), (0, 0, 1))
+    t = intersect(base_prim, probe)[1]
+    for tmin in (t - 1, t, t + 1):
+        single(cases, base_prim, raw_ray(probe.o, probe.d, tmin, f32(100)), "tmin_edge")
+    for tmax in (t - 1, t, t + 1):
+        single(cases, base_prim, raw_ray(probe.o, probe.d, f32(0), tmax), "tmax_edge")
+    single(cases, base_prim, raw_ray(probe.o, probe.d, t, t), "tmax_edge")
+    single(cases, base_prim, raw_ray(probe.o, probe.d, t + 1, t - 1), "tmax_edge")
+    single(cases, ball, raw_ray(vec((-1, 0, 0)), vec((1, 0, 0)), f32(0), f32(0)), "tmax_edge")
+    single(cases, base_prim, raw_ray(probe.o, probe.d, f32(0), 0x7F800000), "tmax_edge")
+
+    # caps only and rays along the axis
+    for origin, direction in (((-10, 0.3, 0), (1, 0, 0)), ((14, 0.2, 0), (-1, 0, 0)),
+                              ((-0.5, 0.5, -10), (0, 0, 1)), ((4.3, 0.1, -10), (0, 0, 1)),
+                              ((-5, -5, 0.2), (1, 1, 0))):
+        single(cases, capsule, make_ray(origin, direction), "caps_only")
+    for prim in (capsule, cylinder, cone, point_cone):
+        for origin, direction in (((-10, 0, 0), (1, 0, 0)), ((20, 0, 0), (-1, 0, 0)),
+                                  ((-10, 0.25, 0.25), (1, 0, 0)), ((20, 0, 0.45), (-1, 0, 0))):
+            single(cases, prim, make_ray(origin, direction), "axis_parallel")
+
+    # directions that are not unit length, and overflow inside the datapath
+    single(cases, capsule, raw_ray(vec((2, 0, -10)), (0, 0, 0), f32(0), f32(1e4)), "zero_direction")
+    single(cases, capsule, raw_ray(vec((2, 0, -10)), (0x80000000, 0, 0x80000000), f32(0), f32(1e4)),
+           "zero_direction")
+    huge = make_prim((1e30, 0, 0), (3e30, 0, 0), 1e29, 1e29, next(ids))
+    single(cases, huge, make_ray((2e30, 0, -1e31), (0, 0, 1)), "overflow")
+    single(cases, huge, make_ray((-1e31, 0, 0), (1, 0, 0)), "overflow")
+    far = make_prim((3e19, 0, 0), (3e19, 1, 0), 1, 1, next(ids))
+    single(cases, far, make_ray((0, 0, 0), (1, 0, 0)), "overflow")
+
+    # signed zeros in the inputs
+    single(cases, Primitive((0x80000000, 0, 0x80000000), (f32(4), 0x80000000, 0), f32(1), f32(0.5),
+                            next(ids), True), make_ray((2, 0.25, -10), (0, 0, 1)), "signed_zero")
+    single(cases, capsule, raw_ray((f32(-10), 0x80000000, 0x80000000), (f32(1), 0x80000000, 0),
+                                   f32(0), f32(1e4)), "signed_zero")
+    single(cases, capsule, raw_ray(vec((2, 0, -10)), vec((0, 0, 1)), 0x80000000, f32(1e4)), "signed_zero")
+
+    # equal t under different IDs, opaque and not, in both orders
+    twin_a = Primitive(base_prim.a, base_prim.b, base_prim.ra, base_prim.rb, 7, True)
+    twin_b = Primitive(base_prim.a, base_prim.b, base_prim.ra, base_prim.rb, 5, True)
+    twin_c = Primitive(base_prim.a, base_prim.b, base_prim.ra, base_prim.rb, 6, False)
+    nearer = make_prim((0, 0, -2), (4, 0, -2), 1, 0.5, 9)
+    for tests in ([(twin_a, False), (twin_b, False)], [(twin_b, False), (twin_a, False)],
+                  [(twin_a, False), (twin_c, True)], [(twin_a, False), (twin_c, False)],
+                  [(twin_c, True), (twin_b, False)], [(nearer, False), (twin_b, False), (twin_a, False)],
+                  [(twin_a, False), (twin_c, True), (twin_b, False)]):
+        cases.add_ray(probe, tests, "tie")
+    cases.add_ray(probe, [], "tie")
+    return cases
+
+
+# Precision cases
+
+STRANDS = (
+    ("hair", 50e-6, 2e-3, 1.5),
+    ("fur", 20e-6, 5e-3, 0.5),
+    ("cable", 5e-3, 1.0, 20.0),
+)
+
+
+def precision_cases(seed, rays_per_class):
+    rng = random.Random(seed)
+    cases = CaseFile("cases_precision.hex", seed, "hair, fur and cable strands at viewing distance")
+    for name, radius, length, distance in STRANDS:
+        for _ in range(rays_per_class):
+            centre = [rng.uniform(-0.5, 0.5) for _ in range(3)]
+            axis = random_unit(rng)
+            bend = normalise(add(axis, scale(perpendicular(axis, rng), 0.2)))
+            joint = add(centre, scale(axis, -0.5 * length))
+            start = add(joint, scale(axis, -length))
+            end = add(joint, scale(bend, length))
+            tapers = (1.0, 1.0, 1.0) if rng.random() < 0.5 else (1.0, 0.8, 0.6)
+            radii = [radius * k for k in tapers]
+            ids = rng.sample(range(1, 1 << 24), 2)
+            first = make_prim(start, joint, radii[0], radii[1], ids[0])
+            second = make_prim(joint, end, radii[1], radii[2], ids[1])
+
+            view = random_unit(rng)
+            origin = add(centre, scale(view, distance))
+            segment = rng.randrange(2)
+            along = rng.uniform(-0.05, 1.05)
+            if segment == 0:
+                target = add(start, scale(sub(joint, start), along))
+                local = radii[0] + (radii[1] - radii[0]) * min(max(along, 0), 1)
+                strand_axis = axis
+            else:
+                target = add(joint, scale(sub(end, joint), along))
+                local = radii[1] + (radii[2] - radii[1]) * min(max(along, 0), 1)
+                strand_axis = bend
+            choice = rng.random()
+            if choice < 0.7:
+                offset = rng.uniform(-1.2, 1.2)
+            elif choice < 0.9:
+                offset = rng.choice((-1, 1)) * rng.uniform(0.98, 1.02)
+            else:
+                offset = rng.uniform(-0.5, 0.5)
+                target = joint
+            side = cross(strand_axis, sub(target, origin))
+            if dot(side, side) < 1e-30:
+                side = perpendicular(strand_axis, rng)
+            target = add(target, scale(normalise(side), offset * local))
+            test_ray = make_ray(origin, sub(target, origin), 0.0, 2 * distance)
+            tests = [(first, False), (second, False)]
+            rng.shuffle(tests)
+            cases.add_ray(test_ray, tests, name)
+    return cases
+
+
+# Sustained workload
+
+def segment_clearance(origin, direction, a, b):
+    """Distance between a line and a segment."""
+    axis = sub(b, a)
+    start = sub(a, origin)
+    across = dot(axis, axis) - dot(axis, direction) ** 2
+    s = 0.0
+    if across > 0:
+        s = -(dot(start, axis) - dot(start, direction) * dot(axis, direction)) / across
+        s = min(max(s, 0.0), 1.0)
+    point = add(start, scale(axis, s))
+    return math.sqrt(max(dot(point, point) - dot(point, direction) ** 2, 0.0))
+
+
+def workload_cases(seed, ray_count):
+    rng = random.Random(seed)
+    cases = CaseFile("cases_workload.hex", seed, "sustained workload on a patch of hair")
+
+    # strands rooted on a 1 cm patch, 8 segments each
+    segments = []
+    for strand in range(160):
+        root = [rng.uniform(-2e-3, 2e-3), rng.uniform(-2e-3, 2e-3), 0.0]
+        direction = normalise([rng.gauss(0, 0.3), rng.gauss(0, 0.3), 1.0])
+        radius = rng.uniform(35e-6, 60e-6)
+        point = root
+        for k in range(8):
+            direction = normalise(add(direction, [rng.gauss(0, 0.15), rng.gauss(0, 0.15), 0.0]))
+            nxt = add(point, scale(direction, 2e-3))
+            ra = radius * (1 - k / 8.0)
+            rb = radius * (1 - (k + 1) / 8.0) + 5e-6
+            segments.append((point, nxt, ra + 5e-6 * (k == 0), rb))
+            point = nxt
+
+    camera = [0.05, -0.25, 0.12]
+    for number in range(ray_count):
+        if rng.random() < 0.7:
+            a, b, ra, rb = segments[rng.randrange(len(segments))]
+            target = add(a, scale(sub(b, a), rng.random()))
+            side = normalise(cross(sub(b, a), sub(target, camera)))
+            target = add(target, scale(side, rng.uniform(-1.5, 1.5) * max(ra, rb)))
+        else:
+            target = [rng.uniform(-3e-3, 3e-3), rng.uniform(-3e-3, 3e-3), rng.uniform(1e-3, 14e-3)]
+        direction = normalise(sub(target, camera))
+
+        # nearest segments to the ray stand in for the traversal unit's candidates
+        ranked = []
+        for index, (a, b, ra, rb) in enumerate(segments):
+            ranked.append((segment_clearance(camera, direction, a, b) - max(ra, rb), index))
+        ranked.sort()
+        count = rng.randint(8, 24)
+        chosen = [index for _, index in ranked[:count]]
+        rng.shuffle(chosen)
+        tests = []
+        for index in chosen:
+            a, b, ra, rb = segments[index]
+            opaque = rng.random() < 0.6
+            tests.append((make_prim(a, b, ra, rb, index + 1, opaque), rng.random() < 0.5))
+        cases.add_ray(make_ray(camera, direction, 0.0, 10.0), tests, "workload", slot=number % 256)
+    return cases
+
+
+# Files
+
+def build_all():
+    return [
+        random_cases(11, 3000),
+        corner_cases(),
+        precision_cases(13, 120),
+        workload_cases(14, 128),
+    ]
+
+
+def write_all(directory):
+    os.makedirs(directory, exist_ok=True)
+    written = []
+    for cases in build_all():
+        path = os.path.join(directory, cases.name)
+        with open(path, "w") as handle:
+            handle.write(cases.text())
+        written.append((path, cases))
+    return written
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
+    args = parser.parse_args(argv)
+    for path, cases in write_all(args.out):
+        tests = [r for r in cases.records if not r["last"]]
+        hits = sum(r["hit"] for r in tests)
+        wins = sum(r["win"] for r in tests)
+        print("%-20s %5d records %4d rays %5d tests %5d hits %5d wins %7d bytes" % (
+            os.path.basename(path), len(cases.records), cases.rays, len(tests), hits, wins,
+            os.path.getsize(path)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
