@@ -1,0 +1,281 @@
+Front end, clocks and resets
+============================
+
+The front end takes primitive requests from the traversal unit and ray loads from the SM, and
+hands the coefficient engine one issue token per test interval. It also holds the clock divider,
+the two reset synchronisers and the unit clock gates. The units are ``lss_prim_stage`` and
+``lss_ray_stage``, and the top level ``whistler_lss`` wires them to the datapath, the hit record
+and the AXI registers.
+
+Clocks
+------
+
+``core_clk`` is the ``clk`` port. ``axi_clk`` comes out of the divider (``u_clock_divider``),
+which is a clock gate on ``core_clk`` whose enable is a toggle register. The gate passes every
+second ``core_clk`` pulse, so ``axi_clk`` has a 2.5 ns period and is high for one ``core_clk``
+high phase (edges 1, 2 and 5 of the master clock). Both clocks come from one source, and every
+path between the domains is an ordinary timed path. ``axi_clk_out`` is ``axi_clk`` driven to its
+port through one buffer (``u_axi_clk_out_buffer``).
+
+The toggle register is the only register with an asynchronous clear outside the synchronisers. It
+is cleared while both raw reset inputs are low and is not on a scan chain. A reset of one domain
+alone therefore never stops ``axi_clk`` or shifts its phase, and ``axi_clk`` stops only while both
+resets are held. The clear is released asynchronously when the first reset input rises. That
+release is harmless, because both synchronisers still hold their domains in reset at that moment.
+
+In ``shift`` mode the gate's test enable (``scan_en``) holds it open, so ``axi_clk`` equals
+``clk`` and every register shifts on ``scan_clk``.
+
+Resets
+------
+
+Each reset input has its own synchroniser (``lss_reset_sync``). It asserts asynchronously and
+releases on the second rising edge of its own clock, and ``test_mode`` bypasses it to the raw input.
+Every other register uses a synchronous, active-high reset from the synchroniser of its domain.
+
+.. list-table:: Reset synchronisers
+   :header-rows: 1
+
+   * - instance
+     - input
+     - clock
+     - output
+   * - ``u_core_reset_sync``
+     - ``core_rst_n``
+     - ``core_clk``
+     - ``core_reset``
+   * - ``u_axi_reset_sync``
+     - ``axi_rst_n``
+     - ``axi_clk``
+     - ``axi_reset``
+
+A core reset clears the primitive FIFO, the token being built, the credit count and the interval
+counter, and a request held in the FIFO is lost. ``trv_prim_ready`` and ``sm_ray_ready`` are low
+while ``core_reset`` is asserted and in the first cycle after it falls. The AXI domain and
+``axi_clk`` keep running. An AXI reset alone leaves the front end untouched. While both inputs are
+held, ``axi_clk`` is stopped, so the AXI registers take their reset on the first ``axi_clk`` edge
+after release, which comes while ``axi_reset`` is still asserted.
+
+Clock gates
+-----------
+
+Each unit has one clock gate (``lss_clock_gate``, an ``ICGx4_ASAP7_75t_L`` with its test enable on
+``scan_en``). Every enable is the unit's request ORed with its domain's reset, so a gated unit
+still sees the clock edges that clear it. Requests come from registers or straight from input-port
+valids, never from a deep cone.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - instance
+     - clock
+     - request
+   * - ``u_prim_clock_gate``
+     - ``core_clk``
+     - ``trv_prim_valid``, or the prim stage is not idle, or ``trv_prim_ready`` is low
+   * - ``u_ray_clock_gate``
+     - ``core_clk``
+     - ``sm_ray_valid``, a held initialisation, a ray read, or the load port not yet ready
+   * - ``u_coef_clock_gate``, ``u_disc_clock_gate``, ``u_recip_clock_gate``, ``u_root_clock_gate``
+     - ``core_clk``
+     - the datapath's own requests
+   * - ``u_hit_clock_gate``
+     - ``core_clk``
+     - the hit record's request
+   * - ``u_counter_clock_gate``
+     - ``core_clk``
+     - the event counters' request
+   * - ``u_axi_clock_gate``
+     - ``axi_clk``
+     - the AXI slave's request
+
+The prim stage is not idle while the FIFO holds a request, a token is being cut or issued, or a
+result-queue credit is out. It therefore keeps its clock until the last token has left the result
+queue, and it can always count the returning credits. Its interval counter is the one exception,
+because it runs on the ungated ``core_clk`` to stay free running.
+
+Each macro clock pin hangs on the gate of the unit that owns the macro, with ``rclk`` and ``wclk``
+of a register file tied together. The macro and the registers at its pins then sit behind the same
+gate, so the clock tree balances them as one group, and an idle unit does not clock its macros.
+Every macro access has its unit's gate open (a ray read from the prim stage opens the ray stage's
+gate through ``ray_read_valid``).
+
+Primitive FIFO
+--------------
+
+Every accepted request takes a primitive FIFO entry in its acceptance cycle and keeps it until its
+token is issued. The FIFO has 64 entries on two macros at one index: the operand RAM
+(``u_prim_ram``) holds ``a``, ``b``, ``ra`` and ``rb`` of a test, and the tag register file
+(``u_tag_rf``) holds slot, ID, opaque and last. An end-of-ray request takes an entry but writes no
+operands. ``trv_prim_ready`` is low when the FIFO holds 64 entries, during core reset, and in the
+cycle in which a test's operands are read (the operand RAM has one port).
+
+The next token is built from the oldest requests. It takes at most one test and at most one end
+marker, in arrival order, except that a test may join a token that already holds an end marker.
+Within a token the test is ordered before the end marker, so a ray's tests reach the hit record
+ahead of its end. The common case of a ray's last test followed by its end of ray becomes one
+token. For example, with all five waiting, the requests test 5, test 5, last 5, last 7, test 9
+become the tokens {test 5}, {test 5, end 5} and {test 9, end 7}.
+
+Requests normally reach the token from the tag macro's output, which always shows the oldest
+waiting request. When nothing is waiting, the request goes into the token straight from the port in
+its acceptance cycle, which is the bypass. Its operands are still written into the operand RAM,
+and the tag write is skipped.
+
+Issue timing
+------------
+
+The interval counter runs from 0 to ``INTERVAL - 1`` and a token is issued only in slot 0. Three
+cycles lead up to it.
+
+.. list-table:: Issue sequence
+   :header-rows: 1
+
+   * - slot
+     - step
+   * - ``INTERVAL - 3``
+     - The token is decided. It goes ahead if it holds a request and a result-queue credit is
+       free, and one credit is taken.
+   * - ``INTERVAL - 2``
+     - Cut. The token takes no new request, and the test's operands and ray are read from the
+       operand RAM and both ray RAMs.
+   * - ``INTERVAL - 1``
+     - Transfer. The read words and the token's tags are registered in the issue registers at the
+       macro pins.
+   * - 0
+     - ``issue_valid`` is high for this one cycle.
+
+The issue registers then hold their values until the next transfer, so the engine can read the
+operands in any slot of the interval. There are ``RESULT_QUEUE_DEPTH`` credits (8), and a credit
+comes back with each ``res_credit`` pulse, so a stalled hit record holds back the issue and never
+loses a result.
+
+.. list-table:: Issue token
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``issue_valid``
+     - 1
+     - token present, high in slot 0 only
+   * - ``issue_test``
+     - 1
+     - a test is present
+   * - ``issue_slot``, ``issue_id``, ``issue_opaque``
+     - 8, 24, 1
+     - the test's tag
+   * - ``issue_a``, ``issue_b``, ``issue_ra``, ``issue_rb``
+     - 96, 96, 32, 32
+     - primitive operands, x in the low word
+   * - ``issue_o``, ``issue_d``, ``issue_tmin``, ``issue_tmax``
+     - 96, 96, 32, 32
+     - the ray of ``issue_slot``
+   * - ``issue_end``, ``issue_end_slot``
+     - 1, 8
+     - an end marker is present, ordered after the test
+
+Front-end latency
+-----------------
+
+A request accepted in the decide slot with nothing waiting is issued three cycles later. Counting
+from the acceptance cycle ``n``:
+
+.. list-table:: Best-phase path
+   :header-rows: 1
+
+   * - cycle
+     - slot
+     - what happens
+   * - ``n``
+     - ``INTERVAL - 3``
+     - ``trv_prim_valid`` and ``trv_prim_ready`` are high. The request is written into the FIFO,
+       enters the token from the port, and the token is decided.
+   * - ``n + 1``
+     - ``INTERVAL - 2``
+     - The operand RAM and the ray RAMs are read at the token's index and slot.
+   * - ``n + 2``
+     - ``INTERVAL - 1``
+     - The macro outputs are registered in the issue registers.
+   * - ``n + 3``
+     - 0
+     - ``issue_valid`` is high and the engine starts.
+
+A request that misses the decide slot waits for the next one. The front end therefore takes
+``3 + w`` cycles, where ``w`` runs from 0 to ``INTERVAL - 1``. At three lanes it takes 3 to
+12 cycles, and the worst case is a request accepted in the cut slot (slot 8).
+
+.. list-table:: Acceptance to issue at three lanes
+   :header-rows: 1
+
+   * - accepted in slot
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - cycles to slot 0
+     - 10
+     - 9
+     - 8
+     - 7
+     - 6
+     - 5
+     - 4
+     - 3
+     - 12
+     - 11
+
+With the FIFO backed up, one token leaves every interval. The request at the FIFO head joins the
+next token on the same edge as the transfer, so the FIFO path never limits the rate.
+
+Ray stage
+---------
+
+A ray load is written into both ray RAMs in the cycle in which it is accepted, and the prim stage's
+ray reads share the same single port. A read has priority, so ``sm_ray_ready`` is low in the cut
+cycle of every token that holds a test. Because a load is written at acceptance, any read that
+follows it sees the new ray. ``sm_ray_ready`` is also low during core reset and while the hit record
+initialisation of the previous load is still held.
+
+.. list-table:: Ray RAM words
+   :header-rows: 1
+
+   * - macro
+     - bits
+     - field
+   * - ``u_ray_ram0``
+     - [95:0], [127:96]
+     - origin, ``dir.x``
+   * - ``u_ray_ram1``
+     - [31:0], [63:32], [95:64], [127:96]
+     - ``dir.y``, ``dir.z``, ``tmin``, ``tmax``
+
+Each load also sends the slot and ``tmax`` to the hit record (``init_valid``, ``init_slot``,
+``init_tmax``), which resets the entry to ``t = tmax``, no hit and no end seen. The initialisation
+register is presented on the cycle after acceptance and held until ``init_ready``. The next load is
+taken one cycle after the hit record has accepted it, so loads run at most one every two cycles.
+
+Timing
+------
+
+The 256-bit operand path and the two ray words go from the macro outputs into the issue registers
+through one hold multiplexer, and the engine distributes them from there. The macros' clock to
+output is 218 ps in their typical-only view, 240 ps with the 10% derate. Two input paths reach
+macro pins in the acceptance cycle and need short wires: the traversal port to the operand RAM and
+tag macro (450 ps budget, west edge next to the FIFO macros), and the SM port to the ray RAMs
+(600 ps budget). The port's valid only selects between counts formed in advance, so no adder sits
+behind it.
+
+Status and events
+-----------------
+
+``event_test`` pulses in slot 0 for every issued test. ``fifo_entries`` counts the requests
+accepted and not yet issued (0 to 64), and ``fifo_empty`` is set when it is zero. The STATUS bit
+"pipeline idle" is the prim stage's idle (nothing queued, nothing in issue, every credit home) ANDed
+with the hit record's.

@@ -1,0 +1,330 @@
+// Primitive front end. Every accepted request holds a primitive FIFO entry (tag register file and
+// operand RAM) until its token is issued. The next token takes at most one test and one end marker
+// from the FIFO head, or straight from the port when nothing is waiting. It is decided against a
+// result-queue credit three cycles before slot 0, and its operands and ray are read in the next
+// cycle and registered at the macro pins as the issue token.
+module lss_prim_stage
+  import lss_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 core_clk,
+  input  logic                 rst,
+
+  // Requests from the traversal unit
+  input  logic                 trv_prim_valid,
+  output logic                 trv_prim_ready,
+  input  logic [SLOT_BITS-1:0] trv_prim_slot,
+  input  logic [ID_BITS-1:0]   trv_prim_id,
+  input  logic                 trv_prim_opaque,
+  input  logic                 trv_prim_last,
+  input  logic [95:0]          trv_prim_p0,
+  input  logic [95:0]          trv_prim_p1,
+  input  logic [31:0]          trv_prim_r0,
+  input  logic [31:0]          trv_prim_r1,
+
+  // Ray reads through the ray stage
+  output logic                 ray_read_valid,
+  output logic [SLOT_BITS-1:0] ray_read_slot,
+  input  logic [127:0]         ray_word0,
+  input  logic [127:0]         ray_word1,
+
+  // Issue token to the coefficient engine
+  output logic                 issue_valid,
+  output logic                 issue_test,
+  output logic                 issue_end,
+  output logic [SLOT_BITS-1:0] issue_end_slot,
+  output logic [SLOT_BITS-1:0] issue_slot,
+  output logic [ID_BITS-1:0]   issue_id,
+  output logic                 issue_opaque,
+  output logic [95:0]          issue_a,
+  output logic [95:0]          issue_b,
+  output logic [31:0]          issue_ra,
+  output logic [31:0]          issue_rb,
+  output logic [95:0]          issue_o,
+  output logic [95:0]          issue_d,
+  output logic [31:0]          issue_tmin,
+  output logic [31:0]          issue_tmax,
+
+  // Credit returned by the result queue
+  input  logic                 res_credit,
+
+  // Events and status
+  output logic                 event_test,
+  output logic                 fifo_empty,
+  output logic [6:0]           fifo_entries,
+  output logic                 idle,
+  output logic                 clock_request
+);
+
+  localparam int SLOT_COUNT_BITS = $clog2(INTERVAL);
+  localparam int INDEX_BITS = $clog2(FIFO_DEPTH);
+  localparam int CREDIT_BITS = $clog2(RESULT_QUEUE_DEPTH + 1);
+  localparam int TAG_BITS = SLOT_BITS + ID_BITS + 2;
+  localparam logic [SLOT_COUNT_BITS-1:0] LAST_SLOT = SLOT_COUNT_BITS'(INTERVAL - 1);
+  localparam logic [SLOT_COUNT_BITS-1:0] DECIDE_SLOT = SLOT_COUNT_BITS'(INTERVAL - 3);
+  localparam logic [INDEX_BITS:0] FULL_COUNT = (INDEX_BITS + 1)'(FIFO_DEPTH);
+  localparam logic [INDEX_BITS:0] NEAR_FULL_COUNT = (INDEX_BITS + 1)'(FIFO_DEPTH - 1);
+  localparam logic [CREDIT_BITS-1:0] ALL_CREDITS = CREDIT_BITS'(RESULT_QUEUE_DEPTH);
+
+  if (INTERVAL < 4) begin : g_interval_check
+    $error("the issue timing needs an interval of at least four cycles");
+  end
+
+  if (FIFO_DEPTH != 64) begin : g_depth_check
+    $error("the FIFO macros hold exactly 64 entries");
+  end
+
+  // Interval counter, free running on the ungated clock
+  logic [SLOT_COUNT_BITS-1:0] slot_q;
+
+  always_ff @(posedge core_clk) begin
+    if (rst || slot_q == LAST_SLOT) begin
+      slot_q <= '0;
+    end else begin
+      slot_q <= slot_q + 1'b1;
+    end
+  end
+
+  // State
+  logic ready_q;
+  logic [INDEX_BITS:0] entries_q;
+  logic [INDEX_BITS:0] write_pointer_q;
+  logic [INDEX_BITS:0] read_pointer_q;
+  logic head_valid_q;
+  logic [INDEX_BITS-1:0] head_index_q;
+  logic next_test_q;
+  logic next_end_q;
+  logic [SLOT_BITS-1:0] next_slot_q;
+  logic [ID_BITS-1:0] next_id_q;
+  logic next_opaque_q;
+  logic [INDEX_BITS-1:0] next_index_q;
+  logic [SLOT_BITS-1:0] next_end_slot_q;
+  logic cut_q;
+  logic ray_read_q;
+  logic transfer_q;
+  logic issue_valid_q;
+  logic issue_test_q;
+  logic issue_end_q;
+  logic [CREDIT_BITS-1:0] credit_q;
+
+  // FIFO head, shown on the tag macro's output
+  logic [TAG_BITS-1:0] tag_rdata;
+  logic [SLOT_BITS-1:0] head_slot;
+  logic [ID_BITS-1:0] head_id;
+  logic head_opaque;
+  logic head_last;
+
+  assign {head_last, head_opaque, head_id, head_slot} = tag_rdata;
+
+  // Moves into the next token. Nothing joins it in the cut cycle.
+  logic decide_slot;
+  logic test_free;
+  logic end_free;
+  logic move_test;
+  logic move_end;
+  logic head_move;
+  logic accept;
+  logic queue_empty;
+  logic bypass_open;
+  logic bypass_test;
+  logic bypass_end;
+  logic bypass;
+  logic queue_write;
+  logic data_write;
+  logic next_test_d;
+  logic next_end_d;
+
+  assign decide_slot = slot_q == DECIDE_SLOT;
+  assign test_free = !next_test_q | transfer_q;
+  assign end_free = !next_end_q | transfer_q;
+
+  assign move_test = head_valid_q & !head_last & test_free & !cut_q;
+  assign move_end = head_valid_q & head_last & end_free & !cut_q;
+  assign head_move = move_test | move_end;
+
+  assign accept = trv_prim_valid & ready_q;
+  assign queue_empty = (write_pointer_q == read_pointer_q) & !head_valid_q;
+  assign bypass_open = queue_empty & !cut_q;
+  assign bypass_test = accept & !trv_prim_last & bypass_open & test_free;
+  assign bypass_end = accept & trv_prim_last & bypass_open & end_free;
+  assign bypass = bypass_test | bypass_end;
+  assign queue_write = accept & !bypass;
+  assign data_write = accept & !trv_prim_last;
+
+  assign next_test_d = (next_test_q & !transfer_q) | move_test | bypass_test;
+  assign next_end_d = (next_end_q & !transfer_q) | move_end | bypass_end;
+
+  // Token cut
+  logic credit_ok;
+  logic cut_d;
+  logic ray_read_d;
+
+  assign credit_ok = credit_q != '0;
+  assign cut_d = decide_slot & credit_ok & (next_test_d | next_end_d);
+  assign ray_read_d = cut_d & next_test_d;
+
+  // FIFO occupancy. An entry is released when its token is cut, so a cut always releases one or
+  // two entries.
+  logic tag_read;
+  logic [INDEX_BITS:0] release_count;
+  logic full_d;
+
+  assign tag_read = (write_pointer_q != read_pointer_q) & (!head_valid_q | head_move);
+  assign release_count = cut_q ? (INDEX_BITS + 1)'(next_test_q) + (INDEX_BITS + 1)'(next_end_q)
+                               : '0;
+  assign full_d = !cut_q & ((entries_q == FULL_COUNT) | (entries_q == NEAR_FULL_COUNT & accept));
+
+  // The port's valid arrives late, so the counts are formed in advance and it only selects.
+  logic [INDEX_BITS:0] entries_kept;
+  logic [INDEX_BITS:0] entries_added;
+  logic [INDEX_BITS:0] write_pointer_next;
+  logic [INDEX_BITS:0] read_pointer_next;
+  logic [CREDIT_BITS-1:0] credit_kept;
+  logic [CREDIT_BITS-1:0] credit_taken;
+
+  assign entries_kept = entries_q - release_count;
+  assign entries_added = entries_q + (INDEX_BITS + 1)'(1) - release_count;
+  assign write_pointer_next = write_pointer_q + (INDEX_BITS + 1)'(1);
+  assign read_pointer_next = read_pointer_q + (INDEX_BITS + 1)'(1);
+  assign credit_kept = credit_q + CREDIT_BITS'(res_credit);
+  assign credit_taken = credit_q - CREDIT_BITS'(1) + CREDIT_BITS'(res_credit);
+
+  // Control registers. The operand RAM has one port, so the request port is not ready in the
+  // cycle of an operand read.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+      entries_q <= '0;
+      write_pointer_q <= '0;
+      read_pointer_q <= '0;
+      head_valid_q <= 1'b0;
+      next_test_q <= 1'b0;
+      next_end_q <= 1'b0;
+      cut_q <= 1'b0;
+      ray_read_q <= 1'b0;
+      transfer_q <= 1'b0;
+      issue_valid_q <= 1'b0;
+      issue_test_q <= 1'b0;
+      issue_end_q <= 1'b0;
+      credit_q <= ALL_CREDITS;
+    end else begin
+      ready_q <= !full_d & !ray_read_d;
+      entries_q <= accept ? entries_added : entries_kept;
+      write_pointer_q <= accept ? write_pointer_next : write_pointer_q;
+      read_pointer_q <= (tag_read | bypass) ? read_pointer_next : read_pointer_q;
+      head_valid_q <= tag_read | (head_valid_q & !head_move);
+      next_test_q <= next_test_d;
+      next_end_q <= next_end_d;
+      cut_q <= cut_d;
+      ray_read_q <= ray_read_d;
+      transfer_q <= cut_q;
+      issue_valid_q <= transfer_q;
+      if (transfer_q) begin
+        issue_test_q <= next_test_q;
+        issue_end_q <= next_end_q;
+      end
+      credit_q <= cut_d ? credit_taken : credit_kept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_read) begin
+      head_index_q <= read_pointer_q[INDEX_BITS-1:0];
+    end
+  end
+
+  // Next-token registers. While a part is free it loads every cycle from the FIFO head or the
+  // port, and its valid flag says whether the load counts.
+  always_ff @(posedge clk) begin
+    if (test_free) begin
+      if (head_valid_q) begin
+        next_slot_q <= head_slot;
+        next_id_q <= head_id;
+        next_opaque_q <= head_opaque;
+        next_index_q <= head_index_q;
+      end else begin
+        next_slot_q <= trv_prim_slot;
+        next_id_q <= trv_prim_id;
+        next_opaque_q <= trv_prim_opaque;
+        next_index_q <= write_pointer_q[INDEX_BITS-1:0];
+      end
+    end
+    if (end_free) begin
+      if (head_valid_q) begin
+        next_end_slot_q <= head_slot;
+      end else begin
+        next_end_slot_q <= trv_prim_slot;
+      end
+    end
+  end
+
+  // Issue registers, loaded from the operand and ray macro outputs on the cycle before slot 0 and
+  // held until the next issue
+  logic [255:0] prim_rdata;
+  logic [SLOT_BITS-1:0] issue_slot_q;
+  logic [ID_BITS-1:0] issue_id_q;
+  logic issue_opaque_q;
+  logic [SLOT_BITS-1:0] issue_end_slot_q;
+  logic [255:0] issue_operands_q;
+  logic [127:0] issue_ray0_q;
+  logic [127:0] issue_ray1_q;
+
+  always_ff @(posedge clk) begin
+    if (transfer_q) begin
+      issue_slot_q <= next_slot_q;
+      issue_id_q <= next_id_q;
+      issue_opaque_q <= next_opaque_q;
+      issue_end_slot_q <= next_end_slot_q;
+    end
+    if (transfer_q & next_test_q) begin
+      issue_operands_q <= prim_rdata;
+      issue_ray0_q <= ray_word0;
+      issue_ray1_q <= ray_word1;
+    end
+  end
+
+  assign issue_valid = issue_valid_q;
+  assign issue_test = issue_test_q;
+  assign issue_end = issue_end_q;
+  assign issue_end_slot = issue_end_slot_q;
+  assign issue_slot = issue_slot_q;
+  assign issue_id = issue_id_q;
+  assign issue_opaque = issue_opaque_q;
+  assign {issue_rb, issue_ra, issue_b, issue_a} = issue_operands_q;
+  assign issue_o = issue_ray0_q[95:0];
+  assign issue_d = {issue_ray1_q[63:0], issue_ray0_q[127:96]};
+  assign issue_tmin = issue_ray1_q[95:64];
+  assign issue_tmax = issue_ray1_q[127:96];
+
+  // FIFO macros. A bypassed request skips the tag store, but its operands are written like any
+  // other test's.
+  lss_rf_tag u_tag_rf (
+    .clk   (clk),
+    .ren   (tag_read),
+    .raddr (read_pointer_q[INDEX_BITS-1:0]),
+    .rdata (tag_rdata),
+    .wen   (queue_write),
+    .waddr (write_pointer_q[INDEX_BITS-1:0]),
+    .wdata ({trv_prim_last, trv_prim_opaque, trv_prim_id, trv_prim_slot})
+  );
+
+  lss_ram_prim u_prim_ram (
+    .clk     (clk),
+    .ce_in   (data_write | ray_read_q),
+    .we_in   (data_write),
+    .addr_in (ray_read_q ? next_index_q : write_pointer_q[INDEX_BITS-1:0]),
+    .wd_in   ({trv_prim_r1, trv_prim_r0, trv_prim_p1, trv_prim_p0}),
+    .rd_out  (prim_rdata)
+  );
+
+  // Outputs
+  assign trv_prim_ready = ready_q;
+  assign ray_read_valid = ray_read_q;
+  assign ray_read_slot = next_slot_q;
+  assign event_test = issue_valid_q & issue_test_q;
+  assign fifo_empty = entries_q == '0;
+  assign fifo_entries = 7'(entries_q);
+  assign idle = fifo_empty & !cut_q & !transfer_q & !issue_valid_q & credit_q == ALL_CREDITS;
+  assign clock_request = trv_prim_valid | !idle | !ready_q;
+
+endmodule
