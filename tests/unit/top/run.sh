@@ -10,7 +10,7 @@ sources="$root/rtl/lss_pkg.sv
 $(ls "$root"/rtl/*.sv | grep -v '/lss_pkg.sv$')
 $(ls "$root"/rtl/memory_models/*.v)
 $SMOKE_EXTRA
-$root/tests/unit/top/kit_cells.sv
+$root/tests/models/kit_cells.sv
 $root/tests/unit/top/top_smoke_tb.sv"
 
 # Verilator

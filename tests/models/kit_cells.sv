@@ -1,4 +1,4 @@
-// Behavioural models of the kit cells that the RTL instantiates, for the bring-up bench only
+// Behavioural models of the kit cells that the RTL instantiates, for our own simulations
 
 /* verilator lint_off DECLFILENAME */
 
