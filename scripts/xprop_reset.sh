@@ -1,0 +1,20 @@
+#!/bin/sh
+# Four-state reset simulation of the whole top in Icarus
+set -e
+root=$(cd "$(dirname "$0")/.." && pwd)
+out="$root/build/xprop"
+mkdir -p "$out"
+
+sources=$(python3 -c "import json; d = json.load(open('$root/design.json')); print(' '.join(d['files']))")
+models=$(ls "$root"/rtl/memory_models/*.v)
+
+cd "$root"
+iverilog -g2012 -s xprop_tb -o "$out/xprop.vvp" $sources $models \
+  tests/models/kit_cells.sv tests/xprop/xprop_tb.sv > "$out/build.log" 2>&1 || {
+  tail -n 20 "$out/build.log"
+  echo "XPROP FAIL: the bench does not build"
+  exit 1
+}
+timeout 600 vvp -n "$out/xprop.vvp" > "$out/run.log" 2>&1 || true
+tail -n 12 "$out/run.log"
+grep -q '^XPROP PASS' "$out/run.log"
