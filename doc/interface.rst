@@ -88,8 +88,11 @@ are both 1. The sender holds ``valid`` and its payload until the transfer. The b
 
 ``trv_upd_ready``, ``sm_hit_ready`` and ``sm_cand_ready`` may be held low by the outside for any
 number of cycles, but the outside must never make them wait for a ``ready`` output of the block.
-The block in turn keeps taking verdicts while any of them is held low, so that the SM can always
-drain its candidates.
+A verdict can need both ``trv_upd`` (an accepted candidate that wins) and ``sm_hit`` (the last
+verdict of an ended ray), so a verdict is processed only while neither output holds an item that
+the outside has not yet taken. One verdict can wait inside the block meanwhile, and
+``sm_verdict_ready`` stays low behind it. Candidates held back by ``sm_cand_ready`` never stop
+verdicts, so the SM can always drain its candidates once ``trv_upd`` and ``sm_hit`` are taken.
 
 Traversal port (west edge)
 --------------------------

@@ -318,7 +318,7 @@ module lss_prim_stage
   );
 
   // Outputs
-  assign trv_prim_ready = ready_q;
+  assign trv_prim_ready = ready_q & !rst;
   assign ray_read_valid = ray_read_q;
   assign ray_read_slot = next_slot_q;
   assign event_test = issue_valid_q & issue_test_q;

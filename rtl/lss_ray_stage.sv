@@ -39,7 +39,7 @@ module lss_ray_stage
   logic accept;
   logic init_valid_d;
 
-  assign sm_ray_ready = load_ready_q & !ray_read_valid;
+  assign sm_ray_ready = load_ready_q & !ray_read_valid & !rst;
   assign accept = sm_ray_valid & sm_ray_ready;
   assign init_valid_d = accept | (init_valid_q & !init_ready);
 
