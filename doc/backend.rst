@@ -65,7 +65,7 @@ A ray load is a single write of the whole entry and needs no read.
      - a win raises the pending count and goes to the any-hit queue, unless the end was seen, and
        a win at count 31 waits (see below)
    * - end marker
-     - ``sm_hit`` is empty and ``trv_upd`` holds no update of this slot
+     - its tag has been reached, ``sm_hit`` is empty and ``trv_upd`` holds no update of this slot
      - sets end seen, and with count 0 the entry goes out on ``sm_hit``
    * - verdict
      - ``trv_upd`` and ``sm_hit`` are both empty
@@ -76,8 +76,8 @@ A ray load is a single write of the whole entry and needs no read.
      - always (one cycle)
      - the entry is written as in the table above
 
-A test that misses needs no access. A result token can carry one test and one end marker (for any
-slot), and the test is handled first.
+Every result token carries one test, and a test that misses needs no access. End markers come
+from ``lss_prim_stage`` on a path of their own and wait in the end-marker queue (see below).
 
 Because each access reserves every output it may fill before it starts, an outcome never has to
 wait. The hit of a ray therefore leaves straight from the compare of the access that found end
@@ -108,6 +108,35 @@ hand. ``res_credit`` pulses for one cycle, one cycle after a token leaves the qu
 token is a register of its own and the others wait in a circular buffer behind it. A token leaves
 one cycle after the compare of its last access, so a token with a single test holds the head for
 three cycles and the port for two.
+
+End markers
+~~~~~~~~~~~
+
+An end marker arrives with ``end_valid`` and carries its slot and a tag, the number of tests that
+joined a token in ``lss_prim_stage`` before it, modulo 32 (see :doc:`frontend`). Markers wait in a
+4-entry queue without a ready. ``lss_prim_stage`` holds one credit per entry, and ``end_credit``
+pulses for one cycle after a marker leaves. The queue shifts down when its head leaves, so the
+head is always entry 0 and the port arbitration starts from flops.
+
+The unit counts the tokens that leave the result queue (``tokens_done``, 5 bits, wrapping). Tokens
+leave in issue order, so once the count has reached a marker's tag, every test of that marker's ray
+has been compared and its outcome written to the entry, ``trv_upd`` or the any-hit queue. Only then
+may the marker start its access. This is the ordering rule between a ray's tests and its end, and
+tokens never wait for markers.
+
+A marker is released when ``tokens_done`` minus its tag, taken modulo 32, has its sign bit clear.
+When a marker arrives, the count is at most 9 tokens behind its tag, so the difference always
+lies between -9 and 0 then, well inside the -16 to 15 that the sign reads correctly. The release
+is kept in a flag for every entry, because the count runs on past the tag while a released marker
+waits for ``sm_hit``, and after 16 more tokens the sign would read wrong. Each flag is updated from
+registers and only the flag of entry 0 reaches the arbitration, so the subtraction stays off the
+port's path.
+
+Take the requests test 5, test 7, last 5, last 7, test 9, with 20 tests counted before them. The
+tests become tokens 21, 22 and 23, and both markers arrive tagged 22, tens of cycles before token
+21 reaches the result queue. The marker of slot 5 is released when token 22 leaves the queue, its
+access sets end seen, and the hit of slot 5 goes out. The marker of slot 7 follows once that hit
+has been taken from ``sm_hit``. Token 23 does not wait for either marker.
 
 Verdicts
 ~~~~~~~~
@@ -154,7 +183,8 @@ The port serves, in this order:
 #. the write of an access in its compare cycle,
 #. a ray load, unless the previous free cycle also went to a ray load while an access was waiting,
 #. a verdict whose outputs are empty,
-#. the head token's test, then its end marker.
+#. the head token's test,
+#. the released end marker at the head of the end-marker queue.
 
 A ray load waits at most two cycles (one access's read and write), so it is written long before
 any test of the new ray can arrive. A verdict waits only for ``trv_upd`` and ``sm_hit`` to empty
@@ -163,8 +193,9 @@ so a candidate waiting at the pending limit never blocks a verdict. Tokens wait 
 but the SM can only answer candidates it has been given, at most 31 per slot and 128 queued, so
 that wait is bounded as long as the SM sends one verdict for each candidate.
 
-The unit cannot deadlock. A token waits for ``trv_upd``, ``sm_hit`` or any-hit space, or for a
-verdict at the pending limit. A verdict waits only for ``trv_upd`` and ``sm_hit``. The outside
+The unit cannot deadlock. A token waits for ``trv_upd`` or any-hit space, or for a verdict at the
+pending limit. An end marker waits for tokens that are already issued, and for ``trv_upd`` and
+``sm_hit``. A verdict waits only for ``trv_upd`` and ``sm_hit``. The outside
 drains ``trv_upd``, ``sm_hit`` and ``sm_cand`` without waiting on any ready output of the block,
 and the SM answers the candidates it drains, so every wait ends.
 
@@ -182,6 +213,9 @@ Ordering rules
    * - a verdict against a test of the same slot
      - the order is free, because either access sees the other's result and the final record is
        the same
+   * - an end marker against the tests of its ray
+     - the marker starts only after the result queue has passed its tag, so every test of the ray
+       has been compared and written before end seen is set, even when the marker arrives first
    * - the end marker against pending candidates
      - end seen is written and the hit waits for the verdict that brings the count to 0, which
        sends it (an accepting verdict can still win but sends no update)
@@ -201,23 +235,27 @@ Timing of one access
 ~~~~~~~~~~~~~~~~~~~~
 
 With the port free and the outputs empty, a token presented with ``res_valid`` in cycle c is read
-in cycle c+1 and compared in c+2. An update or a hit is then offered from cycle c+3, and a
-candidate reaches ``sm_cand`` in cycle c+6 after passing the staging register and the macros. A
-token that carries a test and an end marker offers its hit from cycle c+5.
+in cycle c+1 and compared in c+2. An update is then offered from cycle c+3, and a candidate
+reaches ``sm_cand`` in cycle c+6 after passing the staging register and the macros. The token
+leaves the queue in cycle c+3. An end marker that is already released when it arrives is read,
+compared and offers its hit on the same cycles as a token. A marker that waits for its tag is
+released two cycles after the token that reaches the tag leaves, so the hit of a ray whose last
+test is presented in cycle c is offered from cycle c+7, or from c+5 when that test misses.
 
 Reset and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The unit uses the synchronised core reset. While it is asserted ``init_ready`` and
-``sm_verdict_ready`` are 0, every ``valid`` output is 0, and the result queue, the verdict
-register, the any-hit queue and every held output are emptied. The macros keep their contents,
-which mean nothing until each slot is loaded again.
+``sm_verdict_ready`` are 0, every ``valid`` output is 0, and the result queue, the end-marker
+queue, the token count, the verdict register, the any-hit queue and every held output are emptied.
+The macros keep their contents, which mean nothing until each slot is loaded again.
 
 ``clock_request`` asks for the unit's clock while anything is queued, held or in progress, while
-``res_valid``, ``init_valid`` or ``sm_verdict_valid`` is offered, and while an event or credit
-pulse is high, so that the pulse is cleared on the next edge instead of being frozen by the gate.
-``idle`` is 1 when the result queue, the verdict register, the port, both outputs and the any-hit
-queue are empty.
+``res_valid``, ``end_valid``, ``init_valid`` or ``sm_verdict_valid`` is offered, and while an event
+or credit pulse is high, so that the pulse is cleared on the next edge instead of being frozen by
+the gate. Because a queued end marker keeps the clock running, its release flag is updated in
+every cycle. ``idle`` is 1 when the result queue, the end-marker queue, the verdict register, the
+port, both outputs and the any-hit queue are empty.
 
 Events
 ~~~~~~
@@ -351,27 +389,37 @@ Verification and timing
 -----------------------
 
 Two unit testbenches cover these units (``tests/unit/hit_record/run.sh``). The hit-record bench
-drives result tokens, ray loads and verdicts under back-pressure on every output. The unit runs
-on a model of its clock gate, driven by ``clock_request``. A scoreboard checks the final hit of
-every ray against the nearest of its opaque hits and accepted candidates, and checks every update
-against the hits of the ray in flight on that slot. Every candidate is traced back to its ray,
-and the count outstanding is checked on every transfer. The bench also checks the hold-until-transfer
-rule on every output, that a hit and an update of one slot are never offered together, and the
-credits and event pulses. Its runs include 40 non-opaque hits on one ray with ``sm_cand_ready``
-held low, then the slot loaded again, and ``trv_upd_ready`` held low across the end of a ray,
-then the slot loaded again. They also hold each output low for 4,000 cycles with candidates
-outstanding, send verdicts to slots with nothing pending, and reset the core in the middle of
-traffic. The register bench checks every register, unmapped and read-only accesses, strobes, both
-orders of write address and data, back-to-back accesses and long ``bready`` and ``rready`` waits.
-It checks each counter read exactly against the rule above and resets each domain alone in the
-middle of traffic.
+drives result tokens, end markers, ray loads and verdicts under back-pressure on every output.
+Tokens reach ``res_valid`` some cycles after they are built, in order, as if they had passed the
+datapath, while a ray's end marker is sent as soon as its last test is built, tagged and within its
+credits as ``lss_prim_stage`` would send it. The unit runs on a model of its clock gate, driven by
+``clock_request``. A scoreboard checks the final hit of every ray against the nearest of its opaque
+hits and accepted candidates, and checks every update against the hits of the ray in flight on that
+slot. Every candidate is traced back to its ray, and the count outstanding is checked on every
+transfer. The bench also checks the hold-until-transfer rule on every output, that a hit and an
+update of one slot are never offered together, that no ray returns before every one of its result
+tokens has left the queue, and the credits of both queues and the event pulses. Its runs include 40
+non-opaque hits on one ray with ``sm_cand_ready`` held low, then the slot loaded again, and
+``trv_upd_ready`` held low across the end of a ray, then the slot loaded again. They also hold each
+output low for 4,000 cycles with candidates outstanding, send verdicts to slots with nothing
+pending, and reset the core in the middle of traffic. Two runs are aimed at the end markers. In the
+first, tokens take 40 to 45 cycles, so each marker arrives long before its ray's results, and the
+nearest hit of every ray is its last test. In the second, eight ended rays release their markers
+back to back while ``sm_hit_ready`` is low, so the end-marker queue fills and the other markers wait
+for credits. A ray of 60 tests meanwhile passes more than 32 tokens by the waiting markers, a full
+wrap of the count. The bench fails when markers are processed without waiting for their tags, when
+the release flag is not kept, or when an end credit is returned on arrival instead of on departure.
+The register bench checks every register, unmapped and read-only accesses, strobes, both orders of
+write address and data, back-to-back accesses and long ``bready`` and ``rready`` waits. It checks
+each counter read exactly against the rule above and resets each domain alone in the middle of
+traffic.
 
 Synthesis was run with Yosys (``abc -D 1250``) on the ASAP7 RVT libraries at SS, and timing with
-OpenSTA at 1,250 ps with 38 ps of uncertainty. The macros were timed from their typical-only
-views with a 10% derate, so the figures below are estimates. They have no wires and no clock
-tree. The repaired figures follow OpenROAD's fanout and setup repair without placement, asked for
-150 ps of margin, which upsized six cells and cloned five in the hit record. Asked for no margin
-it stops at +46 ps, on ``sm_cand_ready`` (600 ps into the cycle) driving the candidate buffer.
+OpenSTA at 1,250 ps with 38 ps of uncertainty. The macros were timed from their typical-only views
+with a 10% derate, so the figures below are estimates. They have no wires and no clock tree. The
+repaired figures follow OpenROAD's fanout and setup repair without placement, asked for 150 ps of
+margin, which resized 18 cells, cloned eight and inserted one buffer in the hit record. The worst
+path after repair runs from ``sm_cand_ready`` (600 ps into the cycle) to the candidate buffer.
 
 .. list-table::
    :header-rows: 1
@@ -380,21 +428,23 @@ it stops at +46 ps, on ``sm_cand_ready`` (600 ps into the cycle) driving the can
      - ``lss_hit_record``
      - ``lss_axi_regs``
    * - cells (flip-flops)
-     - 5,013 (1,129)
+     - 4,896 (1,122)
      - 1,269 (277)
    * - cell area
-     - 760 um2
+     - 757 um2
      - 198 um2
    * - worst slack, synthesis netlist
-     - -293 ps (unbuffered fanout of a pointer)
+     - -250 ps (unbuffered fanout of the compare result)
      - +141 ps (unbuffered ``core_rst``)
    * - worst slack after repair
-     - +147 ps
+     - +154 ps
      - +757 ps
    * - compare loop, macro to macro, after repair
-     - +237 ps (arrival 925 ps, required 1,162 ps)
+     - +176 ps (arrival 986 ps, required 1,162 ps)
      -
 
-The hit record is about twice the 2,500 cells of the plan. The 8-entry result queue alone holds
-616 of its flip-flops, each with a load multiplexer, and the candidate and verdict buffers add
-about 260 more.
+The hit record is about twice the 2,500 cells of the plan. The 8-entry result queue alone holds 544
+of its flip-flops, each with a load multiplexer, and the candidate and verdict buffers add about 260
+more. The end-marker path (queue, token count and credit pulse) takes 66. The compare loop's slack
+depends on how the compare is mapped, and this flow has given it from +176 ps to +237 ps on the same
+loop logic.

@@ -2,7 +2,8 @@ Front end, clocks and resets
 ============================
 
 The front end takes primitive requests from the traversal unit and ray loads from the SM, and
-hands the coefficient engine one issue token per test interval. It also holds the clock divider,
+hands the coefficient engine one issue token per test interval. End-of-ray requests skip the
+engine and go straight to the hit record on a path of their own. It also holds the clock divider,
 the two reset synchronisers and the unit clock gates. The units are ``lss_prim_stage`` and
 ``lss_ray_stage``, and the top level ``whistler_lss`` wires them to the datapath, the hit record
 and the AXI registers.
@@ -49,12 +50,12 @@ Every other register uses a synchronous, active-high reset from the synchroniser
      - ``axi_clk``
      - ``axi_reset``
 
-A core reset clears the primitive FIFO, the token being built, the credit count and the interval
-counter, and a request held in the FIFO is lost. ``trv_prim_ready`` and ``sm_ray_ready`` are low
-while ``core_reset`` is asserted and in the first cycle after it falls. The AXI domain and
-``axi_clk`` keep running. An AXI reset alone leaves the front end untouched. While both inputs are
-held, ``axi_clk`` is stopped, so the AXI registers take their reset on the first ``axi_clk`` edge
-after release, which comes while ``axi_reset`` is still asserted.
+A core reset clears the primitive FIFO, the token being built, both credit counts, the test count
+and the interval counter, and a request held in the FIFO is lost. ``trv_prim_ready`` and
+``sm_ray_ready`` are low while ``core_reset`` is asserted and in the first cycle after it falls. The
+AXI domain and ``axi_clk`` keep running. An AXI reset alone leaves the front end untouched. While
+both inputs are held, ``axi_clk`` is stopped, so the AXI registers take their reset on the first
+``axi_clk`` edge after release, which comes while ``axi_reset`` is still asserted.
 
 Clock gates
 -----------
@@ -90,8 +91,9 @@ valids, never from a deep cone.
      - the AXI slave's request
 
 The prim stage is not idle while the FIFO holds a request, a token is being cut or issued, or a
-result-queue credit is out. It therefore keeps its clock until the last token has left the result
-queue, and it can always count the returning credits. Its interval counter is the one exception,
+result-queue or end-queue credit is out. It therefore keeps its clock until the last token and the
+last end marker have left their queues in the hit record, and it can always count the returning
+credits. Its interval counter is the one exception,
 because it runs on the ungated ``core_clk`` to stay free running.
 
 Each macro clock pin hangs on the gate of the unit that owns the macro, with ``rclk`` and ``wclk``
@@ -103,24 +105,76 @@ gate through ``ray_read_valid``).
 Primitive FIFO
 --------------
 
-Every accepted request takes a primitive FIFO entry in its acceptance cycle and keeps it until its
-token is issued. The FIFO has 64 entries on two macros at one index: the operand RAM
-(``u_prim_ram``) holds ``a``, ``b``, ``ra`` and ``rb`` of a test, and the tag register file
-(``u_tag_rf``) holds slot, ID, opaque and last. An end-of-ray request takes an entry but writes no
-operands. ``trv_prim_ready`` is low when the FIFO holds 64 entries, during core reset, and in the
-cycle in which a test's operands are read (the operand RAM has one port).
+Every accepted request takes a primitive FIFO entry in its acceptance cycle. The FIFO has 64
+entries on two macros at one index: the operand RAM (``u_prim_ram``) holds ``a``, ``b``, ``ra``
+and ``rb`` of a test, and the tag register file (``u_tag_rf``) holds slot, ID, opaque and last. An
+end-of-ray request takes an entry but writes no operands. ``trv_prim_ready`` is low when the FIFO
+holds 64 entries, during core reset, and in the cycle in which a test's operands are read (the
+operand RAM has one port).
 
-The next token is built from the oldest requests. It takes at most one test and at most one end
-marker, in arrival order, except that a test may join a token that already holds an end marker.
-Within a token the test is ordered before the end marker, so a ray's tests reach the hit record
-ahead of its end. The common case of a ray's last test followed by its end of ray becomes one
-token. For example, with all five waiting, the requests test 5, test 5, last 5, last 7, test 9
-become the tokens {test 5}, {test 5, end 5} and {test 9, end 7}.
+Requests leave the FIFO head in arrival order, one per cycle at most. A test moves into the next
+token, which holds exactly one test, as soon as the token is free. An end marker leaves the head in
+any cycle in which an end-queue credit is free and goes to the hit record on the end-marker path.
+It takes no token, so it never costs an issue interval. For example, with all five waiting,
+the requests test 5, test 7, last 5, last 7, test 9 become the tokens {test 5}, {test 7} and
+{test 9} in three consecutive intervals, and the two end markers leave in the cycles after test 7
+has joined its token.
 
-Requests normally reach the token from the tag macro's output, which always shows the oldest
-waiting request. When nothing is waiting, the request goes into the token straight from the port in
-its acceptance cycle, which is the bypass. Its operands are still written into the operand RAM,
-and the tag write is skipped.
+Requests normally reach the head from the tag macro's output, which always shows the oldest waiting
+request. When nothing is waiting, a test goes into the token straight from the port in its
+acceptance cycle, which is the bypass. Its operands are still written into the operand RAM, and the
+tag write is skipped. End markers always pass through the tag macro.
+
+A test's entry is freed when its token is cut, and an end marker's entry when the marker leaves the
+head. The entries are reused in order, though, so an end marker that leaves while an older test
+still waits in the next token keeps its entry until that test is cut. Otherwise the next request
+could be written over the test's operands before they are read.
+
+End-marker path
+---------------
+
+Every test is numbered as it joins a token, and an end marker is tagged with the count of tests that
+joined before it (``end_tag``, modulo 32). Requests of a ray come in order, so each of the ray's
+tests has a number up to the tag. The hit record counts the tokens that leave its result queue and
+processes the marker only once that count has reached the tag (see :doc:`backend`). A marker may
+therefore wait for a few tests of other rays that arrived before it, which delays its hit by a few
+cycles and costs no throughput.
+
+The prim stage holds one credit for each of the four entries of the hit record's end-marker queue,
+sends a marker only with a credit in hand, and gets the credit back with ``end_credit``. While no
+credit is free, the marker stays at the FIFO head and the requests behind it wait.
+
+.. list-table:: End-marker path
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - width
+     - meaning
+   * - ``end_valid``
+     - to the hit record
+     - 1
+     - a marker, high for one cycle, from a register
+   * - ``end_slot``
+     - to the hit record
+     - 8
+     - ray slot of the marker
+   * - ``end_tag``
+     - to the hit record
+     - 5
+     - tests that joined a token before the marker, modulo 32
+   * - ``end_credit``
+     - from the hit record
+     - 1
+     - a marker has left the end-marker queue
+
+The tag width follows from the most tests that can be numbered and not yet counted by the hit
+record when a marker arrives there. That is one test in the next token plus one for each of the
+``RESULT_QUEUE_DEPTH`` (8) result-queue credits, so 9. The hit record reads the difference of the
+two counts by its sign, so the count needs ``clog2(RESULT_QUEUE_DEPTH + 2) + 1`` bits (5), which
+reads differences from -16 to 15 and leaves a margin of 7 tests. The marker takes two cycles from
+the FIFO head to the end-marker queue, while the next test needs more than 40 cycles to reach the
+result queue, so the hit record's count is never past the tag when the marker arrives.
 
 Issue timing
 ------------
@@ -134,8 +188,8 @@ cycles lead up to it.
    * - slot
      - step
    * - ``INTERVAL - 3``
-     - The token is decided. It goes ahead if it holds a request and a result-queue credit is
-       free, and one credit is taken.
+     - The token is decided. It goes ahead if it holds a test and a result-queue credit is free,
+       and one credit is taken.
    * - ``INTERVAL - 2``
      - Cut. The token takes no new request, and the test's operands and ray are read from the
        operand RAM and both ray RAMs.
@@ -159,9 +213,6 @@ loses a result.
    * - ``issue_valid``
      - 1
      - token present, high in slot 0 only
-   * - ``issue_test``
-     - 1
-     - a test is present
    * - ``issue_slot``, ``issue_id``, ``issue_opaque``
      - 8, 24, 1
      - the test's tag
@@ -171,9 +222,6 @@ loses a result.
    * - ``issue_o``, ``issue_d``, ``issue_tmin``, ``issue_tmax``
      - 96, 96, 32, 32
      - the ray of ``issue_slot``
-   * - ``issue_end``, ``issue_end_slot``
-     - 1, 8
-     - an end marker is present, ordered after the test
 
 Front-end latency
 -----------------
@@ -231,15 +279,19 @@ A request that misses the decide slot waits for the next one. The front end ther
      - 12
      - 11
 
-With the FIFO backed up, one token leaves every interval. The request at the FIFO head joins the
-next token on the same edge as the transfer, so the FIFO path never limits the rate.
+With the FIFO backed up, one token leaves every interval. The test at the FIFO head joins the next
+token on the same edge as the transfer, and end markers in between leave on their own path, so the
+FIFO path never limits the rate. An end marker still holds a FIFO entry from its acceptance until it
+leaves the head, though. While the FIFO is full, the port takes one request for each freed entry,
+so a marker accepted then takes the place of a test at the port, and that place is made up only
+when the marker reaches the head.
 
 Ray stage
 ---------
 
 A ray load is written into both ray RAMs in the cycle in which it is accepted, and the prim stage's
 ray reads share the same single port. A read has priority, so ``sm_ray_ready`` is low in the cut
-cycle of every token that holds a test. Because a load is written at acceptance, any read that
+cycle of every token. Because a load is written at acceptance, any read that
 follows it sees the new ray. ``sm_ray_ready`` is also low during core reset and while the hit record
 initialisation of the previous load is still held.
 
@@ -275,7 +327,8 @@ behind it.
 Status and events
 -----------------
 
-``event_test`` pulses in slot 0 for every issued test. ``fifo_entries`` counts the requests
-accepted and not yet issued (0 to 64), and ``fifo_empty`` is set when it is zero. The STATUS bit
+``event_test`` pulses in slot 0 for every issued token, each of which holds one test.
+``fifo_entries`` counts the FIFO entries in use (0 to 64), and ``fifo_empty`` is set when it is
+zero. The STATUS bit
 "pipeline idle" is the prim stage's idle (nothing queued, nothing in issue, every credit home) ANDed
 with the hit record's.

@@ -178,8 +178,8 @@ Copies and selects
 
 The long-lived values set the register count: ``tmin`` and the input check are kept until the final
 cycle, and ``m3``, ``d2``, ``m2`` and ``u`` are read in root selection about 20 to 30 cycles after
-they appear. The token tag (test, end marker, end slot, ray slot, ID, opaque) rides in a chain of
-its own that shifts in slot 0.
+they appear. The token tag (ray slot, ID, opaque) rides in a chain of its own that shifts in
+slot 0.
 
 .. list-table::
    :header-rows: 1
@@ -189,9 +189,9 @@ its own that shifts in slot 0.
      - LANES = 3
      - LANES = 4
    * - copy and tag register bits
-     - 1743
-     - 2048
-     - 2492
+     - 1713
+     - 2008
+     - 2432
    * - operand select inputs beyond the first, all FMAs and the recip
      - 101
      - 105
@@ -265,19 +265,11 @@ with four).
    * - ``issue_valid``
      - in
      - 1
-     - issue token present, only in slot 0
-   * - ``issue_test``, ``issue_end``
+     - issue token present, only in slot 0, and every token carries one test
+   * - ``issue_slot``, ``issue_id``, ``issue_opaque``
      - in
-     - 1, 1
-     - the token carries a test, an end-of-ray marker, or both
-   * - ``issue_end_slot``, ``issue_slot``
-     - in
-     - 8, 8
-     - ray slot of the end marker and of the test
-   * - ``issue_id``, ``issue_opaque``
-     - in
-     - 24, 1
-     - primitive ID and opaque flag
+     - 8, 24, 1
+     - ray slot, primitive ID and opaque flag
    * - ``issue_a``, ``issue_b``, ``issue_o``, ``issue_d``
      - in
      - 96 each
@@ -290,9 +282,9 @@ with four).
      - out
      - 1
      - result token, one cycle
-   * - ``res_test``, ``res_end``, ``res_end_slot``, ``res_slot``, ``res_id``, ``res_opaque``
+   * - ``res_slot``, ``res_id``, ``res_opaque``
      - out
-     - 1, 1, 8, 8, 24, 1
+     - 8, 24, 1
      - the token's tag, as issued
    * - ``res_hit``
      - out
@@ -301,8 +293,8 @@ with four).
    * - ``res_t``, ``res_kind``
      - out
      - 32, 2
-     - ``tf`` and kind of the chosen root, before the ``tmin`` test; 0 when no root was chosen,
-       an input is unusable or the token has no test
+     - ``tf`` and kind of the chosen root, before the ``tmin`` test; 0 when no root was chosen or
+       an input is unusable
    * - ``coef_clock_request``, ``disc_clock_request``, ``recip_clock_request``,
        ``root_clock_request``
      - out

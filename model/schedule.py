@@ -165,8 +165,8 @@ for name in FLAGS:
 # Result token, formed from these values in the final cycle
 FINAL = ["y", "tf_cone", "tf_cap", "d2", "tmin", "h_flags", "t_nan", "cap_kind", "bad"]
 
-# Tag that rides with the test: test, end, end slot, slot, id, opaque
-TAG_WIDTH = 1 + 1 + 8 + 8 + 24 + 1
+# Tag that rides with the test: slot, id, opaque
+TAG_WIDTH = 8 + 24 + 1
 
 VALUE = {entry["name"]: entry for entry in VALUES}
 VALUE_INDEX = {entry["name"]: index for index, entry in enumerate(VALUES)}

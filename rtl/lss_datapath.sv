@@ -17,9 +17,6 @@ module lss_datapath
 
   // Issue token, in slot 0
   input  logic                 issue_valid,
-  input  logic                 issue_test,
-  input  logic                 issue_end,
-  input  logic [SLOT_BITS-1:0] issue_end_slot,
   input  logic [SLOT_BITS-1:0] issue_slot,
   input  logic [ID_BITS-1:0]   issue_id,
   input  logic                 issue_opaque,
@@ -34,15 +31,12 @@ module lss_datapath
 
   // Result token
   output logic                 res_valid,
-  output logic                 res_test,
   output logic [SLOT_BITS-1:0] res_slot,
   output logic [ID_BITS-1:0]   res_id,
   output logic                 res_opaque,
   output logic                 res_hit,
   output logic [31:0]          res_t,
   output logic [1:0]           res_kind,
-  output logic                 res_end,
-  output logic [SLOT_BITS-1:0] res_end_slot,
 
   // Clock requests of the unit gates
   output logic                 coef_clock_request,
@@ -60,7 +54,6 @@ module lss_datapath
     .clk                 (root_clk),
     .rst                 (rst),
     .issue_valid         (issue_valid),
-    .issue_test          (issue_test),
     .interval_slot       (interval_slot),
     .interval_next_slot  (interval_next_slot),
     .test_live           (test_live),
@@ -129,9 +122,6 @@ module lss_datapath
     .interval_slot      (interval_slot),
     .interval_next_slot (interval_next_slot),
     .issue_valid        (issue_valid),
-    .issue_test         (issue_test),
-    .issue_end          (issue_end),
-    .issue_end_slot     (issue_end_slot),
     .issue_slot         (issue_slot),
     .issue_id           (issue_id),
     .issue_opaque       (issue_opaque),
@@ -146,15 +136,12 @@ module lss_datapath
     .taps               (taps),
     .root_taps          (root_taps),
     .res_valid          (res_valid),
-    .res_test           (res_test),
     .res_slot           (res_slot),
     .res_id             (res_id),
     .res_opaque         (res_opaque),
     .res_hit            (res_hit),
     .res_t              (res_t),
-    .res_kind           (res_kind),
-    .res_end            (res_end),
-    .res_end_slot       (res_end_slot)
+    .res_kind           (res_kind)
   );
 
 endmodule

@@ -11,7 +11,6 @@ module lss_datapath_control
   input  logic                     clk,
   input  logic                     rst,
   input  logic                     issue_valid,
-  input  logic                     issue_test,
 
   output logic [INTERVAL_BITS-1:0] interval_slot,
   output logic [INTERVAL_BITS-1:0] interval_next_slot,
@@ -24,10 +23,6 @@ module lss_datapath_control
 );
 
   localparam logic [INTERVAL_BITS-1:0] LAST_SLOT = INTERVAL_BITS'(INTERVAL - 1);
-
-  logic issue_new_test;
-
-  assign issue_new_test = issue_valid & issue_test;
 
   // Phase
   logic [INTERVAL_BITS-1:0] slot_q;
@@ -56,37 +51,30 @@ module lss_datapath_control
 
   assign interval_slot = slot_q;
 
-  // Tokens by age, bit k issued k intervals before the current one (k - 1 in slot 0)
+  // Tests by age, bit k issued k intervals before the current one (k - 1 in slot 0)
   logic [AGES-1:0] test_age_q;
-  logic [AGES-1:0] token_age_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       test_age_q <= '0;
-      token_age_q <= '0;
     end else if (slot_zero) begin
-      test_age_q <= {test_age_q[AGES-2:0], issue_new_test};
-      token_age_q <= {token_age_q[AGES-2:0], issue_valid};
+      test_age_q <= {test_age_q[AGES-2:0], issue_valid};
     end
   end
 
-  assign test_live = slot_zero ? {test_age_q[AGES-2:0], issue_new_test} : test_age_q;
+  assign test_live = slot_zero ? {test_age_q[AGES-2:0], issue_valid} : test_age_q;
 
-  // Tokens in flight in the next cycle. A token issued next cycle is not known yet, so the
-  // issue itself opens the units that work in slot 0.
+  // Tests in flight in the next cycle. A test issued next cycle is not known yet, so the issue
+  // itself opens the units that work in slot 0.
   logic [AGES-1:0] test_next;
-  logic [AGES-1:0] token_next;
 
   always_comb begin
     if (slot_last) begin
       test_next = {test_age_q[AGES-2:0], 1'b0};
-      token_next = {token_age_q[AGES-2:0], 1'b0};
     end else if (slot_zero) begin
-      test_next = {test_age_q[AGES-2:0], issue_new_test};
-      token_next = {token_age_q[AGES-2:0], issue_valid};
+      test_next = {test_age_q[AGES-2:0], issue_valid};
     end else begin
       test_next = test_age_q;
-      token_next = token_age_q;
     end
   end
 
@@ -115,7 +103,7 @@ module lss_datapath_control
                                              window_last(UNIT_DISCRIMINANT));
   assign need[UNIT_RECIP] = in_window(test_next, next_slot, window_first(UNIT_RECIP),
                                       window_last(UNIT_RECIP));
-  assign need[UNIT_ROOT] = in_window(token_next, next_slot, window_first(UNIT_ROOT),
+  assign need[UNIT_ROOT] = in_window(test_next, next_slot, window_first(UNIT_ROOT),
                                      window_last(UNIT_ROOT));
 
   always_ff @(posedge clk) begin
@@ -124,7 +112,7 @@ module lss_datapath_control
     end
   end
 
-  assign request[UNIT_ENGINE] = enable_q[UNIT_ENGINE] | issue_new_test;
+  assign request[UNIT_ENGINE] = enable_q[UNIT_ENGINE] | issue_valid;
   assign request[UNIT_DISCRIMINANT] = enable_q[UNIT_DISCRIMINANT];
   assign request[UNIT_RECIP] = enable_q[UNIT_RECIP];
   assign request[UNIT_ROOT] = enable_q[UNIT_ROOT] | issue_valid;

@@ -1,27 +1,34 @@
 // Hit record: the nearest hit of every ray slot, with candidates, verdicts, updates and hit return.
 // Every access to a slot reads the entry in one cycle and, in the next, compares the candidate with
 // the registered word and writes the result back, and the single port starts nothing in between,
-// so two accesses of one slot never overlap. Sources are result tokens (queued, with credits back
-// to issue), verdicts (one-entry register) and ray initialisation (a single write). An access
-// starts only when every output it may fill is empty, so a held output stops only its own source.
+// so two accesses of one slot never overlap. Sources are result tokens and end markers (each
+// queued, with credits back to the prim stage), verdicts (one-entry register) and ray
+// initialisation (a single write). An access starts only when every output it may fill is empty,
+// so a held output stops only its own source.
 module lss_hit_record
   import lss_pkg::*;
-(
+#(
+  parameter int END_QUEUE_DEPTH = 4,
+  parameter int END_TAG_BITS = $clog2(RESULT_QUEUE_DEPTH + 2) + 1
+) (
   input  logic                 clk,
   input  logic                 rst,
 
   // Result tokens from root selection
   input  logic                 res_valid,
-  input  logic                 res_test,
   input  logic [SLOT_BITS-1:0] res_slot,
   input  logic [ID_BITS-1:0]   res_id,
   input  logic                 res_opaque,
   input  logic                 res_hit,
   input  logic [31:0]          res_t,
   input  logic [1:0]           res_kind,
-  input  logic                 res_end,
-  input  logic [SLOT_BITS-1:0] res_end_slot,
   output logic                 res_credit,
+
+  // End markers from lss_prim_stage
+  input  logic                    end_valid,
+  input  logic [SLOT_BITS-1:0]    end_slot,
+  input  logic [END_TAG_BITS-1:0] end_tag,
+  output logic                    end_credit,
 
   // Ray initialisation from lss_ray_stage
   input  logic                 init_valid,
@@ -74,24 +81,21 @@ module lss_hit_record
   output logic                 clock_request
 );
 
-  // Token word: {end_slot, end, kind, t, opaque, id, slot, test_hit}
-  localparam int TOKEN_BITS = 2 * SLOT_BITS + ID_BITS + 32 + 5;
+  // Token word: {kind, t, opaque, id, slot, hit}
+  localparam int TOKEN_BITS = SLOT_BITS + ID_BITS + 32 + 4;
 
   logic [TOKEN_BITS-1:0] token_word;
   logic [TOKEN_BITS-1:0] head_word;
   logic head_valid;
-  logic head_test_hit;
+  logic head_hit;
   logic [SLOT_BITS-1:0] head_slot;
   logic [ID_BITS-1:0] head_id;
   logic head_opaque;
   logic [31:0] head_t;
   logic [1:0] head_kind;
-  logic head_end;
-  logic [SLOT_BITS-1:0] head_end_slot;
   logic head_pop;
 
-  assign token_word = {res_end_slot, res_end, res_kind, res_t, res_opaque, res_id, res_slot,
-                       res_test & res_hit};
+  assign token_word = {res_kind, res_t, res_opaque, res_id, res_slot, res_hit};
 
   lss_result_queue #(
     .WIDTH (TOKEN_BITS),
@@ -107,8 +111,89 @@ module lss_hit_record
     .credit     (res_credit)
   );
 
-  assign {head_end_slot, head_end, head_kind, head_t, head_opaque, head_id, head_slot,
-          head_test_hit} = head_word;
+  assign {head_kind, head_t, head_opaque, head_id, head_slot, head_hit} = head_word;
+
+  // Tokens done, counted as they leave the queue
+  logic [END_TAG_BITS-1:0] tokens_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tokens_done <= '0;
+    end else begin
+      tokens_done <= tokens_done + END_TAG_BITS'(head_pop);
+    end
+  end
+
+  // End-marker queue, entry 0 at the head. A marker is released once tokens_done has reached its
+  // tag, read from the sign of the wrapped difference, which is safe because a marker arrives at
+  // most RESULT_QUEUE_DEPTH + 1 tokens ahead. The release is kept, because tokens_done runs on
+  // while a released marker waits for sm_hit.
+  if (END_QUEUE_DEPTH < 2) begin : g_end_depth_check
+    $error("the end-marker queue needs at least two entries");
+  end
+
+  if ((1 << (END_TAG_BITS - 1)) <= RESULT_QUEUE_DEPTH + 1) begin : g_end_tag_check
+    $error("the end-marker tag is too narrow for the tokens in flight");
+  end
+
+  logic [END_QUEUE_DEPTH-1:0] end_full;
+  logic [END_QUEUE_DEPTH-1:0] end_released;
+  logic [END_QUEUE_DEPTH-1:0][SLOT_BITS-1:0] end_slots;
+  logic [END_QUEUE_DEPTH-1:0][END_TAG_BITS-1:0] end_tags;
+  logic end_leave;
+
+  function automatic logic tag_reached(logic [END_TAG_BITS-1:0] done,
+                                       logic [END_TAG_BITS-1:0] tag);
+    logic [END_TAG_BITS-1:0] lead;
+    lead = done - tag;
+    return !lead[END_TAG_BITS-1];
+  endfunction
+
+  logic [END_QUEUE_DEPTH-1:0] released_now;
+  logic [END_QUEUE_DEPTH-1:0] kept_full;
+  logic [END_QUEUE_DEPTH-1:0] kept_released;
+  logic [END_QUEUE_DEPTH-1:0][SLOT_BITS-1:0] kept_slots;
+  logic [END_QUEUE_DEPTH-1:0][END_TAG_BITS-1:0] kept_tags;
+  logic [END_QUEUE_DEPTH-1:0] push_here;
+
+  for (genvar index = 0; index < END_QUEUE_DEPTH; index++) begin : g_end_release
+    assign released_now[index] = end_released[index] | tag_reached(tokens_done, end_tags[index]);
+  end
+
+  assign kept_full = end_leave ? end_full >> 1 : end_full;
+  assign kept_released = end_leave ? released_now >> 1 : released_now;
+  assign kept_slots = end_leave ? end_slots >> SLOT_BITS : end_slots;
+  assign kept_tags = end_leave ? end_tags >> END_TAG_BITS : end_tags;
+  assign push_here = end_valid ? ~kept_full & {kept_full[END_QUEUE_DEPTH-2:0], 1'b1} : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      end_full <= '0;
+      end_released <= '0;
+    end else begin
+      end_full <= kept_full | push_here;
+      for (int index = 0; index < END_QUEUE_DEPTH; index++) begin
+        end_released[index] <= push_here[index] ? tag_reached(tokens_done, end_tag)
+                                                : kept_released[index];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < END_QUEUE_DEPTH; index++) begin
+      end_slots[index] <= push_here[index] ? end_slot : kept_slots[index];
+      end_tags[index] <= push_here[index] ? end_tag : kept_tags[index];
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The prim stage holds one credit per entry, so a marker that finds no room is a credit error.
+  always @(posedge clk) begin
+    if (!rst && end_valid && kept_full[END_QUEUE_DEPTH-1]) begin
+      $error("lss_hit_record: end marker pushed into a full queue");
+    end
+  end
+`endif
 
   // Verdict register
   logic verdict_full;
@@ -154,7 +239,6 @@ module lss_hit_record
   logic hold;
   logic [SLOT_BITS-1:0] hold_slot;
   logic head_test_done;
-  logic head_end_done;
   logic last_was_init;
 
   // Requests for the port. Each access reserves the output it may fill before it starts: an
@@ -162,32 +246,32 @@ module lss_hit_record
   // marker or a verdict needs sm_hit empty. The end marker also waits while trv_upd holds an update
   // of its slot, so a returned hit is never followed by a stale update.
   logic head_needs_test;
-  logic head_needs_end;
-  logic token_test_go;
-  logic token_end_go;
+  logic test_go;
+  logic end_go;
   logic verdict_go;
   logic access_wanted;
   logic grant_init;
   logic grant_verdict;
-  logic grant_token;
+  logic grant_test;
+  logic grant_end;
 
-  assign head_needs_test = head_valid & head_test_hit & !head_test_done;
-  assign head_needs_end = head_valid & head_end & !head_end_done & !head_needs_test;
+  assign head_needs_test = head_valid & head_hit & !head_test_done;
 
-  assign token_test_go = head_needs_test & !hold & (head_opaque ? !update_full : !anyhit_full);
-  assign token_end_go = head_needs_end & !hit_full
-                        & !(update_full & (update_slot == head_end_slot));
+  assign test_go = head_needs_test & !hold & (head_opaque ? !update_full : !anyhit_full);
+  assign end_go = end_full[0] & end_released[0] & !hit_full
+                  & !(update_full & (update_slot == end_slots[0]));
   assign verdict_go = verdict_full & !update_full & !hit_full;
-  assign access_wanted = verdict_go | token_test_go | token_end_go;
+  assign access_wanted = verdict_go | test_go | end_go;
 
   // Port arbitration. The write cycle of an access owns the port. Otherwise a ray initialisation
-  // goes first unless the previous free cycle also went to one while an access was waiting, and a
-  // verdict goes ahead of a token, so candidates held at the pending limit never block verdicts.
+  // goes first unless the previous free cycle also went to one while an access was waiting, a
+  // verdict goes ahead of a test, so candidates held at the pending limit never block verdicts,
+  // and a test goes ahead of an end marker.
   assign init_ready = !rst & !compare_cycle & !(last_was_init & access_wanted);
   assign grant_init = init_valid & init_ready;
   assign grant_verdict = !rst & !compare_cycle & !grant_init & verdict_go;
-  assign grant_token = !rst & !compare_cycle & !grant_init & !verdict_go
-                       & (token_test_go | token_end_go);
+  assign grant_test = !rst & !compare_cycle & !grant_init & !verdict_go & test_go;
+  assign grant_end = !rst & !compare_cycle & !grant_init & !verdict_go & !test_go & end_go;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -205,10 +289,10 @@ module lss_hit_record
       op_verdict <= 1'b0;
       op_end <= 1'b0;
     end else begin
-      compare_cycle <= grant_verdict | grant_token;
-      op_test <= grant_token & token_test_go;
+      compare_cycle <= grant_verdict | grant_test | grant_end;
+      op_test <= grant_test;
       op_verdict <= grant_verdict;
-      op_end <= grant_token & token_end_go;
+      op_end <= grant_end;
     end
   end
 
@@ -226,7 +310,7 @@ module lss_hit_record
         op_opaque <= 1'b0;
         op_accept <= verdict_accept;
       end else begin
-        op_slot <= head_needs_test ? head_slot : head_end_slot;
+        op_slot <= test_go ? head_slot : end_slots[0];
         op_t <= head_t;
         op_t_zero <= (head_t[30:0] == '0);
         op_t_nan <= (&head_t[30:23]) & (|head_t[22:0]);
@@ -246,7 +330,7 @@ module lss_hit_record
   logic [63:0] ram_rd;
   logic [63:0] write_word;
 
-  assign ram_ce = compare_cycle | grant_init | grant_verdict | grant_token;
+  assign ram_ce = compare_cycle | grant_init | grant_verdict | grant_test | grant_end;
   assign ram_we = compare_cycle | grant_init;
 
   always_comb begin
@@ -256,10 +340,10 @@ module lss_hit_record
       ram_addr = init_slot;
     end else if (grant_verdict) begin
       ram_addr = verdict_slot;
-    end else if (head_needs_test) begin
+    end else if (test_go) begin
       ram_addr = head_slot;
     end else begin
-      ram_addr = head_end_slot;
+      ram_addr = end_slots[0];
     end
   end
 
@@ -355,21 +439,25 @@ module lss_hit_record
   assign write_word = {count_next, entry_end | op_end,
                        take ? {op_kind, op_id, op_t} : {entry_kind, entry_id, entry_t}};
 
-  // Head token progress. The compare only sets the done flags, and the token leaves on the next
-  // cycle, so the queue's load enables hang on flops and not on the compare.
-  assign head_pop = head_valid & (!head_test_hit | head_test_done) & (!head_end | head_end_done);
+  // Head token progress. The compare only sets the done flag, and the token leaves on the next
+  // cycle, so the queue's load enables hang on flops and not on the compare. An end marker leaves
+  // its queue in its compare cycle.
+  assign head_pop = head_valid & (!head_hit | head_test_done);
+  assign end_leave = compare_cycle & op_end;
 
   always_ff @(posedge clk) begin
     if (rst || head_pop) begin
       head_test_done <= 1'b0;
-      head_end_done <= 1'b0;
+    end else if (compare_cycle & op_test & !hold_now) begin
+      head_test_done <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      end_credit <= 1'b0;
     end else begin
-      if (compare_cycle & op_test & !hold_now) begin
-        head_test_done <= 1'b1;
-      end
-      if (compare_cycle & op_end) begin
-        head_end_done <= 1'b1;
-      end
+      end_credit <= end_leave;
     end
   end
 
@@ -495,11 +583,11 @@ module lss_hit_record
 
   // Status and clock request. The request stays up while an event or credit pulse is set, so the
   // pulse is cleared on the next edge instead of being frozen by the gate.
-  assign idle = !head_valid & !compare_cycle & !verdict_full & !update_full & !hit_full
-                & (anyhit_entries == '0);
+  assign idle = !head_valid & !end_full[0] & !compare_cycle & !verdict_full & !update_full
+                & !hit_full & (anyhit_entries == '0);
 
-  assign clock_request = !idle | res_valid | init_valid | sm_verdict_valid | res_credit
-                         | event_update | event_candidate | event_verdict | event_verdict_error
-                         | event_ray;
+  assign clock_request = !idle | res_valid | end_valid | init_valid | sm_verdict_valid | res_credit
+                         | end_credit | event_update | event_candidate | event_verdict
+                         | event_verdict_error | event_ray;
 
 endmodule

@@ -1,11 +1,15 @@
 // Primitive front end. Every accepted request holds a primitive FIFO entry (tag register file and
-// operand RAM) until its token is issued. The next token takes at most one test and one end marker
-// from the FIFO head, or straight from the port when nothing is waiting. It is decided against a
-// result-queue credit three cycles before slot 0, and its operands and ray are read in the next
-// cycle and registered at the macro pins as the issue token.
+// operand RAM) until it leaves. A test joins the next token from the FIFO head, or straight from
+// the port when nothing is waiting, and the token is decided against a result-queue credit three
+// cycles before slot 0 and read from the macros in the next cycle. An end marker leaves the head in
+// any cycle with an end-queue credit and goes straight to the hit record, tagged with the number of
+// tests taken into tokens before it.
 module lss_prim_stage
   import lss_pkg::*;
-(
+#(
+  parameter int END_QUEUE_DEPTH = 4,
+  parameter int END_TAG_BITS = $clog2(RESULT_QUEUE_DEPTH + 2) + 1
+) (
   input  logic                 clk,
   input  logic                 core_clk,
   input  logic                 rst,
@@ -30,9 +34,6 @@ module lss_prim_stage
 
   // Issue token to the coefficient engine
   output logic                 issue_valid,
-  output logic                 issue_test,
-  output logic                 issue_end,
-  output logic [SLOT_BITS-1:0] issue_end_slot,
   output logic [SLOT_BITS-1:0] issue_slot,
   output logic [ID_BITS-1:0]   issue_id,
   output logic                 issue_opaque,
@@ -47,6 +48,12 @@ module lss_prim_stage
 
   // Credit returned by the result queue
   input  logic                 res_credit,
+
+  // End markers to the hit record, with a credit back for each one that leaves its queue
+  output logic                    end_valid,
+  output logic [SLOT_BITS-1:0]    end_slot,
+  output logic [END_TAG_BITS-1:0] end_tag,
+  input  logic                    end_credit,
 
   // Events and status
   output logic                 event_test,
@@ -65,6 +72,8 @@ module lss_prim_stage
   localparam logic [INDEX_BITS:0] FULL_COUNT = (INDEX_BITS + 1)'(FIFO_DEPTH);
   localparam logic [INDEX_BITS:0] NEAR_FULL_COUNT = (INDEX_BITS + 1)'(FIFO_DEPTH - 1);
   localparam logic [CREDIT_BITS-1:0] ALL_CREDITS = CREDIT_BITS'(RESULT_QUEUE_DEPTH);
+  localparam int END_CREDIT_BITS = $clog2(END_QUEUE_DEPTH + 1);
+  localparam logic [END_CREDIT_BITS-1:0] ALL_END_CREDITS = END_CREDIT_BITS'(END_QUEUE_DEPTH);
 
   if (INTERVAL < 4) begin : g_interval_check
     $error("the issue timing needs an interval of at least four cycles");
@@ -93,19 +102,20 @@ module lss_prim_stage
   logic head_valid_q;
   logic [INDEX_BITS-1:0] head_index_q;
   logic next_test_q;
-  logic next_end_q;
   logic [SLOT_BITS-1:0] next_slot_q;
   logic [ID_BITS-1:0] next_id_q;
   logic next_opaque_q;
   logic [INDEX_BITS-1:0] next_index_q;
-  logic [SLOT_BITS-1:0] next_end_slot_q;
   logic cut_q;
-  logic ray_read_q;
   logic transfer_q;
   logic issue_valid_q;
-  logic issue_test_q;
-  logic issue_end_q;
   logic [CREDIT_BITS-1:0] credit_q;
+  logic [END_TAG_BITS-1:0] test_count_q;
+  logic end_valid_q;
+  logic [SLOT_BITS-1:0] end_slot_q;
+  logic [END_TAG_BITS-1:0] end_tag_q;
+  logic [END_CREDIT_BITS-1:0] end_credit_q;
+  logic [END_CREDIT_BITS-1:0] held_ends_q;
 
   // FIFO head, shown on the tag macro's output
   logic [TAG_BITS-1:0] tag_rdata;
@@ -116,63 +126,58 @@ module lss_prim_stage
 
   assign {head_last, head_opaque, head_id, head_slot} = tag_rdata;
 
-  // Moves into the next token. Nothing joins it in the cut cycle.
+  // Moves out of the FIFO head. A test waits for the next token to be free, and nothing joins the
+  // token between its cut and its transfer because the token is not free then.
   logic decide_slot;
   logic test_free;
-  logic end_free;
   logic move_test;
   logic move_end;
   logic head_move;
   logic accept;
   logic queue_empty;
-  logic bypass_open;
-  logic bypass_test;
-  logic bypass_end;
   logic bypass;
   logic queue_write;
   logic data_write;
   logic next_test_d;
-  logic next_end_d;
 
   assign decide_slot = slot_q == DECIDE_SLOT;
   assign test_free = !next_test_q | transfer_q;
-  assign end_free = !next_end_q | transfer_q;
 
-  assign move_test = head_valid_q & !head_last & test_free & !cut_q;
-  assign move_end = head_valid_q & head_last & end_free & !cut_q;
+  assign move_test = head_valid_q & !head_last & test_free;
+  assign move_end = head_valid_q & head_last & (end_credit_q != '0);
   assign head_move = move_test | move_end;
 
+  // End markers always pass through the FIFO, so only a test takes the bypass.
   assign accept = trv_prim_valid & ready_q;
   assign queue_empty = (write_pointer_q == read_pointer_q) & !head_valid_q;
-  assign bypass_open = queue_empty & !cut_q;
-  assign bypass_test = accept & !trv_prim_last & bypass_open & test_free;
-  assign bypass_end = accept & trv_prim_last & bypass_open & end_free;
-  assign bypass = bypass_test | bypass_end;
+  assign bypass = accept & !trv_prim_last & queue_empty & test_free;
   assign queue_write = accept & !bypass;
   assign data_write = accept & !trv_prim_last;
 
-  assign next_test_d = (next_test_q & !transfer_q) | move_test | bypass_test;
-  assign next_end_d = (next_end_q & !transfer_q) | move_end | bypass_end;
+  assign next_test_d = (next_test_q & !transfer_q) | move_test | bypass;
 
   // Token cut
-  logic credit_ok;
   logic cut_d;
-  logic ray_read_d;
 
-  assign credit_ok = credit_q != '0;
-  assign cut_d = decide_slot & credit_ok & (next_test_d | next_end_d);
-  assign ray_read_d = cut_d & next_test_d;
+  assign cut_d = decide_slot & (credit_q != '0) & next_test_d;
 
-  // FIFO occupancy. An entry is released when its token is cut, so a cut always releases one or
-  // two entries.
+  // FIFO occupancy. A test's entry is released when its token is cut and an end marker's when it
+  // leaves the head. Entries are reused in order, though, so a marker that leaves while an older
+  // test still waits in the next token is held, and its entry goes with that test's cut. Otherwise
+  // a new request could overwrite the test's operands before they are read.
+  logic older_test;
+  logic end_release;
   logic tag_read;
   logic [INDEX_BITS:0] release_count;
   logic full_d;
 
+  assign older_test = next_test_q & !cut_q & !transfer_q;
+  assign end_release = move_end & !older_test;
   assign tag_read = (write_pointer_q != read_pointer_q) & (!head_valid_q | head_move);
-  assign release_count = cut_q ? (INDEX_BITS + 1)'(next_test_q) + (INDEX_BITS + 1)'(next_end_q)
-                               : '0;
-  assign full_d = !cut_q & ((entries_q == FULL_COUNT) | (entries_q == NEAR_FULL_COUNT & accept));
+  assign release_count = (cut_q ? (INDEX_BITS + 1)'(1) + (INDEX_BITS + 1)'(held_ends_q) : '0)
+                         + (INDEX_BITS + 1)'(end_release);
+  assign full_d = !(cut_q | end_release)
+                  & ((entries_q == FULL_COUNT) | (entries_q == NEAR_FULL_COUNT & accept));
 
   // The port's valid arrives late, so the counts are formed in advance and it only selects.
   logic [INDEX_BITS:0] entries_kept;
@@ -186,8 +191,13 @@ module lss_prim_stage
   assign entries_added = entries_q + (INDEX_BITS + 1)'(1) - release_count;
   assign write_pointer_next = write_pointer_q + (INDEX_BITS + 1)'(1);
   assign read_pointer_next = read_pointer_q + (INDEX_BITS + 1)'(1);
+  logic [END_CREDIT_BITS-1:0] end_credit_kept;
+  logic [END_CREDIT_BITS-1:0] end_credit_taken;
+
   assign credit_kept = credit_q + CREDIT_BITS'(res_credit);
   assign credit_taken = credit_q - CREDIT_BITS'(1) + CREDIT_BITS'(res_credit);
+  assign end_credit_kept = end_credit_q + END_CREDIT_BITS'(end_credit);
+  assign end_credit_taken = end_credit_q - END_CREDIT_BITS'(1) + END_CREDIT_BITS'(end_credit);
 
   // Control registers. The operand RAM has one port, so the request port is not ready in the
   // cycle of an operand read.
@@ -199,32 +209,38 @@ module lss_prim_stage
       read_pointer_q <= '0;
       head_valid_q <= 1'b0;
       next_test_q <= 1'b0;
-      next_end_q <= 1'b0;
       cut_q <= 1'b0;
-      ray_read_q <= 1'b0;
       transfer_q <= 1'b0;
       issue_valid_q <= 1'b0;
-      issue_test_q <= 1'b0;
-      issue_end_q <= 1'b0;
       credit_q <= ALL_CREDITS;
+      test_count_q <= '0;
+      end_valid_q <= 1'b0;
+      end_credit_q <= ALL_END_CREDITS;
+      held_ends_q <= '0;
     end else begin
-      ready_q <= !full_d & !ray_read_d;
+      ready_q <= !full_d & !cut_d;
       entries_q <= accept ? entries_added : entries_kept;
       write_pointer_q <= accept ? write_pointer_next : write_pointer_q;
       read_pointer_q <= (tag_read | bypass) ? read_pointer_next : read_pointer_q;
       head_valid_q <= tag_read | (head_valid_q & !head_move);
       next_test_q <= next_test_d;
-      next_end_q <= next_end_d;
       cut_q <= cut_d;
-      ray_read_q <= ray_read_d;
       transfer_q <= cut_q;
       issue_valid_q <= transfer_q;
-      if (transfer_q) begin
-        issue_test_q <= next_test_q;
-        issue_end_q <= next_end_q;
-      end
       credit_q <= cut_d ? credit_taken : credit_kept;
+      test_count_q <= test_count_q + END_TAG_BITS'(move_test | bypass);
+      end_valid_q <= move_end;
+      end_credit_q <= move_end ? end_credit_taken : end_credit_kept;
+      held_ends_q <= (cut_q ? '0 : held_ends_q) + END_CREDIT_BITS'(move_end & older_test);
     end
+  end
+
+  // End-marker payload, loaded in every cycle and read only with end_valid. Tests are numbered as
+  // they join a token, so the tag counts every test ahead of the marker in the FIFO, including one
+  // still waiting in the next token.
+  always_ff @(posedge clk) begin
+    end_slot_q <= head_slot;
+    end_tag_q <= test_count_q;
   end
 
   always_ff @(posedge clk) begin
@@ -233,8 +249,8 @@ module lss_prim_stage
     end
   end
 
-  // Next-token registers. While a part is free it loads every cycle from the FIFO head or the
-  // port, and its valid flag says whether the load counts.
+  // Next-token registers. While the token is free they load every cycle from the FIFO head or the
+  // port, and next_test_q says whether the load counts.
   always_ff @(posedge clk) begin
     if (test_free) begin
       if (head_valid_q) begin
@@ -249,13 +265,6 @@ module lss_prim_stage
         next_index_q <= write_pointer_q[INDEX_BITS-1:0];
       end
     end
-    if (end_free) begin
-      if (head_valid_q) begin
-        next_end_slot_q <= head_slot;
-      end else begin
-        next_end_slot_q <= trv_prim_slot;
-      end
-    end
   end
 
   // Issue registers, loaded from the operand and ray macro outputs on the cycle before slot 0 and
@@ -264,7 +273,6 @@ module lss_prim_stage
   logic [SLOT_BITS-1:0] issue_slot_q;
   logic [ID_BITS-1:0] issue_id_q;
   logic issue_opaque_q;
-  logic [SLOT_BITS-1:0] issue_end_slot_q;
   logic [255:0] issue_operands_q;
   logic [127:0] issue_ray0_q;
   logic [127:0] issue_ray1_q;
@@ -274,9 +282,6 @@ module lss_prim_stage
       issue_slot_q <= next_slot_q;
       issue_id_q <= next_id_q;
       issue_opaque_q <= next_opaque_q;
-      issue_end_slot_q <= next_end_slot_q;
-    end
-    if (transfer_q & next_test_q) begin
       issue_operands_q <= prim_rdata;
       issue_ray0_q <= ray_word0;
       issue_ray1_q <= ray_word1;
@@ -284,9 +289,6 @@ module lss_prim_stage
   end
 
   assign issue_valid = issue_valid_q;
-  assign issue_test = issue_test_q;
-  assign issue_end = issue_end_q;
-  assign issue_end_slot = issue_end_slot_q;
   assign issue_slot = issue_slot_q;
   assign issue_id = issue_id_q;
   assign issue_opaque = issue_opaque_q;
@@ -310,21 +312,25 @@ module lss_prim_stage
 
   lss_ram_prim u_prim_ram (
     .clk     (clk),
-    .ce_in   (data_write | ray_read_q),
+    .ce_in   (data_write | cut_q),
     .we_in   (data_write),
-    .addr_in (ray_read_q ? next_index_q : write_pointer_q[INDEX_BITS-1:0]),
+    .addr_in (cut_q ? next_index_q : write_pointer_q[INDEX_BITS-1:0]),
     .wd_in   ({trv_prim_r1, trv_prim_r0, trv_prim_p1, trv_prim_p0}),
     .rd_out  (prim_rdata)
   );
 
   // Outputs
   assign trv_prim_ready = ready_q & !rst;
-  assign ray_read_valid = ray_read_q;
+  assign ray_read_valid = cut_q;
   assign ray_read_slot = next_slot_q;
-  assign event_test = issue_valid_q & issue_test_q;
+  assign end_valid = end_valid_q;
+  assign end_slot = end_slot_q;
+  assign end_tag = end_tag_q;
+  assign event_test = issue_valid_q;
   assign fifo_empty = entries_q == '0;
   assign fifo_entries = 7'(entries_q);
-  assign idle = fifo_empty & !cut_q & !transfer_q & !issue_valid_q & credit_q == ALL_CREDITS;
+  assign idle = fifo_empty & !cut_q & !transfer_q & !issue_valid_q & credit_q == ALL_CREDITS
+                & end_credit_q == ALL_END_CREDITS;
   assign clock_request = trv_prim_valid | !idle | !ready_q;
 
 endmodule

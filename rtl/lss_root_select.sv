@@ -15,9 +15,6 @@ module lss_root_select
 
   // Issue token, valid in slot 0
   input  logic                     issue_valid,
-  input  logic                     issue_test,
-  input  logic                     issue_end,
-  input  logic [SLOT_BITS-1:0]     issue_end_slot,
   input  logic [SLOT_BITS-1:0]     issue_slot,
   input  logic [ID_BITS-1:0]       issue_id,
   input  logic                     issue_opaque,
@@ -36,15 +33,12 @@ module lss_root_select
 
   // Result token
   output logic                     res_valid,
-  output logic                     res_test,
   output logic [SLOT_BITS-1:0]     res_slot,
   output logic [ID_BITS-1:0]       res_id,
   output logic                     res_opaque,
   output logic                     res_hit,
   output logic [31:0]              res_t,
-  output logic [1:0]               res_kind,
-  output logic                     res_end,
-  output logic [SLOT_BITS-1:0]     res_end_slot
+  output logic [1:0]               res_kind
 );
 
   // FP32 classes and compares. A denormal reads as zero, and a compare with NaN is false.
@@ -271,7 +265,7 @@ module lss_root_select
 
   always_ff @(posedge clk) begin
     if (interval_slot == '0) begin
-      tag[0] <= {issue_test, issue_end, issue_end_slot, issue_slot, issue_id, issue_opaque};
+      tag[0] <= {issue_slot, issue_id, issue_opaque};
       for (int index = 1; index < TAG_COPIES; index++) begin
         tag[index] <= tag[index - 1];
       end
@@ -288,7 +282,6 @@ module lss_root_select
   logic [1:0] final_cap_kind;
   logic cone_valid;
   logic [1:0] kind;
-  logic test;
   logic inputs_valid;
   logic hit;
 
@@ -299,8 +292,7 @@ module lss_root_select
   assign final_bad = taps[tap_at(V_BAD, FINAL_TIME)][0];
   assign final_cap_kind = taps[tap_at(V_CAP_KIND, FINAL_TIME)][1:0];
 
-  assign test = tag[TAG_COPY][TAG_WIDTH-1];
-  assign inputs_valid = test && !final_bad;
+  assign inputs_valid = !final_bad;
   assign cone_valid = less('0, d2, 1'b0) && final_h_flags[1] && less('0, y, 1'b0)
                       && less(y, d2, 1'b0) && !final_t_nan;
   assign kind = cone_valid ? KIND_CONE : final_cap_kind;
@@ -321,7 +313,7 @@ module lss_root_select
 
   always_ff @(posedge clk) begin
     if (interval_slot == FINAL_SLOT) begin
-      {res_test, res_end, res_end_slot, res_slot, res_id, res_opaque} <= tag[TAG_COPY];
+      {res_slot, res_id, res_opaque} <= tag[TAG_COPY];
       res_hit <= hit;
       res_t <= (inputs_valid && kind != KIND_NONE) ? tf : '0;
       res_kind <= inputs_valid ? kind : KIND_NONE;

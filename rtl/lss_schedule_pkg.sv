@@ -97,7 +97,7 @@ package lss_schedule_pkg;
   localparam int VALUES = 78;
   localparam int TAPS_PER_VALUE = 7;
   localparam int TAPS = VALUES * TAPS_PER_VALUE;
-  localparam int TAG_WIDTH = 43;
+  localparam int TAG_WIDTH = 33;
 
   // Operand modifiers, numbered after the taps
   localparam int S_H_SIGNED = 0;

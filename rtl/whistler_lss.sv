@@ -201,6 +201,9 @@ module whistler_lss
   );
 
   // Front end
+  localparam int END_QUEUE_DEPTH = 4;
+  localparam int END_TAG_BITS = $clog2(RESULT_QUEUE_DEPTH + 2) + 1;
+
   logic ray_read_valid;
   logic [SLOT_BITS-1:0] ray_read_slot;
   logic [127:0] ray_word0;
@@ -210,9 +213,6 @@ module whistler_lss
   logic [31:0] init_tmax;
   logic init_ready;
   logic issue_valid;
-  logic issue_test;
-  logic issue_end;
-  logic [SLOT_BITS-1:0] issue_end_slot;
   logic [SLOT_BITS-1:0] issue_slot;
   logic [ID_BITS-1:0] issue_id;
   logic issue_opaque;
@@ -225,12 +225,19 @@ module whistler_lss
   logic [31:0] issue_tmin;
   logic [31:0] issue_tmax;
   logic res_credit;
+  logic end_valid;
+  logic [SLOT_BITS-1:0] end_slot;
+  logic [END_TAG_BITS-1:0] end_tag;
+  logic end_credit;
   logic event_test;
   logic fifo_empty;
   logic [6:0] fifo_entries;
   logic prim_idle;
 
-  lss_prim_stage u_prim_stage (
+  lss_prim_stage #(
+    .END_QUEUE_DEPTH (END_QUEUE_DEPTH),
+    .END_TAG_BITS    (END_TAG_BITS)
+  ) u_prim_stage (
     .clk             (prim_clk),
     .core_clk        (core_clk),
     .rst             (core_reset),
@@ -249,9 +256,6 @@ module whistler_lss
     .ray_word0       (ray_word0),
     .ray_word1       (ray_word1),
     .issue_valid     (issue_valid),
-    .issue_test      (issue_test),
-    .issue_end       (issue_end),
-    .issue_end_slot  (issue_end_slot),
     .issue_slot      (issue_slot),
     .issue_id        (issue_id),
     .issue_opaque    (issue_opaque),
@@ -264,6 +268,10 @@ module whistler_lss
     .issue_tmin      (issue_tmin),
     .issue_tmax      (issue_tmax),
     .res_credit      (res_credit),
+    .end_valid       (end_valid),
+    .end_slot        (end_slot),
+    .end_tag         (end_tag),
+    .end_credit      (end_credit),
     .event_test      (event_test),
     .fifo_empty      (fifo_empty),
     .fifo_entries    (fifo_entries),
@@ -294,15 +302,12 @@ module whistler_lss
 
   // Datapath
   logic res_valid;
-  logic res_test;
   logic [SLOT_BITS-1:0] res_slot;
   logic [ID_BITS-1:0] res_id;
   logic res_opaque;
   logic res_hit;
   logic [31:0] res_t;
   logic [1:0] res_kind;
-  logic res_end;
-  logic [SLOT_BITS-1:0] res_end_slot;
 
   lss_datapath u_datapath (
     .coef_clk            (coef_clk),
@@ -311,9 +316,6 @@ module whistler_lss
     .root_clk            (root_clk),
     .rst                 (core_reset),
     .issue_valid         (issue_valid),
-    .issue_test          (issue_test),
-    .issue_end           (issue_end),
-    .issue_end_slot      (issue_end_slot),
     .issue_slot          (issue_slot),
     .issue_id            (issue_id),
     .issue_opaque        (issue_opaque),
@@ -326,15 +328,12 @@ module whistler_lss
     .issue_tmin          (issue_tmin),
     .issue_tmax          (issue_tmax),
     .res_valid           (res_valid),
-    .res_test            (res_test),
     .res_slot            (res_slot),
     .res_id              (res_id),
     .res_opaque          (res_opaque),
     .res_hit             (res_hit),
     .res_t               (res_t),
     .res_kind            (res_kind),
-    .res_end             (res_end),
-    .res_end_slot        (res_end_slot),
     .coef_clock_request  (coef_clock_request),
     .disc_clock_request  (disc_clock_request),
     .recip_clock_request (recip_clock_request),
@@ -351,20 +350,24 @@ module whistler_lss
   logic [7:0] anyhit_entries;
   logic hit_idle;
 
-  lss_hit_record u_hit_record (
+  lss_hit_record #(
+    .END_QUEUE_DEPTH (END_QUEUE_DEPTH),
+    .END_TAG_BITS    (END_TAG_BITS)
+  ) u_hit_record (
     .clk                 (hit_clk),
     .rst                 (core_reset),
     .res_valid           (res_valid),
-    .res_test            (res_test),
     .res_slot            (res_slot),
     .res_id              (res_id),
     .res_opaque          (res_opaque),
     .res_hit             (res_hit),
     .res_t               (res_t),
     .res_kind            (res_kind),
-    .res_end             (res_end),
-    .res_end_slot        (res_end_slot),
     .res_credit          (res_credit),
+    .end_valid           (end_valid),
+    .end_slot            (end_slot),
+    .end_tag             (end_tag),
+    .end_credit          (end_credit),
     .init_valid          (init_valid),
     .init_slot           (init_slot),
     .init_tmax           (init_tmax),

@@ -46,52 +46,21 @@ def raw_tests(rng, count):
 
 
 def case_tests(directory):
-    """Tests and end markers of the committed case files, in file order."""
-    items = []
+    """Tests of the committed case files, in file order. End markers never enter the datapath."""
+    tests = []
     for name in CASE_FILES:
         for record in make_cases.read(os.path.join(directory, name)):
-            if record["last"]:
-                items.append(("end", record["slot"]))
-            else:
-                items.append(("test", make_cases.primitive(record), make_cases.ray(record),
-                              record["slot"]))
-    return items
+            if not record["last"]:
+                tests.append((make_cases.primitive(record), make_cases.ray(record), record["slot"]))
+    return tests
 
 
-def tokens(items, rng):
-    """Issue tokens: a test, an end marker, or a test that carries the end marker before it."""
-    out = []
-    pending_end = None
-    for item in items:
-        if item[0] == "end":
-            if pending_end is not None:
-                out.append((None, pending_end))
-            pending_end = item[1]
-            continue
-        if pending_end is not None and rng.random() < 0.5:
-            out.append((item[1:], pending_end))
-            pending_end = None
-            continue
-        if pending_end is not None:
-            out.append((None, pending_end))
-            pending_end = None
-        out.append((item[1:], None))
-    if pending_end is not None:
-        out.append((None, pending_end))
-    return out
-
-
-def line(token):
-    test, end_slot = token
-    fields = [int(test is not None), int(end_slot is not None), end_slot or 0]
-    if test is None:
-        fields += [0] * 3 + [0] * 16 + [0, 0, 0]
-    else:
-        prim, ray, slot = test
-        hit, t, kind = intersect(prim, ray)
-        fields += [slot, prim.id, int(prim.opaque)]
-        fields += list(prim.a) + list(prim.b) + [prim.ra, prim.rb] + list(ray.o) + list(ray.d)
-        fields += [ray.tmin, ray.tmax, int(hit), t, kind]
+def line(test):
+    prim, ray, slot = test
+    hit, t, kind = intersect(prim, ray)
+    fields = [slot, prim.id, int(prim.opaque)]
+    fields += list(prim.a) + list(prim.b) + [prim.ra, prim.rb] + list(ray.o) + list(ray.d)
+    fields += [ray.tmin, ray.tmax, int(hit), t, kind]
     return " ".join("%x" % f for f in fields)
 
 
@@ -104,19 +73,15 @@ def main():
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
-    items = case_tests(os.path.join(ROOT, "tests", "cases"))
-    raw = [("test",) + t for t in raw_tests(rng, args.raw)]
-    # Spread the loose tests through the case tests, with a few end markers of their own
-    for test in raw:
-        items.insert(rng.randrange(len(items) + 1), test)
-        if rng.random() < 0.05:
-            items.insert(rng.randrange(len(items) + 1), ("end", rng.getrandbits(8)))
-    out = tokens(items, rng)
+    out = case_tests(os.path.join(ROOT, "tests", "cases"))
+    # Spread the loose tests through the case tests
+    for test in raw_tests(rng, args.raw):
+        out.insert(rng.randrange(len(out) + 1), test)
     if args.limit:
         out = out[:args.limit]
     with open(args.output, "w") as handle:
-        for token in out:
-            handle.write(line(token) + "\n")
+        for test in out:
+            handle.write(line(test) + "\n")
     print(f"{len(out)} tokens written to {args.output}")
 
 

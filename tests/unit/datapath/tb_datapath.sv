@@ -5,7 +5,7 @@ module tb_datapath;
   import lss_pkg::*;
   import lss_schedule_pkg::*;
 
-  localparam int FIELDS = 25;
+  localparam int FIELDS = 22;
   localparam int MAX_TOKENS = 20000;
 
   // Clock, reset and unit clock gates
@@ -40,9 +40,6 @@ module tb_datapath;
 
   // Issue side
   logic issue_valid;
-  logic issue_test;
-  logic issue_end;
-  logic [SLOT_BITS-1:0] issue_end_slot;
   logic [SLOT_BITS-1:0] issue_slot;
   logic [ID_BITS-1:0] issue_id;
   logic issue_opaque;
@@ -57,15 +54,12 @@ module tb_datapath;
 
   // Result side
   logic res_valid;
-  logic res_test;
   logic [SLOT_BITS-1:0] res_slot;
   logic [ID_BITS-1:0] res_id;
   logic res_opaque;
   logic res_hit;
   logic [31:0] res_t;
   logic [1:0] res_kind;
-  logic res_end;
-  logic [SLOT_BITS-1:0] res_end_slot;
 
   lss_datapath u_datapath (
     .coef_clk            (coef_clk),
@@ -74,9 +68,6 @@ module tb_datapath;
     .root_clk            (root_clk),
     .rst                 (rst),
     .issue_valid         (issue_valid),
-    .issue_test          (issue_test),
-    .issue_end           (issue_end),
-    .issue_end_slot      (issue_end_slot),
     .issue_slot          (issue_slot),
     .issue_id            (issue_id),
     .issue_opaque        (issue_opaque),
@@ -89,22 +80,19 @@ module tb_datapath;
     .issue_tmin          (issue_tmin),
     .issue_tmax          (issue_tmax),
     .res_valid           (res_valid),
-    .res_test            (res_test),
     .res_slot            (res_slot),
     .res_id              (res_id),
     .res_opaque          (res_opaque),
     .res_hit             (res_hit),
     .res_t               (res_t),
     .res_kind            (res_kind),
-    .res_end             (res_end),
-    .res_end_slot        (res_end_slot),
     .coef_clock_request  (coef_clock_request),
     .disc_clock_request  (disc_clock_request),
     .recip_clock_request (recip_clock_request),
     .root_clock_request  (root_clock_request)
   );
 
-  // Vectors: test, end, end slot, slot, id, opaque, a, b, ra, rb, o, d, tmin, tmax, hit, t, kind
+  // Vectors: slot, id, opaque, a, b, ra, rb, o, d, tmin, tmax, hit, t, kind
   logic [31:0] vector [MAX_TOKENS][FIELDS];
   longint issued [MAX_TOKENS];
   int token_count = 0;
@@ -158,36 +146,31 @@ module tb_datapath;
         $display("ERROR cycle %0d: result valid %b with %0d of %0d tokens checked", cycle,
                  res_valid, check_count, issue_count);
       end else begin
-        logic test;
         logic [31:0] want_hit;
         logic [31:0] want_t;
         logic [31:0] want_kind;
         int index;
         index = check_count;
         check_count++;
-        test = vector[index][0][0];
-        want_hit = test ? vector[index][22] : 32'd0;
-        want_t = test ? vector[index][23] : 32'd0;
-        want_kind = test ? vector[index][24] : 32'd0;
+        want_hit = vector[index][19];
+        want_t = vector[index][20];
+        want_kind = vector[index][21];
         if (cycle - issued[index] != longint'(DATAPATH_LATENCY)
-            || res_test !== test
-            || res_end !== vector[index][1][0]
-            || res_end_slot !== vector[index][2][7:0]
-            || (test && (res_slot !== vector[index][3][7:0] || res_id !== vector[index][4][23:0]
-                         || res_opaque !== vector[index][5][0]))
+            || res_slot !== vector[index][0][7:0] || res_id !== vector[index][1][23:0]
+            || res_opaque !== vector[index][2][0]
             || 32'(res_hit) !== want_hit || res_t !== want_t || 32'(res_kind) !== want_kind) begin
           failed++;
           if (failed <= 20) begin
-            $display("ERROR token %0d, cycle %0d, issued %0d: got test %b end %b/%02x slot %02x id %06x op %b hit %b t %08x kind %0d",
-                     index, cycle, issued[index], res_test, res_end, res_end_slot, res_slot,
-                     res_id, res_opaque, res_hit, res_t, res_kind);
-            $display("      expected test %0d end %0d/%02x slot %02x id %06x op %0d hit %0d t %08x kind %0d",
-                     test, vector[index][1][0], vector[index][2][7:0], vector[index][3][7:0],
-                     vector[index][4][23:0], vector[index][5][0], want_hit, want_t, want_kind);
+            $display("ERROR token %0d, cycle %0d, issued %0d: got slot %02x id %06x op %b hit %b t %08x kind %0d",
+                     index, cycle, issued[index], res_slot, res_id, res_opaque, res_hit, res_t,
+                     res_kind);
+            $display("      expected slot %02x id %06x op %0d hit %0d t %08x kind %0d",
+                     vector[index][0][7:0], vector[index][1][23:0], vector[index][2][0], want_hit,
+                     want_t, want_kind);
           end
         end else begin
           passed++;
-          if (test && want_hit[0]) begin
+          if (want_hit[0]) begin
             hits[want_kind[1:0]]++;
           end
         end
@@ -204,9 +187,6 @@ module tb_datapath;
 
   task automatic scramble();
     issue_valid = 1'b0;
-    issue_test = 1'($urandom);
-    issue_end = 1'($urandom);
-    issue_end_slot = 8'($urandom);
     issue_slot = 8'($urandom);
     issue_id = 24'($urandom);
     issue_opaque = 1'($urandom);
@@ -222,20 +202,17 @@ module tb_datapath;
 
   task automatic present(input int index);
     issue_valid = 1'b1;
-    issue_test = vector[index][0][0];
-    issue_end = vector[index][1][0];
-    issue_end_slot = vector[index][2][7:0];
-    issue_slot = vector[index][3][7:0];
-    issue_id = vector[index][4][23:0];
-    issue_opaque = vector[index][5][0];
-    issue_a = {vector[index][8], vector[index][7], vector[index][6]};
-    issue_b = {vector[index][11], vector[index][10], vector[index][9]};
-    issue_ra = vector[index][12];
-    issue_rb = vector[index][13];
-    issue_o = {vector[index][16], vector[index][15], vector[index][14]};
-    issue_d = {vector[index][19], vector[index][18], vector[index][17]};
-    issue_tmin = vector[index][20];
-    issue_tmax = vector[index][21];
+    issue_slot = vector[index][0][7:0];
+    issue_id = vector[index][1][23:0];
+    issue_opaque = vector[index][2][0];
+    issue_a = {vector[index][5], vector[index][4], vector[index][3]};
+    issue_b = {vector[index][8], vector[index][7], vector[index][6]};
+    issue_ra = vector[index][9];
+    issue_rb = vector[index][10];
+    issue_o = {vector[index][13], vector[index][12], vector[index][11]};
+    issue_d = {vector[index][16], vector[index][15], vector[index][14]};
+    issue_tmin = vector[index][17];
+    issue_tmax = vector[index][18];
   endtask
 
   initial begin

@@ -8,18 +8,24 @@ module hit_record_tb;
   logic rst = 1'b1;
   always #625 clk = ~clk;
 
+  localparam int END_QUEUE_DEPTH = 4;
+  localparam int END_TAG_BITS = $clog2(RESULT_QUEUE_DEPTH + 2) + 1;
+
   // Result tokens
   logic res_valid = 1'b0;
-  logic res_test = 1'b0;
   logic [7:0] res_slot = '0;
   logic [23:0] res_id = '0;
   logic res_opaque = 1'b0;
   logic res_hit = 1'b0;
   logic [31:0] res_t = '0;
   logic [1:0] res_kind = '0;
-  logic res_end = 1'b0;
-  logic [7:0] res_end_slot = '0;
   logic res_credit;
+
+  // End markers
+  logic end_valid = 1'b0;
+  logic [7:0] end_slot = '0;
+  logic [END_TAG_BITS-1:0] end_tag = '0;
+  logic end_credit;
 
   // Ray initialisation
   logic init_valid = 1'b0;
@@ -76,7 +82,10 @@ module hit_record_tb;
 
   assign gated_clk = clk & gate_enable;
 
-  lss_hit_record dut (.clk(gated_clk), .*);
+  lss_hit_record #(
+    .END_QUEUE_DEPTH (END_QUEUE_DEPTH),
+    .END_TAG_BITS    (END_TAG_BITS)
+  ) dut (.clk(gated_clk), .*);
 
   // Random numbers (xorshift32, seeded from +seed=N)
   int unsigned random_state = 32'h2545_F491;
@@ -152,6 +161,9 @@ module hit_record_tb;
   logic [31:0] ray_tmax [MAX_RAYS];
   int ray_prims [MAX_RAYS];
   int ray_issued [MAX_RAYS];
+  int ray_tokens_done [MAX_RAYS];
+  int ray_last_token_cycle [MAX_RAYS];
+  int ray_end_cycle [MAX_RAYS];
   bit ray_loaded [MAX_RAYS];
   bit ray_end_issued [MAX_RAYS];
   bit ray_returned [MAX_RAYS];
@@ -221,6 +233,9 @@ module hit_record_tb;
     ray_tmax[r] = pick_tmax(parity, tmax_mode);
     ray_prims[r] = prims;
     ray_issued[r] = 0;
+    ray_tokens_done[r] = 0;
+    ray_last_token_cycle[r] = 0;
+    ray_end_cycle[r] = 0;
     ray_loaded[r] = 1'b0;
     ray_end_issued[r] = 1'b0;
     ray_returned[r] = 1'b0;
@@ -278,8 +293,13 @@ module hit_record_tb;
     end
   endfunction
 
-  // Test controls, changed by the sequence below on falling edges
+  // Test controls, changed by the sequence below on falling edges. A token reaches res_valid
+  // token_delay_min to token_delay_max cycles after it is built, in order, as if it went through
+  // the datapath, while end markers go out without that delay.
   int token_percent = 60;
+  int token_delay_min = 0;
+  int token_delay_max = 12;
+  int end_percent = 50;
   int candidate_ready_percent = 100;
   int update_ready_percent = 100;
   int hit_ready_percent = 100;
@@ -293,9 +313,30 @@ module hit_record_tb;
   bit tokens_paused = 1'b0;
 
   // Bench state
+  typedef struct packed {
+    int due;
+    int ray;
+    logic [7:0] slot;
+    logic [23:0] id;
+    logic opaque;
+    logic hit;
+    logic [31:0] t;
+    logic [1:0] kind;
+  } token_t;
+
+  token_t token_line [$];
+  int token_rays [$];
+  int last_due = 0;
   int credits = RESULT_QUEUE_DEPTH;
+  int tokens_built = 0;
   int tokens_pushed = 0;
   int credits_returned = 0;
+  int end_credits = END_QUEUE_DEPTH;
+  int ends_sent = 0;
+  int end_credits_returned = 0;
+  int end_run = 0;
+  int longest_end_run = 0;
+  int end_starved_cycles = 0;
   int sm_pending [$];
   int updates_seen = 0;
   int candidates_seen = 0;
@@ -326,6 +367,14 @@ module hit_record_tb;
 
   function automatic void reset_bench();
     credits = RESULT_QUEUE_DEPTH;
+    token_line.delete();
+    token_rays.delete();
+    last_due = 0;
+    tokens_built = 0;
+    end_credits = END_QUEUE_DEPTH;
+    ends_sent = 0;
+    end_credits_returned = 0;
+    end_run = 0;
     sm_pending.delete();
     init_queue.delete();
     active_rays.delete();
@@ -431,57 +480,58 @@ module hit_record_tb;
       fail($sformatf("ray %0d returned with %0d candidates outstanding", r,
                      ray_candidates[r] - ray_verdicts[r]));
     end
+    if (ray_tokens_done[r] != ray_prims[r]) begin
+      fail($sformatf("ray %0d returned after %0d of its %0d result tokens left the queue", r,
+                     ray_tokens_done[r], ray_prims[r]));
+    end
     if (opaque_winner && !(ray_updated[r] && ray_last_update[r] == want_t)) begin
       fail($sformatf("ray %0d returned before the update of its opaque winner", r));
     end
     ray_returned[r] = 1'b1;
   endfunction
 
-  // Token builder: one test and at most one end marker, the test first
+  // Token builder: the next test of a random active ray, with the outcome of its primitive.
+  // The ray ends once its last test is built, and its marker can go from then on.
   task automatic build_token();
     int i;
     int r;
     int p;
-    bit have_test;
-    bit have_end;
-    have_test = (active_rays.size() > 0) && (chance(85) || ending_rays.size() == 0);
-    res_test <= 1'b0;
-    res_hit <= 1'b0;
-    res_end <= 1'b0;
-    res_slot <= 8'(random32());
-    res_id <= 24'(random32());
-    res_t <= random32();
-    res_kind <= 2'(random32());
-    res_opaque <= 1'(random32());
-    res_end_slot <= 8'(random32());
-    if (have_test) begin
-      i = random_below(active_rays.size());
-      r = active_rays[i];
-      p = make_id(r, ray_order[r][ray_issued[r]]);
-      ray_issued[r]++;
-      if (ray_issued[r] == ray_prims[r]) begin
-        active_rays.delete(i);
-        ending_rays.push_back(r);
-      end
-      res_test <= 1'b1;
-      res_slot <= 8'(ray_slot[r]);
-      res_id <= 24'(p);
-      res_opaque <= prim_opaque[p];
-      res_hit <= prim_hit[p];
-      if (prim_hit[p]) begin
-        res_t <= prim_t[p];
-        res_kind <= prim_kind[p];
-      end
+    int delay;
+    token_t token;
+    i = random_below(active_rays.size());
+    r = active_rays[i];
+    p = make_id(r, ray_order[r][ray_issued[r]]);
+    ray_issued[r]++;
+    if (ray_issued[r] == ray_prims[r]) begin
+      active_rays.delete(i);
+      ending_rays.push_back(r);
     end
-    have_end = (ending_rays.size() > 0) && (chance(60) || !have_test);
-    if (have_end) begin
-      i = random_below(ending_rays.size());
-      r = ending_rays[i];
-      ending_rays.delete(i);
-      ray_end_issued[r] = 1'b1;
-      res_end <= 1'b1;
-      res_end_slot <= 8'(ray_slot[r]);
-    end
+    delay = token_delay_min + random_below(token_delay_max - token_delay_min + 1);
+    token.due = (cycle + delay > last_due) ? cycle + delay : last_due + 1;
+    last_due = token.due;
+    token.ray = r;
+    token.slot = 8'(ray_slot[r]);
+    token.id = 24'(p);
+    token.opaque = prim_opaque[p];
+    token.hit = prim_hit[p];
+    token.t = prim_hit[p] ? prim_t[p] : random32();
+    token.kind = prim_hit[p] ? prim_kind[p] : 2'(random32());
+    token_line.push_back(token);
+    tokens_built++;
+  endtask
+
+  // End marker of a random ended ray, tagged with the tokens built so far
+  task automatic send_end();
+    int i;
+    int r;
+    i = random_below(ending_rays.size());
+    r = ending_rays[i];
+    ending_rays.delete(i);
+    ray_end_issued[r] = 1'b1;
+    ray_end_cycle[r] = cycle;
+    end_valid <= 1'b1;
+    end_slot <= 8'(ray_slot[r]);
+    end_tag <= END_TAG_BITS'(tokens_built);
   endtask
 
   function automatic int choose_ready(int percent);
@@ -508,6 +558,7 @@ module hit_record_tb;
         fail("a valid output is high in reset");
       end
       res_valid <= 1'b0;
+      end_valid <= 1'b0;
       init_valid <= 1'b0;
       sm_verdict_valid <= 1'b0;
     end else begin
@@ -548,13 +599,26 @@ module hit_record_tb;
         fail($sformatf("hit and update of slot %0d offered together", sm_hit_slot));
       end
 
-      // Credits
+      // Credits. Tokens leave the queue in order, so each credit belongs to the oldest token
+      // presented and not yet returned.
       if (res_credit) begin
         credits++;
         credits_returned++;
+        if (token_rays.size() == 0) begin
+          fail("credit with no token in the queue");
+        end else begin
+          ray_tokens_done[token_rays.pop_front()]++;
+        end
       end
       if (credits > RESULT_QUEUE_DEPTH) begin
         fail("more credits than queue entries");
+      end
+      if (end_credit) begin
+        end_credits++;
+        end_credits_returned++;
+      end
+      if (end_credits > END_QUEUE_DEPTH) begin
+        fail("more end-marker credits than queue entries");
       end
 
       // Ray initialisation
@@ -638,14 +702,50 @@ module hit_record_tb;
         end
       end
 
-      // Tokens, within the credits
-      res_valid <= 1'b0;
-      if (credits > 0 && !tokens_paused && chance(token_percent)
-          && (active_rays.size() > 0 || ending_rays.size() > 0 || chance(2))) begin
+      // Tokens, within the credits, and their way through the stand-in datapath. The payload
+      // is scrambled between tokens.
+      if (credits > 0 && !tokens_paused && active_rays.size() > 0 && chance(token_percent)) begin
         credits--;
-        tokens_pushed++;
-        res_valid <= 1'b1;
         build_token();
+      end
+      res_valid <= 1'b0;
+      res_slot <= 8'(random32());
+      res_id <= 24'(random32());
+      res_opaque <= 1'(random32());
+      res_hit <= 1'(random32());
+      res_t <= random32();
+      res_kind <= 2'(random32());
+      if (token_line.size() > 0 && token_line[0].due <= cycle) begin
+        token_t token;
+        token = token_line.pop_front();
+        tokens_pushed++;
+        token_rays.push_back(token.ray);
+        ray_last_token_cycle[token.ray] = cycle;
+        res_valid <= 1'b1;
+        res_slot <= token.slot;
+        res_id <= token.id;
+        res_opaque <= token.opaque;
+        res_hit <= token.hit;
+        res_t <= token.t;
+        res_kind <= token.kind;
+      end
+
+      // End markers, within their credits, one cycle each
+      end_valid <= 1'b0;
+      end_slot <= 8'(random32());
+      end_tag <= END_TAG_BITS'(random32());
+      if (ending_rays.size() > 0 && !tokens_paused) begin
+        if (end_credits == 0) begin
+          end_starved_cycles++;
+        end else if (chance(end_percent)) begin
+          end_credits--;
+          ends_sent++;
+          send_end();
+        end
+      end
+      end_run = end_valid ? end_run + 1 : 0;
+      if (end_run > longest_end_run) begin
+        longest_end_run = end_run;
       end
     end
   end
@@ -668,7 +768,8 @@ module hit_record_tb;
     int waited;
     waited = 0;
     while (!(all_returned() && reload_budget == 0 && sm_pending.size() == 0 && idle
-             && !sm_verdict_valid && credits == RESULT_QUEUE_DEPTH)) begin
+             && !sm_verdict_valid && credits == RESULT_QUEUE_DEPTH
+             && end_credits == END_QUEUE_DEPTH)) begin
       @(negedge clk);
       waited++;
       if (waited > limit) begin
@@ -716,15 +817,18 @@ module hit_record_tb;
     if (credits_returned != tokens_pushed) begin
       fail($sformatf("%s: %0d tokens, %0d credits", phase, tokens_pushed, credits_returned));
     end
+    if (end_credits_returned != ends_sent) begin
+      fail($sformatf("%s: %0d end markers, %0d credits", phase, ends_sent, end_credits_returned));
+    end
     if (anyhit_entries != 8'd0) begin
       fail($sformatf("%s: any-hit queue holds %0d entries when drained", phase, anyhit_entries));
     end
     // Quiet cycles, in which the unit's clock must stop
     wait_cycles(40);
     tokens_paused = 1'b0;
-    $display("%s: %0d rays, %0d tokens, %0d updates, %0d candidates, %0d verdicts (%0d errors), %0d hold cycles",
-             phase, hits_seen, tokens_pushed, updates_seen, candidates_seen, verdicts_sent,
-             error_verdicts_sent, hold_cycles);
+    $display("%s: %0d rays, %0d tokens, %0d end markers, %0d updates, %0d candidates, %0d verdicts (%0d errors), %0d hold cycles, %0d bench errors so far",
+             phase, hits_seen, tokens_pushed, ends_sent, updates_seen, candidates_seen,
+             verdicts_sent, error_verdicts_sent, hold_cycles, errors);
   endtask
 
   function automatic void set_readies(int update_percent, int candidate_percent,
@@ -745,6 +849,8 @@ module hit_record_tb;
     int verdicts_before;
     int credits_before;
     int errors_before;
+    int starved_before;
+    int ahead_rays [$];
     if ($value$plusargs("seed=%d", seed)) begin
       random_state = 32'(seed) * 32'h9E37_79B9 + 32'h2545_F491;
     end
@@ -882,6 +988,68 @@ module hit_record_tb;
     token_percent = 60;
     wait_drained("zero-count verdict", 20000);
     check_counts("zero-count verdict");
+
+    // End markers ahead of their results. Tokens take 40 to 45 cycles, as through the datapath,
+    // and each ray's nearest hit is its last test, so a marker processed before its tag would
+    // return the ray without that hit.
+    set_readies(100, 100, 100);
+    token_delay_min = 40;
+    token_delay_max = 45;
+    end_percent = 100;
+    for (int k = 0; k < 6; k++) begin
+      r = new_ray(70 + k, 1 + k, 100, 100, 0);
+      prim_t[make_id(r, ray_order[r][ray_prims[r] - 1])] = fp32_bits(-5.0);
+      ahead_rays.push_back(r);
+    end
+    wait_drained("marker ahead", 20000);
+    foreach (ahead_rays[k]) begin
+      r = ahead_rays[k];
+      if (ray_end_cycle[r] >= ray_last_token_cycle[r]) begin
+        fail($sformatf("marker ahead: the marker of ray %0d was sent after its last token", r));
+      end
+    end
+    check_counts("marker ahead");
+
+    // Back-to-back end markers and a full end-marker queue. Eight rays end before their markers
+    // may go, and sm_hit_ready is low, so the queue fills and the other markers wait for credits.
+    // A long ray keeps its tokens going meanwhile, far past the tags of the waiting markers.
+    token_delay_min = 0;
+    token_delay_max = 12;
+    end_percent = 0;
+    set_readies(100, 100, 0);
+    longest_end_run = 0;
+    for (int k = 0; k < 8; k++) begin
+      r = new_ray(80 + k, 1 + random_below(3), 50, 70, 3);
+    end
+    for (int k = 0; k < 5000 && ending_rays.size() < 8; k++) begin
+      @(negedge clk);
+    end
+    y = new_ray(90, 60, 100, 60, 3);
+    starved_before = end_starved_cycles;
+    end_percent = 100;
+    for (int k = 0; k < 1000 && end_credits > 0; k++) begin
+      @(negedge clk);
+    end
+    credits_before = credits_returned;
+    wait_cycles(20);
+    if (end_credits != 0 || end_starved_cycles == starved_before) begin
+      fail($sformatf("end queue full: %0d credits left, %0d cycles with a marker waiting",
+                     end_credits, end_starved_cycles - starved_before));
+    end
+    for (int k = 0; k < 5000 && ray_tokens_done[y] < ray_prims[y]; k++) begin
+      @(negedge clk);
+    end
+    if (end_credits != 0 || credits_returned - credits_before < (1 << END_TAG_BITS)) begin
+      fail($sformatf("end queue full: %0d tokens passed the waiting markers, %0d credits back",
+                     credits_returned - credits_before, end_credits));
+    end
+    if (longest_end_run < END_QUEUE_DEPTH) begin
+      fail($sformatf("end queue full: at most %0d markers back to back", longest_end_run));
+    end
+    hit_ready_percent = 100;
+    wait_drained("end queue full", 20000);
+    check_counts("end queue full");
+    end_percent = 50;
 
     // Core reset in the middle of traffic, then a clean run
     set_readies(70, 70, 70);

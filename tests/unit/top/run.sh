@@ -1,13 +1,16 @@
 #!/bin/sh
 # Bring-up bench of the top level, two-state (Verilator) and four-state (Icarus). Stand-ins for
-# units not yet delivered can be given as extra source files in SMOKE_EXTRA.
+# units not yet delivered can be given as extra source files in SMOKE_EXTRA, and SMOKE_BUILD moves
+# the build folder.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out="$root/build/ctrl/top_smoke"
+out="${SMOKE_BUILD:-$root/build/ctrl/top_smoke}"
 mkdir -p "$out"
 
+# Packages go first, lss_pkg ahead of the others, because Icarus needs them in order
 sources="$root/rtl/lss_pkg.sv
-$(ls "$root"/rtl/*.sv | grep -v '/lss_pkg.sv$')
+$(ls "$root"/rtl/*_pkg.sv | grep -v '/lss_pkg.sv$')
+$(ls "$root"/rtl/*.sv | grep -v '_pkg.sv$')
 $(ls "$root"/rtl/memory_models/*.v)
 $SMOKE_EXTRA
 $root/tests/models/kit_cells.sv

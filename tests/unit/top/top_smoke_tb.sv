@@ -5,6 +5,7 @@ module top_smoke_tb;
   import lss_pkg::*;
 
   localparam int PERIOD = 1250;
+  localparam int END_TAG_BITS = $clog2(RESULT_QUEUE_DEPTH + 2) + 1;
   localparam logic [31:0] FP_TEN = 32'h4120_0000;
   localparam logic [31:0] FP_HUNDRED = 32'h42C8_0000;
   localparam logic [31:0] FP_MINUS_TWO_Z = 32'hC000_0000;
@@ -132,8 +133,12 @@ module top_smoke_tb;
     logic [31:0] tmax;
   } ray_t;
 
-  // Icarus keeps no queue of structs, so the queue holds the packed words.
+  // Icarus keeps no queue of structs, so the queues hold the packed words. Each end marker is
+  // kept with the number of tests accepted before it.
   logic [$bits(request_t)-1:0] pending[$];
+  logic [7:0] pending_ends[$];
+  int pending_end_tests[$];
+  int tests_accepted = 0;
   ray_t rays[256];
   int max_entries = 0;
 
@@ -141,20 +146,25 @@ module top_smoke_tb;
     if (sm_ray_valid && sm_ray_ready) begin
       rays[sm_ray_slot] = {sm_ray_origin, sm_ray_dir, sm_ray_tmin, sm_ray_tmax};
     end
-    if (trv_prim_valid && trv_prim_ready) begin
+    if (trv_prim_valid && trv_prim_ready && trv_prim_last) begin
+      pending_ends.push_back(trv_prim_slot);
+      pending_end_tests.push_back(tests_accepted);
+    end else if (trv_prim_valid && trv_prim_ready) begin
       pending.push_back({trv_prim_last, trv_prim_slot, trv_prim_id, trv_prim_opaque,
                          trv_prim_r1, trv_prim_r0, trv_prim_p1, trv_prim_p0});
+      tests_accepted++;
     end
     if (int'(u_dut.fifo_entries) > max_entries) begin
       max_entries = int'(u_dut.fifo_entries);
     end
   end
 
-  // Issue monitor. Every token appears in slot 0 and carries the oldest one or two requests: a
-  // test, an end marker, or one of each.
+  // Issue monitor. Every token appears in slot 0 and carries the oldest test. End markers leave
+  // on their own path in request order, each tagged with the tests ahead of it.
   int last_issue_cycle = -1;
   int tokens = 0;
   int token_gaps[$];
+  int ends = 0;
 
   task automatic check_test(input request_t request);
     ray_t ray;
@@ -172,8 +182,7 @@ module top_smoke_tb;
   endtask
 
   always @(posedge clk) begin
-    request_t first;
-    request_t second;
+    int tests_before;
     if (u_dut.issue_valid) begin
       if (last_issue_cycle >= 0) begin
         token_gaps.push_back(cycle - last_issue_cycle);
@@ -181,25 +190,21 @@ module top_smoke_tb;
       last_issue_cycle = cycle;
       tokens++;
       check(u_dut.u_prim_stage.slot_q == '0, "issue outside slot 0");
-      check(u_dut.issue_test || u_dut.issue_end, "empty token");
-      if (u_dut.issue_test && u_dut.issue_end) begin
-        check(pending.size() >= 2, "token with two requests, fewer pending");
-        first = pending.pop_front();
-        second = pending.pop_front();
-        if (first.last) begin
-          check_test(second);
-          check(u_dut.issue_end_slot == first.slot, "end marker slot");
-        end else begin
-          check_test(first);
-          check(second.last && u_dut.issue_end_slot == second.slot, "end marker after test");
-        end
-      end else if (u_dut.issue_test) begin
-        check(pending.size() >= 1, "token test with nothing pending");
+      check(pending.size() >= 1, "token with no test pending");
+      if (pending.size() >= 1) begin
         check_test(pending.pop_front());
-      end else if (u_dut.issue_end) begin
-        check(pending.size() >= 1, "end marker with nothing pending");
-        first = pending.pop_front();
-        check(first.last && u_dut.issue_end_slot == first.slot, "end marker slot");
+      end
+    end
+    if (u_dut.end_valid) begin
+      ends++;
+      check(pending_ends.size() >= 1, "end marker with none pending");
+      if (pending_ends.size() >= 1) begin
+        tests_before = pending_end_tests.pop_front();
+        check(u_dut.end_slot == pending_ends.pop_front(),
+              $sformatf("end marker slot %0d out of order", u_dut.end_slot));
+        check(32'(u_dut.end_tag) == tests_before % (1 << END_TAG_BITS),
+              $sformatf("end marker of slot %0d tagged %0d after %0d tests", u_dut.end_slot,
+                        u_dut.end_tag, tests_before));
       end
     end
   end
@@ -245,7 +250,8 @@ module top_smoke_tb;
     sm_ray_valid = 1'b0;
   endtask
 
-  // Returns the cycle in which the request was accepted
+  // Returns the cycle in which the request was accepted. The y words of the end points are
+  // denormals that carry the ID, so every test has its own operands but the same geometry.
   task automatic send_prim(input logic [7:0] slot, input logic [23:0] id, input logic last,
                            output int accept_cycle);
     sm_ray_valid = 1'b0;
@@ -254,8 +260,8 @@ module top_smoke_tb;
     trv_prim_id = id;
     trv_prim_opaque = 1'b1;
     trv_prim_last = last;
-    trv_prim_p0 = {FP_MINUS_TWO_Z, 32'h0, FP_TEN};
-    trv_prim_p1 = {FP_TWO, 32'h0, FP_TEN};
+    trv_prim_p0 = {FP_MINUS_TWO_Z, 9'h0, id[22:0], FP_TEN};
+    trv_prim_p1 = {FP_TWO, 9'h100, id[22:0], FP_TEN};
     trv_prim_r0 = FP_ONE;
     trv_prim_r1 = FP_ONE;
     while (!trv_prim_ready) @(negedge clk);
@@ -380,8 +386,8 @@ module top_smoke_tb;
     check(hit_slot == 8'd6 && hit_id == 24'h000200,
           $sformatf("second ray hit slot %0d id %h", hit_slot, hit_id));
 
-    // Burst of three rays: the FIFO fills and drains one token per interval, and each end marker
-    // rides with its ray's last test. The direction's y is -0 so that its words can be told apart.
+    // Burst of three rays: the FIFO fills and drains one token per interval, and the end markers
+    // take no interval. The direction's y is -0 so that its words can be told apart.
     for (int r = 0; r < 3; r++) begin
       load_ray(8'(10 + r), {32'h0, 32'(r), 32'h0}, {32'h0, 32'h8000_0000, FP_ONE}, FP_ZERO,
                FP_HUNDRED + 32'(r));
@@ -407,6 +413,43 @@ module top_smoke_tb;
     for (int r = 0; r < 3; r++) begin
       check(hit_ids[10 + r] == 24'(32'h1000 * (r + 1)),
             $sformatf("ray %0d hit id %h", 10 + r, hit_ids[10 + r]));
+    end
+
+    // Interleaved rays with their end markers next to each other in the FIFO (test 20, test 21,
+    // ..., last 20, last 21, test 22, ...). The tokens must still follow every interval. The FIFO
+    // is still full when the markers leave, with the last test of ray 21 waiting in the next
+    // token, so requests taken after them must not overwrite its operands.
+    for (int r = 0; r < 3; r++) begin
+      load_ray(8'(20 + r), {32'h0, 32'(r), 32'h0}, {32'h0, 32'h8000_0000, FP_ONE}, FP_ZERO,
+               FP_HUNDRED + 32'(r));
+    end
+    wait_idle(400, "before interleaved burst");
+    token_gaps.delete();
+    last_issue_cycle = -1;
+    tokens = 0;
+    ends = 0;
+    for (int k = 0; k < 12; k++) begin
+      send_prim(8'd20, 24'(32'h2000 + k), 1'b0, accept_cycle);
+      send_prim(8'd21, 24'(32'h3000 + k), 1'b0, accept_cycle);
+    end
+    send_prim(8'd20, 24'h000000, 1'b1, end_accept_cycle);
+    send_prim(8'd21, 24'h000000, 1'b1, end_accept_cycle);
+    for (int k = 0; k < 80; k++) begin
+      send_prim(8'd22, 24'(32'h4000 + k), 1'b0, accept_cycle);
+    end
+    send_prim(8'd22, 24'h000000, 1'b1, end_accept_cycle);
+    wait_idle(2000, "interleaved burst");
+    check(pending.size() == 0 && pending_ends.size() == 0,
+          $sformatf("%0d tests and %0d end markers never left", pending.size(), pending_ends.size()));
+    check(tokens == 104 && ends == 3,
+          $sformatf("interleaved burst gave %0d tokens and %0d end markers", tokens, ends));
+    foreach (token_gaps[i]) begin
+      check(token_gaps[i] == INTERVAL, $sformatf("token %0d issued %0d cycles after the one before",
+                                                 i + 1, token_gaps[i]));
+    end
+    for (int r = 0; r < 3; r++) begin
+      check(hit_ids[20 + r] == 24'(32'h2000 + 32'h1000 * r),
+            $sformatf("ray %0d hit id %h", 20 + r, hit_ids[20 + r]));
     end
 
     if (errors != 0) begin
