@@ -54,13 +54,17 @@ Pipeline and timing
 -------------------
 
 The stage 1 registers hold the carry-save pair (152 bits) and 47 bits of exponent, sign, sticky
-and special result. Synthesis keeps 227 registers, including the 32 result bits. We estimated
-timing with ``tests/unit/fma/timing.sh``, which synthesises with Yosys and maps with ABC to the
-RVT and LVT SS libraries, then runs OpenSTA at 1250 ps with ideal clocks and no wire load. The
-ABC script leaves out ``dc2``, because that step rebuilds the prefix adders as ripple chains. The
-arrival times below include about 100 ps from the clock to the output of the launching register.
+and special result. Synthesis keeps 227 registers, including the 32 result bits.
 
-.. list-table:: Stage split and worst paths, unplaced, SS 0.63 V 100 C
+We time the unit with the project's synthesis script, ``flow/synth.tcl``, which flattens the
+design and maps it with the flow's ABC script to the LVT, RVT and SLVT SS libraries. OpenSTA then
+checks the netlist at 1250 ps with ideal clocks, no wire load and no clock uncertainty, with the
+constraints of ``tests/unit/fma/timing.sh``: inputs at 0 ps behind a BUFx2 and 3.9 fF on every
+output. The 8:1 operand select is the fixture ``lss_fma_timing_wrap``, and its source registers
+are the launch points. The arrival times include 65 to 80 ps from the clock to the output of the
+launching register.
+
+.. list-table:: Worst arrivals with the project's synthesis script, unplaced, SS 0.63 V 100 C
    :header-rows: 1
 
    * - stage
@@ -69,19 +73,45 @@ arrival times below include about 100 ps from the clock to the output of the lau
      - worst arrival, behind an 8:1 operand select
    * - 1
      - decode, special results, alignment, Booth rows, 4:2 tree
-     - 869 ps from the input ports
-     - 999 ps from the select's source registers
+     - 701 ps from the input ports
+     - 788 ps from the select's source registers
    * - 2
      - anticipation, addition, normalisation, rounding, packing
-     - 1045 ps
-     - 1000 ps
+     - 775 ps
+     - 765 ps
 
-The unit alone maps to 7132 cells and 814 um2, of which 83 um2 are registers. Each stage holds
-about 900 to 950 ps of logic, and the results move by up to about 110 ps between ABC runs after
-small source changes. With the flow's ``abc_speed`` script the unit alone reaches 841 ps and
-1004 ps at 925 um2, and 993 ps and 974 ps behind the operand select. Placement adds about 15 to
-25 percent, so these paths have little margin at 1250 ps. Yosys's default ``abc -D 1250`` script
-gives 1028 ps and 1331 ps, which fails.
+The unit alone maps to 7583 cells and 887 um2, of which 66 um2 are registers, and the fixture to
+9728 cells and 1143 um2. The netlists come from
+
+.. code-block:: sh
+
+   FLOW_BUILD=build/fma_timing/lss_fma TOP=lss_fma \
+     RTL_FILES="$(ls rtl/lss_fma*.sv) tests/unit/fma/lss_fma_timing_wrap.sv" \
+     yosys -q -c flow/synth.tcl
+
+and the same with ``TOP=lss_fma_timing_wrap``. The stage 2 figure is the worst path into the
+``result`` registers and the stage 1 figure the worst path into any other register of the unit.
+
+A flat ABC run recovers area on every path that is faster than the slowest one, so the two stages
+come out close together, and a stage's arrival follows the slowest path of the run more than its
+own depth. Behind the select, stage 2 is held at the level of stage 1. Four variants of the ABC
+script (``&dch -f``, ``&if -g -K 5``, one restructuring round more, and no ``&dch`` with one
+round less) move the select figures to at most 849 ps and 820 ps. Placement adds about 15 to 25
+percent.
+
+The time of stage 2 is spread over the whole chain from the adder through the shifter to the
+rounding and exponent selection. Taking out the leading-zero count, the rounding increment or the
+sign select on its own shortens stage 2 of the unit alone by only 20 to 40 ps on average over those
+five scripts, and taking out all three together saves about 160 ps. Stage 1 behind the select is
+limited about equally by the Booth product and by the alignment of z. A faster rounding or
+normalisation alone therefore does not show in these figures.
+
+``tests/unit/fma/timing.sh`` gives a second estimate with its own ABC script on the RVT and LVT
+libraries only. That script leaves out ``dc2``, because that step rebuilds the prefix adders as
+ripple chains. It reports 869 ps and 1045 ps for the unit alone and 999 ps and 1000 ps behind the
+select, at 7132 cells and 814 um2. Yosys's default ``abc -D 1250`` script, which keeps ``dc2``,
+gives 946 ps and 1262 ps alone and 1231 ps and 1196 ps behind the select on the flow's libraries,
+which fails.
 
 Verification
 ------------
