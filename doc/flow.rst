@@ -1,0 +1,336 @@
+Physical flow
+=============
+
+Whistler-LSS is built by our own Yosys and OpenROAD scripts in ``flow/``, one script per stage,
+driven by the ``Makefile`` at the root. Each stage reads the database that the previous one wrote
+and writes its own, so any stage can be rerun alone. A stage reruns when the md5 of its inputs
+changes (scripts, settings, constraints and the previous database), whatever the file dates say.
+Every setting lives in ``flow/settings.tcl``, grouped by stage, and the thread count is fixed
+there (4, or ``THREADS`` on make's command line) so that a run repeats exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - writes
+   * - ``make synth``
+     - ``flow/synth.tcl`` (Yosys)
+     - ``synth.v``, cell counts by unit
+   * - ``make floorplan``
+     - ``flow/floorplan.tcl``
+     - ``floorplan.odb``
+   * - ``make pdn``
+     - ``flow/pdn.tcl``
+     - ``pdn.odb``
+   * - ``make scan_replace``
+     - ``flow/scan_replace.tcl``
+     - ``scan.odb``
+   * - ``make place`` (``make flow-place``)
+     - ``flow/place.tcl``
+     - ``placed.odb``, ``placed.png``, timing report
+
+Products go to ``build/whistler_lss/`` unless ``BUILD`` says otherwise. ``make redo-STAGE``
+reruns one stage even when its inputs are unchanged.
+
+Synthesis
+---------
+
+Synthesis maps to the slow corner (SS, 0.63 V, 100 C) with LVT, RVT and SLVT cells. LVT comes
+first, so the flops and ties are LVT. ``DFFHQx4`` is barred because it has no scan twin, and so
+are the clock gates, except the ``ICGx4_ASAP7_75t_L`` that the RTL instantiates. There is no adder
+map, and ABC runs its delay script once on the whole design.
+
+The generic part of synthesis keeps the hierarchy, and ``reports/synth_units.txt`` gives the
+generic gate count of every unit from it. The design is then flattened before ABC. Mapping each
+module on its own was much worse here, because ABC sees every path of a small module as
+critical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mapping, on the same RTL
+     - cells
+     - area (um2)
+     - SLVT share
+   * - each module on its own, flattened afterwards
+     - 96,908
+     - 12,121
+     - 58%
+   * - generic synthesis by module, mapped flat (used)
+     - 79,907
+     - 9,722
+     - 22%
+
+The SLVT share must stay at or under 35% of the cells, so the placement report prints it and the
+flow warns above it. After timing-driven placement it is 16%. Register names follow the RTL
+(``splitnets`` and ``rename -wire``) to help equivalence.
+
+Floorplan
+---------
+
+The core is sized from the synthesised cell area and the 5,863 um2 of macros at 54% starting
+utilisation, three wide to two high, with an even number of 0.27 um rows so that the width stays
+on the site grid. The current RTL has 9,722 um2 of cells, which gives (9,722 + 5,863) / 0.54 =
+28,861 um2 and a core of 208.17 by 138.78 um (514 rows). The die adds 1.62 um on the sides and
+1.08 um at the top and bottom, so it keeps the same 3:2 shape (211.41 by 140.94 um). The outline
+is fixed from these figures at RTL freeze.
+
+Every macro is flush with a core edge, since the short rows beside a macro would get no taps.
+The macros' pins are all on their west edge, so MY turns a macro's pins to the east and R0 leaves
+them facing west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - place
+     - orientation
+   * - primitive FIFO data, ``fakeram7_64x256``
+     - 33.25 x 46.80
+     - south-west corner
+     - MY, pins east toward the lanes
+   * - primitive FIFO tags, ``fakeregfile_64x64``
+     - 8.36 x 28.00
+     - west edge, above the data macro
+     - MY
+   * - ray store, 2 x ``fakeram_256x128``
+     - 16.72 x 84.00
+     - south edge from 40% of the width
+     - R0, pins west toward the lanes
+   * - hit record, ``fakeram_256x64``
+     - 16.72 x 42.00
+     - south edge, midway between the pairs
+     - R0, pins west toward root selection
+   * - any-hit queue, 2 x ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - south-east corner
+     - R0
+
+The members of a pair face the same way, so the second one's pins face the first one's back. We
+leave a channel of 10.8 um between them: 2 um of halo on each macro and 6.8 um of tapped rows.
+That holds the registers at the pins of the second macro (about 270 scan flops of 0.36 um2 for a
+ray macro, about 100 um2, in 570 um2 of rows). Between the tag and data macros only the two halos
+are left, because both face east. Every macro has a 2 um halo on each side, with no row inside it.
+Taps stand every 25 um, and the kit's rule is 30 um.
+
+Pins are placed by their prefix, after a first global placement so that each finds its own
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - edge used (um)
+     - slots (M4 and M6, or M5, two tracks apart)
+   * - west
+     - ``trv_``
+     - 334
+     - 54.0, above the tag macro
+     - 983
+   * - east
+     - ``sm_``
+     - 471
+     - 99.2, above the any-hit pair
+     - 1,807
+   * - north
+     - ``s_axi_``, ``clk``, ``axi_clk_out``, resets, ``scan_en``, ``test_mode``, scan
+     - 150
+     - 62.5, the middle 30%
+     - 650
+
+Power grid
+----------
+
+The grid has rails on M1 and M2, straps on M5 to M7 over the cells and the macros, and a mesh on
+M8 and M9 that carries power only. The macros block M1 to M4 and have their supply pins on M4 as
+bars across the whole macro, so the M5 straps run over them and drop vias onto the bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - VDD to VSS (um)
+     - pitch (um)
+   * - M1, M2
+     - rails
+     - 0.018
+     - 
+     - 0.54
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+   * - M7
+     - vertical
+     - 0.544
+     - 0.2
+     - 10.8
+   * - M8
+     - horizontal
+     - 1.6
+     - 0.8
+     - 10.8
+   * - M9
+     - vertical
+     - 1.6
+     - 0.8
+     - 10.8
+
+The M9 pitch is below the 16 um bump pad, so every pad covers at least one strap of its own rail.
+The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 0.114 um,
+because pdngen's default arrays break the cut spacing there. The platform gives M8 and M9 no
+resistance, so the flow sets 8.4e-3 and 8.9e-3 (the extraction rules' values) before it checks
+the grid. The grid's block pins are on M9. Signals route on M2 to M7 and clocks on M4 to M7,
+within the specification's M1 to M7.
+
+Scan
+----
+
+After the grid, every ``DFFHQN`` is replaced by the ``SDFH`` of the same drive and threshold
+voltage, keeping its name and its D, CLK and QN nets (both cells have only QN). SE goes to
+``scan_en``. Until the chains are stitched by placement, every SI pin sits on one tie-low net,
+``scan_si_tie``, which placement leaves whole and which the stitching takes apart. The five flops
+with an asynchronous clear stay unscanned: the two stages of each reset synchroniser and the
+divider's toggle.
+
+Placement
+---------
+
+Every port gets a buffer. A first global placement ignores the pins, the pins are then placed by
+side as above, and the second global placement is timing-driven at a target density of 0.62.
+Ties are split to one for each load, ``repair_design`` fixes slew, capacitance and wire length,
+and the cells are legalised. Wires are estimated with the platform's layer figures, except that
+clock wires are taken on M5 (19 ohm/um in place of the platform's 51), where the tree will be
+built. The report in ``reports/place.txt`` is at the slow corner.
+
+Timing-driven placement takes about 15 minutes at this size and the rest of the stage about 3, so
+CI places with ``TIMING_DRIVEN=0``. CI only needs the placed database for its checks. The scan tie
+net is left whole, so its SI pins show as slew violations until the chains are stitched.
+
+Constraints
+-----------
+
+The constraints are in ps and fF. ``constraints/whistler_lss_func_base.sdc`` holds the functional
+clocks, budgets and resets. ``whistler_lss_func.sdc`` adds the functional case analysis to it,
+``whistler_lss_shift.sdc`` is the scan shift mode, and ``whistler_lss_flow.sdc`` is what the flow
+reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - defined on
+     - period (ps)
+     - mode
+   * - ``core_clk``
+     - port ``clk``
+     - 1,250
+     - func
+   * - ``axi_clk``
+     - output pin of the divider's clock gate, found by query under ``u_clock_divider``
+     - 2,500 (edges 1, 2, 5 of ``core_clk``)
+     - func
+   * - ``axi_clk_out``
+     - port ``axi_clk_out``, from ``axi_clk``
+     - 2,500
+     - func
+   * - ``scan_clk``
+     - port ``clk``
+     - 10,000
+     - shift
+
+Every clock has 38 ps of setup and 10 ps of hold uncertainty. Cells and nets are derated by 5%
+early and late, and the macros by 10%, since they have a typical view only. Every input is driven
+by ``BUFx2_ASAP7_75t_R``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - delay (ps), func
+     - load (fF)
+   * - ``trv_``
+     - ``core_clk`` at the mean register arrival
+     - 450
+     - 5
+   * - ``sm_``
+     - ``core_clk`` at the mean register arrival
+     - 600
+     - 5
+   * - ``s_axi_``
+     - ``axi_clk_out``
+     - 1,100
+     - 10
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - ``core_clk`` at the mean register arrival
+     - 1,100
+     - 10
+
+In shift every port except ``clk`` and the resets has 1,100 ps against ``scan_clk`` and 10 fF.
+
+Exceptions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - exception
+     - reason
+   * - func
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - the scan flops take D, the clock gates follow their enables, and the reset synchronisers
+       stay in the reset path
+   * - shift
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - the scan flops take SI, every clock gate is open, and the synchronisers are bypassed
+   * - func
+     - ``set_max_delay 1250 -ignore_clock_latency`` and ``set_false_path -hold`` from
+       ``core_rst_n`` and ``axi_rst_n``
+     - the resets are asynchronous, assertion must reach the synchronisers and the toggle within
+       a core cycle, and release is retimed by the synchronisers
+   * - shift
+     - the same with 8,900 ps
+     - the tester holds the resets released while it shifts, so they get the period less the
+       north budget
+   * - flow only
+     - ``set_false_path -setup`` from ``scan_en`` and ``test_mode``
+     - both are constant in each sign-off mode and never switch at speed
+   * - flow only
+     - ``set_false_path -setup`` to ``scan_out``
+     - ``scan_out`` is held at 0 by ``scan_en`` in func and moves only in shift
+   * - flow only
+     - ``set_false_path -setup`` from the resets to the outputs
+     - with ``test_mode`` free the raw resets reach the outputs through the test bypass, which
+       func cuts and shift bounds on its own
+
+The flow reads neither mode. It uses the func clocks and budgets with ``scan_en`` and
+``test_mode`` left free, so the paths between scan flops are timed and get hold repair, and the
+three exceptions marked "flow only" keep the static test controls out of setup repair. OpenSTA
+passes no rising edge through a clock gate whose SE is held at 1, so the shift mode's gated
+registers would be untimed in the flow anyway.
+
+Checks
+------
+
+The flow stops on any warning while it reads the constraints (a name that matches nothing, for
+example), on any check_setup fault (an unconstrained endpoint or a missing port delay), on a macro
+that is not fixed, lies outside the core or on another macro's halo, on a supply pin that is not
+on its net, and on a grid that check_power_grid finds open. ``scripts/check_floorplan.tcl`` holds
+the placed design to the floorplan and scan targets above: the starting utilisation (54% +-1),
+the 3:2 outline, each macro's edges, orientation, halo and keep-out, the pair channels and their
+taps, the pin sides, the routing layers, the M8 and M9 mesh, and the scan flops with the five
+unscanned ones.
