@@ -68,10 +68,23 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/*.hex"
+      "tests/cases"
     ],
-    "seconds": 40,
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "seconds": 13,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=verdicts",
+      "+test=pending",
+      "+test=overtake",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=registers",
+      "+test=corners",
+      "+test=all_hits"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/lss_model.py",
