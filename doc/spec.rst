@@ -40,8 +40,9 @@ or sends it to the SM as a candidate when the primitive is not opaque.
      - 8
      - 100 M
 
-The interval is ``ceil(30 / LANES)``. We build three lanes, which came nearest the planned 50,000
-cells at the first synthesis (:doc:`runs <../runs/index>`).
+The interval is ``ceil(30 / LANES)``. We build three lanes. Two lanes would come nearer the
+planned 50,000 cells, but their 15-cycle interval misses the goal of at most 10 cycles per test,
+and no lane count reaches 50,000 (:doc:`../runs/r01_first_synthesis`).
 
 Arithmetic
 ----------
@@ -177,3 +178,66 @@ depend on the order of updates.
 
 The reciprocal unit is described in :doc:`recip` and the multiply-add in :doc:`fma`. The schedule
 of every operation, and the latency budget against the 72-cycle bound, are in :doc:`schedule`.
+
+Memories
+--------
+
+Every macro sits behind a wrapper of its own (``lss_ram_*``, ``lss_rf_*``), and every clock pin is
+on ``core_clk`` through the gate of the unit that owns the macro. The macros have a typical timing
+view only, so their paths carry a 10% derate and the figures that rest on them are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - store
+     - macro
+     - word
+   * - ray geometry, 256 slots
+     - 2 x ``fakeram_256x128``
+     - origin and ``d.x``, then ``d.y``, ``d.z``, ``tmin``, ``tmax``
+   * - hit record
+     - ``fakeram_256x64``
+     - ``t`` [31:0], ID [55:32], kind [57:56], end seen [58], pending count [63:59]
+   * - primitive FIFO data
+     - ``fakeram7_64x256``
+     - ``a``, ``b``, ``ra``, ``rb``
+   * - primitive FIFO tags
+     - ``fakeregfile_64x64``
+     - slot, ID, opaque, end of ray
+   * - any-hit queue
+     - 2 x ``fakeregfile_128x64``, side by side
+     - slot, ``t``, ID, kind (66 of 128 bits)
+
+The front end, with the FIFO, its bypass, the issue timing and the ray store's arbitration, is
+described in :doc:`frontend`, and the hit record, the any-hit queue and the registers in
+:doc:`backend`.
+
+Clocks and resets
+-----------------
+
+``core_clk`` comes from the port ``clk`` at 1.25 ns. ``axi_clk`` is made by a clock gate whose
+enable is a toggle register, so it rises on every second ``core_clk`` edge, and it is forwarded on
+``axi_clk_out``. The toggle is cleared only while both reset inputs are asserted, so a reset of
+either domain alone never stops or speeds up ``axi_clk``. Each unit has its own ``ICGx4`` clock
+gate with its test enable on ``scan_en``, enabled while the unit has work and while its domain is
+in reset. In shift mode (``scan_en`` and ``test_mode`` high) every gate passes the 100 MHz scan
+clock and the reset synchronisers are bypassed.
+
+The insertion budget is 350 ps on ``core_clk`` and 420 ps on ``axi_clk``, with skew within 80 ps.
+The tree is not built yet. The plan for it is an LVT tree with wires estimated on M5, the macros'
+clock pins joined to the register tree after it is built, and ``ICGx4`` gates, which cost about
+86 ps less than ``ICGx1`` at the root of a unit's subtree.
+
+Floorplan and power
+-------------------
+
+The outline follows the first synthesis. With 9,722 um2 of cells and 5,863 um2 of macros at 54%
+utilisation, three wide to two high, the core is 208.17 by 138.78 um. The macros stand flush with
+the south and west edges in the order of the data flow, with 10.8 um channels between the members
+of each pair, and the pins of each interface stand on its edge. :doc:`flow` derives these sizes
+and lists the pins per edge, the power grid and the constraints by mode.
+
+Static IR drop must stay within 2% of 0.7 V on each rail, with 2 mW for each active macro. The
+block is fed from bumps on a 40 um pitch for each rail, VDD and VSS interleaved, each modelled as
+the M9 strap points under a 16 um pad. The power map and the drop will be computed once the block
+is routed, from the workload's activity.
