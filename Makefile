@@ -83,7 +83,7 @@ early: $(BUILD)/placed.odb
 
 # CI places without timing-driven mode to stay near 20 minutes.
 ci:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants,goals
 	$(MAKE) TIMING_DRIVEN=0 flow-place early check-floorplan
 
 clean-flow:

@@ -58,7 +58,7 @@ signed off.
 
     make ci
 
-This runs `signoff run signoff/whistler_lss.toml --only lock,design,bench`, the flow through
+This runs `signoff run signoff/whistler_lss.toml --only lock,design,bench,mutants,goals`, the flow through
 placement, `signoff run --early` on the placed database and `scripts/check_floorplan.tcl`. `.ci/run`
 installs what is missing and calls it. Other targets: `make place` (one stage at a time with
 `synth`, `floorplan`, `pdn`, `scan_replace`, `place`), `make redo-STAGE`, and the unit benches in
