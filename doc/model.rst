@@ -70,11 +70,11 @@ other bits are 0.
      - 1581
      - random primitives, 1 to 8 per ray (plus copies for ties), 70% opaque, some ``tmin`` and ``tmax`` cuts
    * - ``cases_corner.hex``
-     - 408
-     - 200
-     - 208
-     - 123
-     - the corner cases by category with one ray each, seven tie sequences and a ray without tests
+     - 2017
+     - 739
+     - 1278
+     - 628
+     - the corner cases by category, mostly one ray each, tie sequences, a ray without tests, rays with several hits behind the origin and a random batch over a wide range of sizes
    * - ``cases_precision.hex``
      - 1080
      - 360
@@ -225,15 +225,24 @@ only after the ray 256 places earlier has returned its hit.
      - rays meeting only the caps, and rays along or beside the axis
    * - 17, 18, 19
      - ``zero_direction``, ``overflow``, ``signed_zero``
-     - a zero direction, values that overflow inside the datapath, and ``-0`` inputs
+     - a zero direction, finite inputs up to 1e38 whose products overflow to infinity in the coefficient engine and the discriminant unit, and ``-0`` inputs
    * - 20, 21, 22
      - ``hair``, ``fur``, ``cable``
      - the precision classes below
    * - 23
      - ``workload``
      - sustained workload
+   * - 24
+     - ``negative_t``
+     - ``tmin`` of -inf or below zero with up to six hits behind and ahead of the origin on one ray in
+       several orders, and entries at exactly 0 against a ``tmax`` of ``-0`` and ``+0``
+   * - 25
+     - ``wide_range``
+     - random shapes with sizes from 1e-12 to 1e12, distances up to a million sizes, near-grazing
+       offsets and origins inside the hull, some with coordinates rounded to 1 to 12 significant bits
 
-The random, precision and workload files come from fixed seeds, and the corner file uses none.
+The random, precision and workload files come from fixed seeds, and so does the random batch of the
+corner file.
 ``make_cases.py`` rewrites all four files, and ``test_model.py`` fails when a committed file
 differs from what the generator writes now.
 

@@ -66,6 +66,8 @@ CATEGORIES = (
     (21, "fur"),
     (22, "cable"),
     (23, "workload"),
+    (24, "negative_t"),
+    (25, "wide_range"),
 )
 CATEGORY_NAMES = dict(CATEGORIES)
 CATEGORY_CODES = {name: code for code, name in CATEGORIES}
@@ -303,7 +305,7 @@ def single(cases, prim, ray, category):
 
 
 def corner_cases():
-    cases = CaseFile("cases_corner.hex", None, "corner cases")
+    cases = CaseFile("cases_corner.hex", 15, "corner cases")
     ids = iter(range(1, 1 << 24))
 
     # review case: k2 is exactly zero and the ray enters the cone at t = 5
@@ -448,7 +450,114 @@ def corner_cases():
                   [(twin_a, False), (twin_c, True), (twin_b, False)]):
         cases.add_ray(probe, tests, "tie")
     cases.add_ray(probe, [], "tie")
+
+    more_overflow(cases, ids)
+    negative_t(cases, ids)
+    wide_range(cases, ids, cases.seed, 400)
     return cases
+
+
+def more_overflow(cases, ids):
+    # Products in the coefficient and discriminant units overflow to infinity while the inputs stay
+    # finite, so the result hinges on how each multiply-add treats an infinite operand
+    for step in range(12):
+        size = 1.9e15 * 4.7 ** step
+        prim = make_prim((0.3 * size, -0.1 * size, 0.2 * size), (1.3 * size, 0.4 * size, -0.2 * size),
+                         0.31 * size, 0.17 * size, next(ids))
+        for origin, direction in (((0.8 * size, 0.15 * size, -9 * size), (0.01, 0.02, 1)),
+                                  ((-9 * size, -0.6 * size, 0.4 * size), (1, 0.05, -0.02)),
+                                  ((1.3 * size, 0.4 * size, -0.03 * size), (0.6, -0.3, 0.7))):
+            single(cases, prim, make_ray(origin, direction, 0.0, 3.0e38), "overflow")
+    for step in range(10):
+        distance = 2.3e17 * 5.3 ** step
+        for radius, length in ((1.0, 4.0), (0.003, 0.5), (distance * 1e-3, distance * 1e-2)):
+            prim = make_prim((distance, 0.2, -0.1), (distance + length * 0.8, length * 0.6, -0.1),
+                             radius, radius * 0.7, next(ids))
+            single(cases, prim, make_ray((0, 0, 0), (distance, 0.1, 0), -1.0e38, 3.0e38), "overflow")
+    # m0 overflows while m2 and m5 stay finite, so only an infinite e keeps the far cap from
+    # becoming valid
+    for step in range(12):
+        length = 1.9e19 * 1.6 ** (step % 4)
+        slope = 0.8 ** (step + 3)
+        prim = make_prim((0, 0, 0), (length, 0, 0), 1.0 + step, 0.5, next(ids))
+        origin = (length * 0.5, -1.0e9 * (step + 1), length * 0.5 / slope)
+        single(cases, prim, make_ray(origin, (slope, 0, -1), -3.0e38, 3.0e38), "overflow")
+    for step in range(8):
+        radius = 1.1e18 * 6.1 ** step
+        prim = make_prim((0, 0, 0), (radius * 0.05, radius * 0.02, 0), radius, radius * 0.9, next(ids))
+        single(cases, prim, make_ray((-2.5 * radius, 0.3 * radius, 0.1 * radius), (1, -0.1, 0.02),
+                                     0.0, 3.0e38), "overflow")
+        single(cases, prim, make_ray((0.2 * radius, -3 * radius, 0.4 * radius), (0.1, 1, -0.1),
+                                     -3.0e38, 3.0e38), "overflow")
+
+
+def negative_t(cases, ids):
+    # Several hits behind the origin on one ray, so the record compares negative t with negative t
+    balls = [make_prim((x, 0.05, 0), (x + 0.5, 0.05, 0), 1.0, 0.75, next(ids), number % 3 != 1)
+             for number, x in enumerate((-40.0, -25.0, -12.0, -3.0, 0.0, 6.0))]
+    orders = ((0, 1, 2, 3), (3, 2, 1, 0), (1, 3, 0, 2), (2, 0, 3, 1), (4, 3, 5, 1), (5, 4, 2),
+              (3, 5, 0), (4, 0, 5, 3), (5, 3, 4, 1, 0, 2))
+    for tmin in (0xFF800000, f32(-30.0), f32(-100.0)):
+        for order in orders:
+            tests = [(balls[i], True) for i in order]
+            cases.add_ray(raw_ray(vec((0, 0, 0)), vec((1, 0, 0)), tmin, f32(50.0)), tests, "negative_t")
+    for order in orders[:4]:
+        cases.add_ray(raw_ray(vec((0, 0, 0)), vec((1, 0, 0)), 0xFF800000, f32(-8.0)),
+                      [(balls[i], False) for i in order], "negative_t")
+        cases.add_ray(raw_ray(vec((0, 0, 0)), vec((-1, 0, 0)), f32(-1.0e4), f32(1.0e4)),
+                      [(balls[i], False) for i in order], "negative_t")
+
+    # Entries at exactly 0 from an origin on the surface. A tmax of -0 ties with them and must keep
+    # the entry, and two of them tie at +0, so the ID decides.
+    touching = make_prim((1, 0, 0), (3, 0, 0), 1, 0.5, 11)
+    twin = Primitive(touching.a, touching.b, touching.ra, touching.rb, 4, True)
+    assert intersect(touching, make_ray((0, 0, 0), (1, 0, 0)))[1] == 0
+    for tmax in (0x80000000, 0x00000000, f32(1.0)):
+        for tests in ([touching, twin, balls[2]], [balls[2], twin, touching], [twin, balls[3], touching]):
+            cases.add_ray(raw_ray(vec((0, 0, 0)), vec((1, 0, 0)), 0xFF800000, tmax),
+                          [(prim, False) for prim in tests], "negative_t")
+
+
+def quantised(x, width):
+    return [math.ldexp(round(math.ldexp(m, width)), e - width) for m, e in (math.frexp(c) for c in x)]
+
+
+def wide_range(cases, ids, seed, count):
+    # Random shapes whose sizes, distances and offsets span many decades, so the multiply-adds see
+    # cancellations and normalisation shifts that everyday scenes never produce
+    rng = random.Random(seed)
+    for _ in range(count):
+        size = log_uniform(rng, 1e-12, 1e12)
+        radius = size * log_uniform(rng, 1e-5, 1.0)
+        length = 0.0 if rng.random() < 0.05 else size * log_uniform(rng, 1e-4, 1e2)
+        distance = size * log_uniform(rng, 0.5, 1e6)
+        axis = random_unit(rng)
+        centre = [size * rng.uniform(-1, 1) for _ in range(3)]
+        view = random_unit(rng)
+        origin = add(centre, scale(view, distance))
+        target = add(centre, scale(axis, length * rng.uniform(-0.7, 0.7)))
+        side = perpendicular(sub(target, origin), rng)
+        target = add(target, scale(side, radius * rng.choice((rng.uniform(-1.3, 1.3), rng.uniform(0.97, 1.03)))))
+        if rng.random() < 0.2:
+            origin = add(target, scale(view, -radius * rng.uniform(0, 0.5)))
+            direction = scale(view, -1) if rng.random() < 0.5 else view
+        else:
+            direction = sub(target, origin)
+        if rng.random() < 0.4:
+            # Short mantissas give long runs of trailing zeros in the products
+            origin, direction, centre = (quantised(x, rng.randint(1, 12)) for x in (origin, direction, centre))
+        tests = []
+        for copy in range(rng.randint(1, 3)):
+            taper = rng.choice((1.0, rng.uniform(0.0, 1.0), rng.uniform(1.0, 3.0)))
+            shift = scale(random_unit(rng), radius * rng.uniform(0, 2) * (copy > 0))
+            start = add(centre, add(shift, scale(axis, -0.5 * length)))
+            end = add(start, scale(axis, length))
+            tests.append((make_prim(start, end, radius, radius * taper, next(ids), rng.random() < 0.7),
+                          rng.random() < 0.5))
+        tmin = rng.choice((0.0, 0.0, -distance * 2, float("-inf")))
+        tmin = 0xFF800000 if tmin == float("-inf") else f32(tmin)
+        cases.add_ray(raw_ray(vec(origin), vec(normalise(direction)), tmin, f32(min(distance * 4, 3e38))),
+                      tests, "wide_range")
 
 
 # Precision cases

@@ -172,6 +172,24 @@ def test_tie_records():
     assert [r["record_id"] for r in records] == [5, 5, 6, 7, 5, 9, 5, 0]
 
 
+def test_negative_and_overflow_cases():
+    negative = by_category("cases_corner.hex", "negative_t")
+    behind = {}
+    for record in negative:
+        if record["hit"] and record["t"] & 0x80000000 and record["t"] & 0x7FFFFFFF:
+            behind[record["ray"]] = behind.get(record["ray"], 0) + 1
+    assert sum(count >= 2 for count in behind.values()) >= 20, "too few rays with several hits behind the origin"
+    assert any(r["win"] and r["t"] == 0 for r in negative), "no winning entry at exactly 0"
+
+    overflowed = 0
+    for record in by_category("cases_corner.hex", "overflow"):
+        values = intersect(make_cases.primitive(record), make_cases.ray(record), trace=True)[3]
+        if any((values[name] & 0x7F800000) == 0x7F800000 for name in ("k2", "p", "k0", "r", "h", "c7", "h2")):
+            overflowed += 1
+    assert overflowed >= 50, overflowed
+    assert len(by_category("cases_corner.hex", "wide_range")) > 600
+
+
 # Case files
 
 def test_files_current():

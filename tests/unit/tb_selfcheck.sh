@@ -1,10 +1,10 @@
 #!/bin/sh
 # Builds the top-level testbench with Verilator and runs every run of it, as the sign-off bench does.
-# RUNS="verdicts pending" picks runs, SEED=n adds +seed=n.
+# RUNS="verdicts pending" picks runs, SEED=n adds +seed=n, OUT=folder moves the build.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out="$root/build/tb/selfcheck"
-runs="${RUNS:-workload latency verdicts pending overtake backpressure core_reset axi_reset registers corners}"
+out="${OUT:-$root/build/tb/selfcheck}"
+runs="${RUNS:-workload latency verdicts pending overtake backpressure core_reset axi_reset registers corners all_hits}"
 mkdir -p "$out"
 
 # Kit cells used in the RTL, which the sign-off tool models on its own

@@ -17,7 +17,7 @@ north centre.
 
 The RTL, its testbench, the constraints and the flow through placement are in place at full size.
 Clock tree, routing, GDS and the whole sign-off run are not done yet, so the block is **not signed
-off**. Open items stand in `signoff/pending` and `tb/pending`.
+off**. Open items stand in `signoff/pending`, each with its figure.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
