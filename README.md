@@ -8,7 +8,7 @@ primitives to the SM as candidates. It is one flat block, `whistler_lss`, in ASA
 
 ![Placed block](doc/images/placed.png)
 
-The picture is the timing-driven placement of commit 9908b91 (run r02): the primitive FIFO macros
+The picture is the timing-driven placement of the RTL of commit 12c8c40 (run r02): the primitive FIFO macros
 in the south-west corner, the ray pair, the hit record and the any-hit pair along the south edge,
 traversal pins on the west edge, SM pins on the east edge and AXI, clock, resets and scan at the
 north centre.
@@ -21,14 +21,16 @@ off**. Open items stand in `signoff/pending`, each with its figure.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| test interval, three lanes | at most 10 cycles | FILL | bench `test=workload`, FILL |
-| acceptance to update, uncontended | at most 72 cycles | FILL | bench `test=latency`, FILL |
-| clock | 1.25 ns at SS | placed WNS 0 ps, TNS 0 ps (ideal clocks, estimate: typical-only macro views) | r02, 9908b91 |
-| cells | about 50,000 planned, ceiling 100,000 | 79,907 synthesised, 82,893 placed instances | r01 and r02, 9908b91 |
-| starting utilisation | 54% | 54.37% (taps included) | r02, 9908b91 |
-| outline | 3:2 | core 208.17 x 138.78 um, die 211.41 x 140.94 um | r02, 9908b91 |
-| SLVT share | at most 35% of cells | 16.0% placed | r02, 9908b91 |
+| test interval, three lanes | at most 10 cycles | 10.00 (window cycles over TESTS) | bench `test=workload`, fa13594 |
+| acceptance to update, uncontended | at most 72 cycles | 55 at the worst of 30 arrival phases | bench `test=latency`, fa13594 |
+| clock | 1.25 ns at SS | placed WNS 0 ps, TNS 0 ps (ideal clocks, estimate: typical-only macro views) | r02, RTL of 12c8c40 |
+| cells | about 50,000 planned, ceiling 100,000 | 79,907 synthesised, 82,893 placed instances | r01 and r02, RTL of 12c8c40 |
+| starting utilisation | 54% | 54.37% (taps included) | r02, RTL of 12c8c40 |
+| outline | 3:2 | core 208.17 x 138.78 um, die 211.41 x 140.94 um | r02, RTL of 12c8c40 |
+| SLVT share | at most 35% of cells | 16.0% placed | r02, RTL of 12c8c40 |
 | reciprocal and square root | faithful over every mantissa | max 0.88 ulp (rcp), 0.75 ulp (rsqrt), 0 failures | `model/recip_prove.sh`, 3338709 |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 17 of 20 | `signoff --only mutants`, fa13594 |
+| coverage | 90% of lines and branches | 99.84% lines, 99.66% branches | `signoff --only coverage`, 483e2a1 |
 | insertion delay, skew, IR drop, DRC, LVS | see the specification | not run yet | |
 
 ## Layout of the repository
