@@ -69,4 +69,4 @@ the fix. Runs of the testbench are named by their plusargs (``test=pending``).
      - The ray pair and the any-hit pair stand side by side facing west, so the second macro's pins face the first one's back, and about 125 SM pins fell in front of a macro flush with the east edge.
      - low
      - A channel at least the tap-row width between the members of a pair, and SM pins clear of any flush macro.
-     - ``scripts/check_floorplan.py`` in CI (pin sides, macro orientation, channels)
+     - ``scripts/check_floorplan.tcl`` in CI (pin sides, macro orientation, channels)
