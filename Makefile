@@ -127,11 +127,15 @@ $(BUILD)/route_repair.md5: $(BUILD)/routed.odb flow/route_repair.tcl flow/common
 $(BUILD)/route_repair.odb: $(BUILD)/route_repair.md5
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/logs/route_repair.log
 
+# A target's variables pass to its prerequisites, so the ECO's settings would reach these stamps
+# when make eco rebuilds them. Each stamp therefore sets its own.
+$(BUILD)/finish.md5: STAMP_VARIABLES = $(THREADS) $(call settings_before,Finishing)
 $(BUILD)/finish.md5: $(BUILD)/route_repair.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(stamp)
 $(BUILD)/final.odb: $(BUILD)/finish.md5
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log
 
+$(BUILD)/gds.md5: STAMP_VARIABLES =
 $(BUILD)/gds.md5: $(BUILD)/final.odb flow/gds.tcl flow/settings.tcl FORCE
 	$(stamp)
 $(BUILD)/final.gds: $(BUILD)/gds.md5
@@ -269,11 +273,13 @@ $(ECO_BUILD)/route_repair.md5: $(BUILD)/final.odb $(KIT_UPDATE)/setRC.tcl flow/r
 $(ECO_BUILD)/route_repair.odb: $(ECO_BUILD)/route_repair.md5
 	$(ECO_ENV) ROUTE_REPAIR_DB=$(BUILD)/final.odb $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(ECO_BUILD)/logs/route_repair.log
 
+$(ECO_BUILD)/finish.md5: STAMP_VARIABLES = $(THREADS) $(call settings_before,Finishing)
 $(ECO_BUILD)/finish.md5: $(ECO_BUILD)/route_repair.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(stamp)
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/finish.md5
 	$(ECO_ENV) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/finish.log
 
+$(ECO_BUILD)/gds.md5: STAMP_VARIABLES =
 $(ECO_BUILD)/gds.md5: $(ECO_BUILD)/final.odb flow/gds.tcl flow/settings.tcl FORCE
 	$(stamp)
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.md5

@@ -102,6 +102,94 @@ if {![grt::have_routes]} {
 }
 global_route -start_incremental
 
+# Clock pin slew
+# The tree builder hung a few ungated registers on leaves that span up to 70 um, and their clock
+# pins reached 80 ps of slew at the typical corner against 60. A clock pin over the limit below
+# (slow corner, about 7% above typical on these wires) gets a buffer at the centre of the
+# over-limit pins of its net, which then drives them alone.
+set clock_pin_slew_limit 55.0
+set clock_trim_buffer BUFx4_ASAP7_75t_L
+set slow_pins {}
+foreach pin [get_pins -hierarchical -filter "is_clock==1" *] {
+    if {[get_property $pin slew_max] > $clock_pin_slew_limit} {
+        dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+}
+set trim_index 0
+dict for {net_name pins} $slow_pins {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+        set x [expr {$x + $pin_x / double([llength $pins])}]
+        set y [expr {$y + $pin_y / double([llength $pins])}]
+    }
+    set location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+    insert_buffer -buffer_cell $clock_trim_buffer -net [get_nets $net_name] -load_pins $pins \
+        -location $location -buffer_name clock_trim_$trim_index -net_name clock_trim_net_$trim_index
+    utl::report "Clock trim: [llength $pins] clock pins of $net_name over $clock_pin_slew_limit ps moved to clock_trim_$trim_index at $location"
+    incr trim_index
+}
+
+# Early unit
+# Each unit's subtree was balanced to the core mean at placement, but after routing the hit record's
+# registers arrived at 240 ps and the root selection's latest at 325 ps, 85 ps apart against 80.
+# A unit whose earliest register arrives more than the goal below before the latest register of
+# any unit gets a buffer behind its gate, up to three. The new wires have no parasitics yet, so the
+# goal keeps some margin, and the routed figure is the one to judge.
+set clock_skew_goal 72.0
+proc unit_sinks {gate} {
+    set sinks {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] || [$master isBlock]} {
+                lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $sinks
+}
+proc arrival_range {pins} {
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+set unit_gates {}
+foreach inst [$block getInsts] {
+    if {[string match *ICG* [[$inst getMaster] getName]] && [$inst getName] ne $axi_gate_instance &&
+        [$inst getName] ne $divider_instance} {
+        lappend unit_gates $inst
+    }
+}
+set latest 0.0
+foreach gate $unit_gates {
+    set latest [expr {max($latest, [lindex [arrival_range [unit_sinks $gate]] 1])}]
+}
+foreach gate $unit_gates {
+    for {set added 0} {$added < 3} {incr added} {
+        lassign [arrival_range [unit_sinks $gate]] earliest
+        if {$latest - $earliest <= $clock_skew_goal} break
+        set gate_net [[$gate findITerm GCLK] getNet]
+        lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
+        insert_buffer -buffer_cell $clock_trim_buffer -net [get_nets [$gate_net getName]] \
+            -location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]] \
+            -buffer_name clock_trim_$trim_index -net_name clock_trim_net_$trim_index
+        utl::report [format "Clock trim: %s earliest at %.1f ps against the latest at %.1f ps, clock_trim_%d added behind it" \
+            [$gate getName] $earliest $latest $trim_index]
+        incr trim_index
+    }
+}
+
 # Banned cells of the kit update
 if {$kit_dir ne ""} {
     source flow/kit_swaps.tcl
@@ -164,10 +252,13 @@ foreach name [dict keys $cells_before] {
 }
 
 # Wires of changed nets
+# The kit-update ECO changes thousands of cells, and the router then stopped twice on DRT-1231 at a
+# pin whose kept wire no longer met any of its new access points. There every signal wire is taken
+# up and routed again from its guides, which costs about as long as the first detailed route.
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} continue
+    if {$kit_dir eq "" && [dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
