@@ -306,9 +306,17 @@ M7. The kit's technology file has no antenna rules, so ``check_antennas`` runs o
    nets that were never touched, so each wire is copied first and put back after.
 2. The global routes are loaded from the guides that the database keeps, because the resizer
    estimates every net it changes along its global route and stopped on RSZ-0074 without one.
-3. Slew and capacitance are repaired for a 10 fF load on every output (the shift mode's figure),
+3. The clock tree is trimmed where the routed figures miss. A register clock pin whose slew at the
+   slow corner is above 55 ps gets a ``BUFx4`` at the middle of the pins over the limit on its net,
+   which then drives those pins alone. Clock gates are left out, because a buffer at a gate delays a
+   whole unit. A unit whose earliest register arrives more than 72 ps
+   before the latest register of any unit (late arrivals at SS) gets a ``BUFx4`` behind its gate,
+   up to three. In run r08 the tree builder had hung the ungated registers and a lockup latch on a
+   leaf 70 um across (80 ps of slew at the typical corner against 60), and the hit record arrived
+   85 ps before the latest root-selection register against a skew limit of 80.
+4. Slew and capacitance are repaired for a 10 fF load on every output (the shift mode's figure),
    then setup with 5 ps of margin and hold with 5 ps, with at most 5% of the cells as buffers.
-4. The cells that did not change are locked while the new and resized ones are legalised, the wires
+5. The cells that did not change are locked while the new and resized ones are legalised, the wires
    of every net whose pins changed or moved are removed, and the detailed router routes them again.
    The stage stops if any marker or unrouted net is left.
 
@@ -337,8 +345,10 @@ so every stage reads the derived kit. After the extraction the fillers come out,
 ``flow/kit_swaps.tcl`` replaces each banned instance: an inverter or buffer by the ``INVx2`` or
 ``BUFx2`` of its threshold voltage, a four-input AOI or OAI by the non-inverting gate of the same
 inputs (``AO22``, ``AO211``, ``AO31``, ``OA22``, ``OA211``, ``OA31``) followed by an ``INVx2`` under
-the old name, and an SLVT register by its LVT twin. The repair, legalisation and routing then follow
-as for the frozen design, with only new and changed cells free to move, and ``finish.tcl`` and
+the old name, and an SLVT register by its LVT twin. The repair and legalisation then follow as
+for the frozen design, with only new and changed cells free to move. The ECO changes thousands of
+cells, and the router twice stopped on DRT-1231 at a pin whose kept wire met none of its new access
+points, so in the ECO every signal wire is taken up and routed again from the guides. Then ``finish.tcl`` and
 ``gds.tcl`` write the ECO's database and GDS into ``build/whistler_lss_eco``. The outline, the pins
 and the macros are not touched. ``scripts/check_banned.tcl`` counts banned instances on a database
 and fails on any, and ``scripts/eco_before.tcl`` times a routed database on either kit, one mode and

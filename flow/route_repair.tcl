@@ -106,11 +106,13 @@ global_route -start_incremental
 # The tree builder hung a few ungated registers on leaves that span up to 70 um, and their clock
 # pins reached 80 ps of slew at the typical corner against 60. A clock pin over the limit below
 # (slow corner, about 7% above typical on these wires) gets a buffer at the centre of the
-# over-limit pins of its net, which then drives them alone.
+# over-limit pins of its net, which then drives them alone. Clock gates are left out, since a
+# buffer there delays a whole unit, and none of them was over the limit at the typical corner.
 set clock_pin_slew_limit 55.0
 set clock_trim_buffer BUFx4_ASAP7_75t_L
 set slow_pins {}
 foreach pin [get_pins -hierarchical -filter "is_clock==1" *] {
+    if {[string match *ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     if {[get_property $pin slew_max] > $clock_pin_slew_limit} {
         dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
     }
