@@ -211,7 +211,12 @@ signoff-eco: views eco-before
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	CHECK_DB=$(ECO_BUILD)/final.odb $(MAKE) --no-print-directory check-banned || status=1; \
 	PLACED_DB=$(ECO_BUILD)/final.odb $(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-targets-eco || status=1; \
 	exit $$status
+
+# Clock, cell and utilisation targets of the ECO database, timed on the updated kit
+check-targets-eco: $(ECO_BUILD)/final.odb
+	$(ECO_ENV) TARGETS_FLOORPLAN_DB=$(BUILD)/floorplan.odb $(OPENROAD) scripts/check_targets.tcl 2>&1 | tee $(ECO_BUILD)/logs/check_targets.log
 
 # CI places without timing-driven mode to stay near 20 minutes. The goals check takes the die area
 # from the placement check, here on the stitched database.
@@ -262,7 +267,7 @@ eco-before: $(KIT_UPDATE)/setRC.tcl $(BUILD)/final.odb
 ECO_ENV = FLOW_BUILD=$(ECO_BUILD) FLOW_KIT=$(KIT_UPDATE)
 ECO_CONFIG ?= signoff/whistler_lss_eco.toml
 
-.PHONY: eco signoff-frozen signoff-eco
+.PHONY: eco signoff-frozen signoff-eco check-targets-eco
 
 eco: $(ECO_BUILD)/final.gds
 

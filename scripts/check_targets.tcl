@@ -1,7 +1,8 @@
 # Targets on the routed design that the sign-off command leaves out, run by openroad -exit from the project root
 source flow/common.tcl
 
-set floorplan_db $build/floorplan.odb
+# The ECO has no floorplan of its own, so it names the frozen design's.
+set floorplan_db [expr {[info exists ::env(TARGETS_FLOORPLAN_DB)] ? $::env(TARGETS_FLOORPLAN_DB) : "$build/floorplan.odb"}]
 set final_db $build/final.odb
 set final_spef $build/final.spef
 # TARGETS_PARASITICS=placement estimates the wires of an unrouted database in place of the SPEF.
