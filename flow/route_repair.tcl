@@ -4,6 +4,8 @@ source flow/common.tcl
 read_corner_libraries
 read_db $route_repair_db
 set block [ord::get_db_block]
+# The kit-update ECO runs this stage twice, so each run names its outputs.
+set stage [expr {[info exists ::env(ROUTE_REPAIR_STAGE)] ? $::env(ROUTE_REPAIR_STAGE) : "route_repair"}]
 
 source $rc_script
 set_wire_rc -clock -layer $clock_wire_layer
@@ -56,7 +58,7 @@ proc report_route_timing {} {
     report_check_types -max_slew -max_capacitance -max_fanout
 }
 
-utl::teeFileBegin $build/reports/route_repair_before.txt
+utl::teeFileBegin $build/reports/${stage}_before.txt
 report_route_timing
 utl::teeFileEnd
 
@@ -193,9 +195,10 @@ foreach gate $unit_gates {
 }
 
 # Banned cells of the kit update
+set kit_replaced 0
 if {$kit_dir ne ""} {
     source flow/kit_swaps.tcl
-    kit_swaps
+    set kit_replaced [kit_swaps]
 }
 
 # Repair
@@ -256,17 +259,18 @@ foreach name [dict keys $cells_before] {
 # Wires of changed nets
 # The kit-update ECO changes thousands of cells, and the router then stopped twice on DRT-1231 at a
 # pin whose kept wire no longer met any of its new access points. There every signal wire is taken
-# up and routed again from its guides, which costs about as long as the first detailed route.
+# up and routed again from its guides, which costs about as long as the first detailed route. The
+# ECO's second run swaps nothing and routes only what it changed.
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {$kit_dir eq "" && [dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} continue
+    if {$kit_replaced == 0 && [dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental -congestion_report_file $build/reports/congestion_route_repair.rpt
+global_route -end_incremental -congestion_report_file $build/reports/congestion_$stage.rpt
 
 # The global router also takes up the wires of nets that the resizer changed and then put back,
 # so the nets to route are counted by their missing wires.
@@ -283,7 +287,7 @@ utl::report "Route repair: $added cells added, $removed removed, $resized resize
 # wires were kept. That net's wires are then taken up too and the routing runs again.
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build/reports/route_repair_drc.rpt \
+    set failed [catch {detailed_route -output_drc $build/reports/${stage}_drc.rpt \
         -droute_end_iter $detailed_route_iterations -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
@@ -307,22 +311,22 @@ for {set attempt 1} {1} {incr attempt} {
 }
 set markers [detailed_route_num_drvs]
 if {$markers > 0} {
-    write_db $build/route_repair_drc.odb
-    utl::error FLW 71 "detailed routing after route repair left $markers DRC markers, see $build/reports/route_repair_drc.rpt"
+    write_db $build/${stage}_drc.odb
+    utl::error FLW 71 "detailed routing after route repair left $markers DRC markers, see $build/reports/${stage}_drc.rpt"
 }
 if {![design_is_routed]} {
     utl::error FLW 72 "detailed routing after route repair left nets unrouted"
 }
 
-save_stage route_repair
+save_stage $stage
 
 # Timing on the new extraction
 # Extraction rewrites the wires and comes after the database is written.
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/route_repair.spef
-read_spef -corner slow $build/route_repair.spef
-read_spef -corner fast $build/route_repair.spef
-utl::teeFileBegin $build/reports/route_repair.txt
+write_spef $build/$stage.spef
+read_spef -corner slow $build/$stage.spef
+read_spef -corner fast $build/$stage.spef
+utl::teeFileBegin $build/reports/$stage.txt
 utl::report "Route repair: $added cells added, $removed removed, $resized resized, $moved moved, $rerouted nets routed again, $markers DRC markers"
 report_route_timing
 report_design_area
