@@ -139,9 +139,11 @@ dict for {net_name pins} $slow_pins {
 # Each unit's subtree was balanced to the core mean at placement, but after routing the hit record's
 # registers arrived at 240 ps and the root selection's latest at 325 ps, 85 ps apart against 80.
 # A unit whose earliest register arrives more than the goal below before the latest register of
-# any unit gets a buffer behind its gate, up to three. The new wires have no parasitics yet, so the
-# goal keeps some margin, and the routed figure is the one to judge.
+# any unit gets a buffer behind its gate, up to three, as long as its own latest register stays a
+# buffer's delay before that latest one. The new wires have no parasitics yet, so the goal keeps
+# some margin, and the routed figure is the one to judge.
 set clock_skew_goal 72.0
+set clock_trim_delay 35.0
 proc unit_sinks {gate} {
     set sinks {}
     set nets [list [[$gate findITerm GCLK] getNet]]
@@ -168,6 +170,13 @@ proc arrival_range {pins} {
     set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
     return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
+proc latest_arrival {gates} {
+    set latest 0.0
+    foreach gate $gates {
+        set latest [expr {max($latest, [lindex [arrival_range [unit_sinks $gate]] 1])}]
+    }
+    return $latest
+}
 set unit_gates {}
 foreach inst [$block getInsts] {
     if {[string match *ICG* [[$inst getMaster] getName]] && [$inst getName] ne $axi_gate_instance &&
@@ -175,14 +184,35 @@ foreach inst [$block getInsts] {
         lappend unit_gates $inst
     }
 }
-set latest 0.0
+
+# A trim buffer behind the gate of the unit that holds the latest register only adds insertion
+# delay, so it comes out again. The ECO's first run put one behind the discriminant gate, whose far
+# registers were already the latest, and they reached 386 ps (late arrival).
+set latest [latest_arrival $unit_gates]
 foreach gate $unit_gates {
-    set latest [expr {max($latest, [lindex [arrival_range [unit_sinks $gate]] 1])}]
+    if {[lindex [arrival_range [unit_sinks $gate]] 1] < $latest - 1.0} continue
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set loads [lsearch -all -inline -not [lmap iterm [$gate_net getITerms] {$iterm getInst}] $gate]
+    while {[llength $loads] == 1 && [string match clock_trim* [[lindex $loads 0] getName]]} {
+        set trim [lindex $loads 0]
+        set trim_net [[$trim findITerm Y] getNet]
+        foreach iterm [$trim_net getITerms] {
+            if {[$iterm getInst] eq $trim} continue
+            $iterm disconnect
+            $iterm connect $gate_net
+        }
+        utl::report "Clock trim: [$trim getName] taken out from behind [$gate getName], which holds the latest register"
+        odb::dbInst_destroy $trim
+        odb::dbNet_destroy $trim_net
+        set loads [lsearch -all -inline -not [lmap iterm [$gate_net getITerms] {$iterm getInst}] $gate]
+    }
 }
+
+set latest [latest_arrival $unit_gates]
 foreach gate $unit_gates {
     for {set added 0} {$added < 3} {incr added} {
-        lassign [arrival_range [unit_sinks $gate]] earliest
-        if {$latest - $earliest <= $clock_skew_goal} break
+        lassign [arrival_range [unit_sinks $gate]] earliest unit_latest
+        if {$latest - $earliest <= $clock_skew_goal || $unit_latest + $clock_trim_delay > $latest} break
         set gate_net [[$gate findITerm GCLK] getNet]
         lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
         insert_buffer -buffer_cell $clock_trim_buffer -net [get_nets [$gate_net getName]] \
