@@ -348,7 +348,11 @@ inputs (``AO22``, ``AO211``, ``AO31``, ``OA22``, ``OA211``, ``OA31``) followed b
 the old name, and an SLVT register by its LVT twin. The repair and legalisation then follow as
 for the frozen design, with only new and changed cells free to move. The ECO changes thousands of
 cells, and the router twice stopped on DRT-1231 at a pin whose kept wire met none of its new access
-points, so in the ECO every signal wire is taken up and routed again from the guides. Then ``finish.tcl`` and
+points, so in the ECO every signal wire is taken up and routed again from the guides. The repair
+before that routing judges setup on global routes, and in run r11 the routed ECO then missed by
+31 ps at SS. A second run of the same stage (``ROUTE_REPAIR_STAGE`` names the first one
+``eco_swap``) therefore repairs the ECO on its own extraction and routes only what it changes. Then
+``finish.tcl`` and
 ``gds.tcl`` write the ECO's database and GDS into ``build/whistler_lss_eco``. The outline, the pins
 and the macros are not touched. ``scripts/check_banned.tcl`` counts banned instances on a database
 and fails on any, and ``scripts/eco_before.tcl`` times a routed database on either kit, one mode and

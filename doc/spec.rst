@@ -319,34 +319,38 @@ the sign-off run, late arrival with the 5% derate, against the budget of each st
 
    * - stage
      - budget (ps)
-     - run r08, ``interval_slot[2]`` (ps)
+     - run r10, ``discriminant_taps[11274]`` (ps)
    * - ``clk`` port with its ``BUFx2`` driver
      - 45
      - 43.9
    * - root buffer and first trunk level (``BUFx12``)
      - 80
-     - 74.2
-   * - delay that balances the unit subtrees
+     - 74.6
+   * - delay that balances the unit subtrees, or a trim buffer
      - 0 to 40
-     - 35.7
+     - 44.4
    * - unit clock gate (``ICGx4``)
      - 40
-     - 35.7
+     - 35.9
    * - unit subtree, four levels to the leaf, and the leaf wire
      - 160
-     - 156.9
+     - 150.8
    * - total, late arrival
      - 365
-     - 346.4
+     - 349.6
    * - total, midpoint of early and late
      - 350
-     - 324.9
+     - 327.9
 
 Before the macros join, the registers alone arrived from 277.7 to 332.3 ps (late, placement
-estimates), a spread of 54.6 ps. On the extracted design the skew was 84.8 ps, from the hit
-record's result queue at 240.2 ps to ``interval_slot[2]``, so the skew target is still missed by
-4.8 ps. The unit gates are moved only when a unit arrives late, and an early unit such as the hit
-record gets no delay yet.
+estimates), a spread of 54.6 ps. On the extracted design of run r08 the skew was 84.8 ps, from the
+hit record's result queue at 240.2 ps to ``interval_slot[2]`` at 324.9 ps, and five clock pins
+reached 79.9 ps of slew at the typical corner. The route repair stage now trims the routed tree
+(:doc:`flow`). It gave the hit record and the reciprocal unit one buffer each behind their gates
+and moved seven far clock pins onto buffers of their own. The latest register above is one of
+those, behind its trim buffer, which takes 4.4 ps more than the balancing delay's share while
+the subtree comes in 9.2 ps under its own. Run r10 then read a skew of 66.7 ps, from a discriminant register
+at 261.2 ps to that one at 327.9 ps.
 
 The divider's gate hangs on the trunk early enough that the AXI registers arrive with the core
 registers, and ``axi_clk_out`` leaves with them. The AXI branch therefore has the same budget as
