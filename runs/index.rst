@@ -99,6 +99,23 @@ typical-only views are estimates.
      - not finished
      - not recorded
 
+   * - :doc:`r10_clock_trims`
+     - route repair again, GDS and the whole sign-off (SIGNOFF PASS, 29 checks)
+     - +14 (extracted, func, SS)
+     - 0
+     - +7 (func, FF)
+     - 0
+     - 0 router markers; DRC and LVS clean
+     - 15,587 (cells 9,724 and macros 5,863)
+   * - :doc:`r11_kit_update_eco`
+     - swap run to GDS and its sign-off (SIGNOFF FAIL, 28 passed); repair run stopped with 162 markers
+     - -31 (extracted, updated kit, func, SS)
+     - -351
+     - +1.8 (func, FF)
+     - 0
+     - 0 router markers in the swap run; DRC and LVS clean
+     - not recorded
+
 .. toctree::
    :maxdepth: 1
 
@@ -111,3 +128,5 @@ typical-only views are estimates.
    r07_two_lane_trial
    r08_two_lane_signoff
    r09_kit_update_eco
+   r10_clock_trims
+   r11_kit_update_eco

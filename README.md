@@ -9,81 +9,87 @@ and AXI4-Lite registers.
 
 ![Routed block](doc/images/routed.png)
 
-The picture is the routed block of the two-lane sign-off run (run r08): the primitive FIFO macros
-in the south-west corner, the ray pair, the hit record and the any-hit pair along the south edge,
-traversal pins on the west edge, SM pins on the east edge and AXI, clock, resets and scan at the
-north centre.
+The picture is the routed block of the kit-update ECO's first run (run r11): the primitive FIFO macros in the
+south-west corner, the ray pair, the hit record and the any-hit pair along the south edge, traversal
+pins on the west edge, SM pins on the east edge and AXI, clock, resets and scan at the north centre.
+It is written by `flow/finish.tcl` and reduced to 800 pixels
+(`convert final.png -resize 800x -colors 64`).
 
 ## Status
 
-The block is **not signed off**. `make -j3 -k signoff` ran in a clean checkout into an empty build
-folder (run r08). The checkout moved from commit 4b93757 to 807a03a while the flow ran; the
-commits between them changed no input of a stage before that stage ran. The frozen design ended
-`SIGNOFF FAIL` with 27 checks passed and two failed.
+The frozen design passes the sign-off command: `signoff run signoff/whistler_lss.toml` gave
+`SIGNOFF PASS` with 29 checks on the database of run r10 (commit ad4c886 records it). That run
+rebuilt the frozen design from the route repair stage on the routed database of run r08, which came
+from a clean checkout. A full `make signoff` from a clean checkout has not been run since, so the
+frozen PASS rests on that partial rebuild.
 
-- Crossings failed on the resets in shift mode, which `scan_en` left free reaches through the test
-  bypass. They are listed as static in shift since commit c648758, and the check then passes on
-  the same database.
-- Clock-pin slew at the typical corner is 79.9 ps against 60 ps on 5 of 5,845 pins (the leaves of
-  the 8 ungated registers and one lockup latch). It stands in `signoff/pending`.
-- Of the project's own targets, core_clk skew (84.8 ps against 80), the long-primitive precision
-  (28 wrong verdicts of 1,680, all in the cone beyond 2,048 radii) and the power per bump (7.35 mW
-  against about 2.7) are missed and stand in `signoff/pending` with their causes.
+The block is still **not signed off**, for three reasons.
 
-The kit-update ECO (run r09) is described below the table. Release 1.0 has not been made, since
-the frozen design does not pass and the ECO has not been signed off. Slack, power and IR-drop figures rest on the macros' typical-only views
-and are estimates.
+- Two of the project's own targets are missed and stand in `signoff/pending`: the long-primitive
+  precision (28 wrong verdicts of 1,680, all in the cone beyond 2,048 radii, where the cone's far
+  end would need about 13 more operations than the schedule has) and the power per bump (7.35 mW
+  at the busiest bump against about 2.7 mW, while 49.3 mW over 15 VDD bumps is 3.3 mW a bump on
+  average).
+- The kit-update ECO has not signed off (run r11). Its first route-repair run replaced all 4,840 banned instances and routed clean, but on that database sign-off reads `SIGNOFF FAIL`: setup misses by 31.0 ps at SS on 41 endpoints, one output reaches 321.7 ps of slew in shift against 320, and no figures are recorded yet. A clock-trim buffer behind the discriminant gate also put core_clk insertion at 362.6 ps and skew at 94.5 ps. The second run, which repairs on the extracted wires, stopped with 162 DRC markers after a DRT-1231 retry. These stand in `signoff/pending`.
+- Release 1.0 has not been made. It needs both sign-offs from one clean-checkout `make signoff`,
+  and `signoff run ... --release` allows nothing open.
 
-The RTL is frozen from commit 26bb24c, the last RTL change: from now on an RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+Slack, power and IR-drop figures rest on the macros' typical-only views and are estimates. The RTL
+is frozen from commit 26bb24c, the last RTL change: an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
 
-| target | specification | frozen design, stock kit (r08, 807a03a) |
-|---|---|---|
-| test interval, two lanes | at most 15 cycles | 15.00 (window cycles over TESTS), bench `test=workload` |
-| acceptance to update, uncontended | at most 72 cycles | 61 at the worst of 30 arrival phases (47 to 61), bench `test=latency` |
-| setup, func, SS / TT / FF | 0 ps or better | +14.2 / +261.6 / +340.0 ps, estimate |
-| hold, func, SS / TT / FF | 0 ps or better | +36.2 / +22.6 / +8.4 ps, the same in shift |
-| setup, shift | 0 ps or better | +4.71 ns at SS, with `scan_en` timed as an input |
-| static IR drop | at most 2% per rail | VDD 1.648%, VSS 1.524% (at the tag macro), estimate |
-| power per bump | about 2.7 mW | 7.35 mW at the busiest VDD bump (open) |
-| clock-pin slew at typical | at most 60 ps | 79.9 ps on 5 of 5,845 pins (open) |
-| insertion delay, skew (SS) | 350 ps core, 420 ps AXI, skew 80 ps | core_clk 324.9 ps, skew 84.8 ps (open); axi_clk 301.6 ps, skew 10.1 ps |
-| port skew | 5% of the period | 37.5 ps against 62.5 at SS |
-| data slew and capacitance | Liberty's 320 ps | 295.6 ps worst, 0 pins over |
-| DRC, LVS, routing | clean | clean: 0 router violations, 258 deck rules, LVS 7 of 7 |
-| cells | about 76,000 placed (two lanes), ceiling 100,000 | 71,457 synthesised, 77,436 routed standard cells |
-| outline | 3:2, die at most 28,800 um2 | core 201.69 x 134.46 um, die 204.93 x 136.62 um (27,998 um2) |
-| starting utilisation | 54% | 54.22% (taps included), 57.90% routed |
-| SLVT share | at most 35% of cells | 15.04% |
-| power | | 49.3 mW on the workload, estimate (macros at 2 mW each) |
-| banned by the kit update | 0 after the ECO | 4,840 in the frozen design (3,791 weak inverters and buffers, 1,049 four-input AOI and OAI) |
-| reciprocal and square root | faithful over every mantissa | max 0.88 ulp (rcp), 0.75 ulp (rsqrt), 0 failures (`model/recip_prove.sh`, 3338709) |
-| precision, segments 1 to 8192 radii long | hit or miss as in the exact geometry | 28 wrong of 1,680 from 2,048 radii on, all in the cone (open) |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 |
-| coverage | 90% of lines and branches | 99.84% of lines, 99.66% of branches |
-| scan | 16 chains, shift through every chain | 16 chains of 364 or 365 flops, 9 lockup latches, all 16 shift (`scripts/scan_shift_sim.sh`) |
+| target | specification | frozen design, stock kit (r10) | ECO, updated kit (r11) |
+|---|---|---|---|
+| test interval, two lanes | at most 15 cycles | 15.00 (window cycles over TESTS), bench `test=workload` | 15.00, same RTL |
+| acceptance to update, uncontended | at most 72 cycles | 61 at the worst of 30 arrival phases (47 to 61), bench `test=latency` | 61, same RTL |
+| setup, func, SS / TT / FF | 0 ps or better | +14.3 / +256.0 / +334.4 ps | -31.0 (41 endpoints) / +225.6 / +315.2 ps (open) |
+| hold, func and shift, SS / TT / FF | 0 ps or better | +36.4 / +22.6 / +6.9 ps | +36.3 / +19.4 / +1.8 ps |
+| setup, shift, SS | 0 ps or better | +4.71 ns, with `scan_en` timed as an input | +4.70 ns |
+| static IR drop | at most 2% per rail | VDD 1.648%, VSS 1.524% (at the tag macro) | VDD 1.649%, VSS 1.525% |
+| power per bump | about 2.7 mW | 7.35 mW at the busiest VDD bump (open) | not run |
+| clock-pin slew at typical | at most 60 ps | 48.2 ps | 45.3 ps |
+| core_clk insertion, skew (SS) | 350 ps, 80 ps | 327.9 ps, 66.7 ps | 362.6 ps, 94.5 ps (open) |
+| axi_clk insertion, skew (SS) | 420 ps, 80 ps | 301.3 ps, 10.1 ps | 308.1 ps, 10.6 ps |
+| port skew, core_clk | 5% of the period | 21.9 ps against 62.5 at SS | 34.1 ps against 62.5 at SS |
+| data slew and capacitance | Liberty's 320 ps | 293.5 ps worst, 0 pins over | 321.7 ps at `output848/Y` in shift, 1 pin over (open) |
+| DRC, LVS, routing | clean | clean: 258 deck rules, LVS 7 of 7, 0 router violations | clean: 258 deck rules, LVS 7 of 7, 0 router violations |
+| cells | about 76,000 placed (two lanes), ceiling 100,000 | 71,457 synthesised, 77,477 routed standard cells | 78,597 routed standard cells |
+| outline | 3:2, die at most 28,800 um2 | core 201.69 x 134.46 um, die 204.93 x 136.62 um (27,998 um2) | unchanged (frozen check) |
+| starting utilisation | 54% | 54.22% (taps included), 57.91% routed | 58.39% routed |
+| SLVT share | at most 35% of cells | 15.03% | 15.05% |
+| power | | 49.3 mW on the workload | 49.7 mW on the workload |
+| banned by the kit update | 0 after the ECO | 4,840 (3,791 weak inverters and buffers, 1,049 four-input AOI and OAI) | 0 (`scripts/check_banned.tcl`) |
+| reciprocal and square root | faithful over every mantissa | max 0.88 ulp (rcp), 0.75 ulp (rsqrt), 0 failures (`model/recip_prove.sh`, 3338709) | same RTL |
+| precision, segments 1 to 8192 radii long | hit or miss as in the exact geometry | 28 wrong of 1,680 from 2,048 radii on, all in the cone (open) | same RTL |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | pass, same RTL |
+| coverage | 90% of lines and branches | 99.84% of lines, 99.66% of branches | pass, same RTL |
+| scan | 16 chains, shift through every chain | 16 chains of 364 or 365 flops, 9 lockup latches, all 16 shift (`scripts/scan_shift_sim.sh`) | chains unchanged (floorplan check) |
 
 ## Kit update
 
 `scripts/kit_update.py` derives the updated kit into the build folder: 93 banned cells in each
 corner (weak inverters and buffers and four-input AOI and OAI gates in every threshold voltage, and
 the 33 SLVT sequential cells) marked `dont_use`, and the capacitance of M1 to M7 raised by 10% in
-the layer RC and the extraction rules. On it, the frozen database of run r08 reads (run r09):
+the layer RC and the extraction rules. On it, the frozen database of run r10 reads:
 
 | mode | setup WNS SS / TT / FF | hold WNS SS / TT / FF |
 |---|---|---|
-| func | -11.4 ps (2 endpoints) / +248.5 ps / +331.2 ps | +35.7 / +22.2 / +9.8 ps |
-| shift | +4.70 / +4.79 / +4.83 ns | +35.7 / +22.2 / +9.8 ps |
+| func | -12.6 ps (2 endpoints) / +242.6 ps / +326.7 ps | +35.9 / +22.4 / +8.4 ps |
+| shift | +4.70 / +4.79 / +4.83 ns | +35.9 / +22.4 / +8.4 ps |
 
 and holds 4,840 banned instances (3,791 weak inverters and buffers, 1,049 four-input AOI and OAI,
-no SLVT register). `make eco` replaced all 4,840 on a copy of that database and repaired it on the
-updated kit (13 slew buffers, 6 threshold-voltage swaps, no hold miss). Its first routing stopped
-on a pin without an access point (DRT-1231). The route repair stage now takes up that net's wires
-and routes again, and a second attempt did so, but its routing had not finished at the end of this
-round. **The ECO is not signed off**:
-`signoff/whistler_lss_eco.toml` has not yet run on a finished ECO database, so the hand-off views
-of `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode and the scan
-chains, listed in [doc/integration.rst](doc/integration.rst)) have not been written from it.
+no SLVT register). `make eco` runs the route repair stage twice on a copy of the frozen database
+(run r11). The first run replaces all 4,840, repairs on global routes and routes every signal net
+again, since the router stopped on DRT-1231 when the kept wires met moved cells (run r09). After
+that routing the extracted design missed setup by 31 ps at SS, so the second run repairs on its own
+extraction and routes only what it changed. The second run stopped with 162 DRC markers (run r11), so the figures in the ECO column above are
+those of the first run's database, which is not signed off. The next attempt repairs in the first
+run with the 40 ps margin of the frozen flow's global route and drops the second run.
+
+The integration lead receives, from `make views` on the ECO database: the GDS, the LEF, Liberty at
+SS and FF on the updated kit (each written in a session of its own), the netlist, the SPEF, the SDC
+of each mode and the scan chain list, as listed in [doc/integration.rst](doc/integration.rst).
+The views of run r11 were written from the first run's database, which is not signed off.
 
 ## Layout of the repository
 
@@ -128,4 +134,4 @@ off the frozen design with the own checks (`scripts/xprop_reset.sh`, `model/chec
 `scripts/scan_shift_sim.sh`, `scripts/check_targets.tcl`, `scripts/check_floorplan.tcl`,
 `scripts/power_map.py`), and beside it times the frozen database on the updated kit, builds the ECO
 and its views, and signs them off with `scripts/check_banned.tcl` and the floorplan check. It takes
-about four hours on 8 threads. The unit benches are in `tests/unit/*/run.sh`.
+about five hours on 8 threads. The unit benches are in `tests/unit/*/run.sh`.
