@@ -311,9 +311,11 @@ M7. The kit's technology file has no antenna rules, so ``check_antennas`` runs o
    which then drives those pins alone. Clock gates are left out, because a buffer at a gate delays a
    whole unit. A unit whose earliest register arrives more than 72 ps
    before the latest register of any unit (late arrivals at SS) gets a ``BUFx4`` behind its gate,
-   up to three. In run r08 the tree builder had hung the ungated registers and a lockup latch on a
-   leaf 70 um across (80 ps of slew at the typical corner against 60), and the hit record arrived
-   85 ps before the latest root-selection register against a skew limit of 80.
+   up to three, as long as its own latest register stays 35 ps before that latest one. A trim
+   buffer behind the gate of the unit that holds the latest register is taken out again. In run
+   r08 the tree builder had hung the ungated registers and a lockup latch on a leaf 70 um across
+   (80 ps of slew at the typical corner against 60), and the hit record arrived 85 ps before the
+   latest root-selection register against a skew limit of 80.
 4. Slew and capacitance are repaired for a 10 fF load on every output (the shift mode's figure),
    then setup with 5 ps of margin and hold with 5 ps, with at most 5% of the cells as buffers.
 5. The cells that did not change are locked while the new and resized ones are legalised, the wires
