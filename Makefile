@@ -271,21 +271,13 @@ ECO_CONFIG ?= signoff/whistler_lss_eco.toml
 
 eco: $(ECO_BUILD)/final.gds
 
-# The first run swaps the banned cells and routes every signal net again. The repair in it judges
-# setup on global routes, and after that routing the extracted design missed by 31 ps, so a second
-# run repairs on the new extraction and routes only what it changes.
-$(ECO_BUILD)/eco_swap.md5: STAMP_VARIABLES = $(THREADS) $(call settings_before,Finishing)
-$(ECO_BUILD)/eco_swap.md5: $(BUILD)/final.odb $(KIT_UPDATE)/setRC.tcl flow/route_repair.tcl flow/kit_swaps.tcl flow/common.tcl $(SDC_FILES) FORCE
+# The stage swaps the banned cells, repairs on global routes and routes every signal net again.
+$(ECO_BUILD)/route_repair.md5: STAMP_VARIABLES = $(THREADS) $(call settings_before,Finishing)
+$(ECO_BUILD)/route_repair.md5: $(BUILD)/final.odb $(KIT_UPDATE)/setRC.tcl flow/route_repair.tcl flow/kit_swaps.tcl flow/common.tcl $(SDC_FILES) FORCE
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	$(stamp)
-$(ECO_BUILD)/eco_swap.odb: $(ECO_BUILD)/eco_swap.md5
-	$(ECO_ENV) ROUTE_REPAIR_DB=$(BUILD)/final.odb ROUTE_REPAIR_STAGE=eco_swap $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_swap.log
-
-$(ECO_BUILD)/route_repair.md5: STAMP_VARIABLES = $(THREADS) $(call settings_before,Finishing)
-$(ECO_BUILD)/route_repair.md5: $(ECO_BUILD)/eco_swap.odb $(KIT_UPDATE)/setRC.tcl flow/route_repair.tcl flow/kit_swaps.tcl flow/common.tcl $(SDC_FILES) FORCE
-	$(stamp)
 $(ECO_BUILD)/route_repair.odb: $(ECO_BUILD)/route_repair.md5
-	$(ECO_ENV) ROUTE_REPAIR_DB=$(ECO_BUILD)/eco_swap.odb $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(ECO_BUILD)/logs/route_repair.log
+	$(ECO_ENV) ROUTE_REPAIR_DB=$(BUILD)/final.odb $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(ECO_BUILD)/logs/route_repair.log
 
 $(ECO_BUILD)/finish.md5: STAMP_VARIABLES = $(THREADS) $(call settings_before,Finishing)
 $(ECO_BUILD)/finish.md5: $(ECO_BUILD)/route_repair.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE

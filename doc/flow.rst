@@ -318,6 +318,9 @@ M7. The kit's technology file has no antenna rules, so ``check_antennas`` runs o
    latest root-selection register against a skew limit of 80.
 4. Slew and capacitance are repaired for a 10 fF load on every output (the shift mode's figure),
    then setup with 5 ps of margin and hold with 5 ps, with at most 5% of the cells as buffers.
+   Note that the timer keeps an output's load out of an extracted net when the load is set after
+   ``read_spef`` and after a timing update, as the constraints make one. In this stage the west
+   and east outputs of the frozen design are therefore timed with the constraints' 5 fF.
 5. The cells that did not change are locked while the new and resized ones are legalised, the wires
    of every net whose pins changed or moved are removed, and the detailed router routes them again.
    The stage stops if any marker or unrouted net is left.
@@ -350,10 +353,13 @@ inputs (``AO22``, ``AO211``, ``AO31``, ``OA22``, ``OA211``, ``OA31``) followed b
 the old name, and an SLVT register by its LVT twin. The repair and legalisation then follow as
 for the frozen design, with only new and changed cells free to move. The ECO changes thousands of
 cells, and the router twice stopped on DRT-1231 at a pin whose kept wire met none of its new access
-points, so in the ECO every signal wire is taken up and routed again from the guides. The repair
-before that routing judges setup on global routes, and in run r11 the routed ECO then missed by
-31 ps at SS. A second run of the same stage (``ROUTE_REPAIR_STAGE`` names the first one
-``eco_swap``) therefore repairs the ECO on its own extraction and routes only what it changes. Then
+points, so in the ECO every signal wire is taken up after the swaps and the whole block is routed
+again, first globally. The repair then judges every net on its new global route, with the margins
+of the global-route stage (40 ps for setup and 15 ps for hold). In run r11 the repair had read the
+extraction, on which the nets that the swaps created carried no wire at all, and the routed ECO
+then missed setup by 31 ps at SS. The guides that the routed database keeps cannot stand in for
+the new global route, because a guide need not reach every pin and the resizer then stops on
+RSZ-0074. Then
 ``finish.tcl`` and
 ``gds.tcl`` write the ECO's database and GDS into ``build/whistler_lss_eco``. The outline, the pins
 and the macros are not touched. ``scripts/check_banned.tcl`` counts banned instances on a database

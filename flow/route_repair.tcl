@@ -4,8 +4,6 @@ source flow/common.tcl
 read_corner_libraries
 read_db $route_repair_db
 set block [ord::get_db_block]
-# The kit-update ECO runs this stage twice, so each run names its outputs.
-set stage [expr {[info exists ::env(ROUTE_REPAIR_STAGE)] ? $::env(ROUTE_REPAIR_STAGE) : "route_repair"}]
 
 source $rc_script
 set_wire_rc -clock -layer $clock_wire_layer
@@ -58,7 +56,7 @@ proc report_route_timing {} {
     report_check_types -max_slew -max_capacitance -max_fanout
 }
 
-utl::teeFileBegin $build/reports/${stage}_before.txt
+utl::teeFileBegin $build/reports/route_repair_before.txt
 report_route_timing
 utl::teeFileEnd
 
@@ -231,29 +229,58 @@ if {$kit_dir ne ""} {
     set kit_replaced [kit_swaps]
 }
 
-# Repair
-# The changed nets are estimated from their global routes, which can read slower than their
-# extraction. The resizer's own slack figures are then pessimistic, and the extracted timing at
-# the end is the one to judge.
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $route_repair_hold_margin -max_buffer_percent $route_repair_buffer_percent
-
 # Legalisation of new and resized cells
 # Only new and resized cells may move. The others are locked and set back to PLACED after.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
-        [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc legalise_changed {} {
+    global block cells_before
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+            [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+
+# Global routing again after the kit swaps
+# The ECO changes thousands of cells, and the router twice stopped on DRT-1231 at a pin whose kept
+# wire met none of its new access points. Every signal wire is therefore taken up and the block is
+# routed again, globally here and in detail below, and the repair judges every net on its new
+# global route with the margins of the global-route stage. In run r11 the repair read the
+# extraction, on which the nets that the swaps created had no wire, and the routed ECO missed setup
+# by 31 ps. The guides alone do not serve, since a guide need not reach every pin (RSZ-0074).
+set repair_setup_margin $setup_margin
+set repair_hold_margin $route_repair_hold_margin
+if {$kit_replaced > 0} {
+    legalise_changed
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [set wire [$net getWire]] ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion_kit_update.rpt
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set repair_setup_margin $route_setup_margin
+    set repair_hold_margin $hold_margin
 }
+
+# Repair
+# On the frozen design the changed nets are estimated from their global routes, which can read
+# slower than their extraction. The resizer's own slack figures are then pessimistic, and the
+# extracted timing at the end is the one to judge.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $route_repair_buffer_percent
+
+legalise_changed
 check_placement -verbose
 global_connect
 check_supplies
@@ -287,20 +314,16 @@ foreach name [dict keys $cells_before] {
 }
 
 # Wires of changed nets
-# The kit-update ECO changes thousands of cells, and the router then stopped twice on DRT-1231 at a
-# pin whose kept wire no longer met any of its new access points. There every signal wire is taken
-# up and routed again from its guides, which costs about as long as the first detailed route. The
-# ECO's second run swaps nothing and routes only what it changed.
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {$kit_replaced == 0 && [dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} continue
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental -congestion_report_file $build/reports/congestion_$stage.rpt
+global_route -end_incremental -congestion_report_file $build/reports/congestion_route_repair.rpt
 
 # The global router also takes up the wires of nets that the resizer changed and then put back,
 # so the nets to route are counted by their missing wires.
@@ -317,7 +340,7 @@ utl::report "Route repair: $added cells added, $removed removed, $resized resize
 # wires were kept. That net's wires are then taken up too and the routing runs again.
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build/reports/${stage}_drc.rpt \
+    set failed [catch {detailed_route -output_drc $build/reports/route_repair_drc.rpt \
         -droute_end_iter $detailed_route_iterations -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
@@ -341,22 +364,22 @@ for {set attempt 1} {1} {incr attempt} {
 }
 set markers [detailed_route_num_drvs]
 if {$markers > 0} {
-    write_db $build/${stage}_drc.odb
-    utl::error FLW 71 "detailed routing after route repair left $markers DRC markers, see $build/reports/${stage}_drc.rpt"
+    write_db $build/route_repair_drc.odb
+    utl::error FLW 71 "detailed routing after route repair left $markers DRC markers, see $build/reports/route_repair_drc.rpt"
 }
 if {![design_is_routed]} {
     utl::error FLW 72 "detailed routing after route repair left nets unrouted"
 }
 
-save_stage $stage
+save_stage route_repair
 
 # Timing on the new extraction
 # Extraction rewrites the wires and comes after the database is written.
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/$stage.spef
-read_spef -corner slow $build/$stage.spef
-read_spef -corner fast $build/$stage.spef
-utl::teeFileBegin $build/reports/$stage.txt
+write_spef $build/route_repair.spef
+read_spef -corner slow $build/route_repair.spef
+read_spef -corner fast $build/route_repair.spef
+utl::teeFileBegin $build/reports/route_repair.txt
 utl::report "Route repair: $added cells added, $removed removed, $resized resized, $moved moved, $rerouted nets routed again, $markers DRC markers"
 report_route_timing
 report_design_area
