@@ -279,11 +279,19 @@ $(ECO_BUILD)/route_repair.md5: $(BUILD)/final.odb $(KIT_UPDATE)/setRC.tcl flow/r
 $(ECO_BUILD)/route_repair.odb: $(ECO_BUILD)/route_repair.md5
 	$(ECO_ENV) ROUTE_REPAIR_DB=$(BUILD)/final.odb $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(ECO_BUILD)/logs/route_repair.log
 
+# The route fix repairs what the extraction of that routing still shows, on the sign-off's own
+# figures, and routes only what it changes.
+$(ECO_BUILD)/route_fix.md5: STAMP_VARIABLES = $(THREADS) $(call settings_before,Finishing)
+$(ECO_BUILD)/route_fix.md5: $(ECO_BUILD)/route_repair.odb flow/route_fix.tcl flow/common.tcl $(SDC_FILES) FORCE
+	$(stamp)
+$(ECO_BUILD)/route_fix.odb: $(ECO_BUILD)/route_fix.md5
+	$(ECO_ENV) $(OPENROAD) flow/route_fix.tcl 2>&1 | tee $(ECO_BUILD)/logs/route_fix.log
+
 $(ECO_BUILD)/finish.md5: STAMP_VARIABLES = $(THREADS) $(call settings_before,Finishing)
-$(ECO_BUILD)/finish.md5: $(ECO_BUILD)/route_repair.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(ECO_BUILD)/finish.md5: $(ECO_BUILD)/route_fix.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(stamp)
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/finish.md5
-	$(ECO_ENV) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/finish.log
+	$(ECO_ENV) FINISH_DB=$(ECO_BUILD)/route_fix.odb $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/finish.log
 
 $(ECO_BUILD)/gds.md5: STAMP_VARIABLES =
 $(ECO_BUILD)/gds.md5: $(ECO_BUILD)/final.odb flow/gds.tcl flow/settings.tcl FORCE

@@ -2,7 +2,8 @@
 source flow/common.tcl
 
 read_corner_libraries
-read_db $build/route_repair.odb
+# The kit-update ECO finishes the database of its route fix stage.
+read_db [expr {[info exists ::env(FINISH_DB)] ? $::env(FINISH_DB) : "$build/route_repair.odb"}]
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 
