@@ -359,10 +359,16 @@ of the global-route stage (40 ps for setup and 15 ps for hold). In run r11 the r
 extraction, on which the nets that the swaps created carried no wire at all, and the routed ECO
 then missed setup by 31 ps at SS. The guides that the routed database keeps cannot stand in for
 the new global route, because a guide need not reach every pin and the resizer then stops on
-RSZ-0074. Then
-``finish.tcl`` and
-``gds.tcl`` write the ECO's database and GDS into ``build/whistler_lss_eco``. The outline, the pins
-and the macros are not touched. ``scripts/check_banned.tcl`` counts banned instances on a database
+RSZ-0074.
+
+``flow/route_fix.tcl`` then mends what the extraction of that routing still shows, without moving
+a cell or a wire. It reads the SPEF again after setting the 10 fF output load, so that the port nets
+carry it, and swaps each driver over the slew or capacitance limit to its SLVT twin, which the kit
+draws on the same footprint and pins. Incremental routing on the ECO's routed database stopped on
+DRT-1231 at the scan-enable pin of an untouched register in runs r11 and r12, the second time with
+no cell moved, and went through only when the 144 scan-enable nets were routed again as well.
+Then ``finish.tcl`` and ``gds.tcl`` write the ECO's database and GDS into
+``build/whistler_lss_eco``. The outline, the pins and the macros are not touched. ``scripts/check_banned.tcl`` counts banned instances on a database
 and fails on any, and ``scripts/eco_before.tcl`` times a routed database on either kit, one mode and
 corner to a session.
 
