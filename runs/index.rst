@@ -115,6 +115,14 @@ typical-only views are estimates.
      - 0
      - 0 router markers in the swap run; DRC and LVS clean
      - not recorded
+   * - :doc:`r12_kit_update_eco`
+     - ECO route repair in one run, route fix by SLVT swaps, GDS, views and sign-off (SIGNOFF PASS, 30 checks; the own clock check fails)
+     - +10.8 (extracted, updated kit, func, SS)
+     - 0
+     - +6.9 (func, FF)
+     - 0 (no overflow at the new global route)
+     - 0 router markers; DRC and LVS clean
+     - 15,794 (cells 9,931 and macros 5,863)
 
 .. toctree::
    :maxdepth: 1
@@ -130,3 +138,4 @@ typical-only views are estimates.
    r09_kit_update_eco
    r10_clock_trims
    r11_kit_update_eco
+   r12_kit_update_eco

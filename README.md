@@ -9,7 +9,7 @@ and AXI4-Lite registers.
 
 ![Routed block](doc/images/routed.png)
 
-The picture is the routed block of the kit-update ECO's first run (run r11): the primitive FIFO macros in the
+The picture is the routed block of the kit-update ECO (run r12): the primitive FIFO macros in the
 south-west corner, the ray pair, the hit record and the any-hit pair along the south edge, traversal
 pins on the west edge, SM pins on the east edge and AXI, clock, resets and scan at the north centre.
 It is written by `flow/finish.tcl` and reduced to 800 pixels
@@ -23,41 +23,50 @@ rebuilt the frozen design from the route repair stage on the routed database of 
 from a clean checkout. A full `make signoff` from a clean checkout has not been run since, so the
 frozen PASS rests on that partial rebuild.
 
-The block is still **not signed off**, for three reasons.
+The kit-update ECO passes the sign-off command too: `signoff run signoff/whistler_lss_eco.toml
+--record` gave `SIGNOFF PASS` with 30 checks on the ECO database of run r12 (recorded in
+`runs/signoff.csv` with run r12's record).
+
+The block is still **not signed off**, for four reasons.
 
 - Two of the project's own targets are missed and stand in `signoff/pending`: the long-primitive
   precision (28 wrong verdicts of 1,680, all in the cone beyond 2,048 radii, where the cone's far
   end would need about 13 more operations than the schedule has) and the power per bump (7.35 mW
   at the busiest bump against about 2.7 mW, while 49.3 mW over 15 VDD bumps is 3.3 mW a bump on
   average).
-- The kit-update ECO has not signed off (run r11). Its first route-repair run replaced all 4,840 banned instances and routed clean, but on that database sign-off reads `SIGNOFF FAIL`: setup misses by 31.0 ps at SS on 41 endpoints, one output reaches 321.7 ps of slew in shift against 320, and no figures are recorded yet. A clock-trim buffer behind the discriminant gate also put core_clk insertion at 362.6 ps and skew at 94.5 ps. The second run, which repairs on the extracted wires, stopped with 162 DRC markers after a DRT-1231 retry. These stand in `signoff/pending`.
-- Release 1.0 has not been made. It needs both sign-offs from one clean-checkout `make signoff`,
-  and `signoff run ... --release` allows nothing open.
+- On the ECO database the project's own clock check fails: core_clk insertion is 389.7 ps against
+  350 and skew 121.7 ps against 80 at SS. The ECO routes every net again, and one clock net of the
+  root-selection subtree came out at 212 um against 132 um in the frozen design (run r12). Both
+  stand in `signoff/pending`.
+- Neither sign-off comes from one clean-checkout `make signoff`. The frozen PASS comes from a
+  rebuild from the route repair stage on the routed database of run r08, and the ECO's from
+  `make eco` on that frozen database.
+- Release 1.0 has not been made, since `signoff run ... --release` allows nothing open.
 
 Slack, power and IR-drop figures rest on the macros' typical-only views and are estimates. The RTL
 is frozen from commit 26bb24c, the last RTL change: an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
 
-| target | specification | frozen design, stock kit (r10) | ECO, updated kit (r11) |
+| target | specification | frozen design, stock kit (r10) | ECO, updated kit (r12) |
 |---|---|---|---|
 | test interval, two lanes | at most 15 cycles | 15.00 (window cycles over TESTS), bench `test=workload` | 15.00, same RTL |
 | acceptance to update, uncontended | at most 72 cycles | 61 at the worst of 30 arrival phases (47 to 61), bench `test=latency` | 61, same RTL |
-| setup, func, SS / TT / FF | 0 ps or better | +14.3 / +256.0 / +334.4 ps | -31.0 (41 endpoints) / +225.6 / +315.2 ps (open) |
-| hold, func and shift, SS / TT / FF | 0 ps or better | +36.4 / +22.6 / +6.9 ps | +36.3 / +19.4 / +1.8 ps |
-| setup, shift, SS | 0 ps or better | +4.71 ns, with `scan_en` timed as an input | +4.70 ns |
+| setup, func, SS / TT / FF | 0 ps or better | +14.3 / +256.0 / +334.4 ps | +10.8 / +249.7 / +326.4 ps |
+| hold, func and shift, SS / TT / FF | 0 ps or better | +36.4 / +22.6 / +6.9 ps | +32.2 / +19.0 / +6.9 ps |
+| setup, shift, SS | 0 ps or better | +4.71 ns, with `scan_en` timed as an input | +4.69 ns |
 | static IR drop | at most 2% per rail | VDD 1.648%, VSS 1.524% (at the tag macro) | VDD 1.649%, VSS 1.525% |
 | power per bump | about 2.7 mW | 7.35 mW at the busiest VDD bump (open) | not run |
-| clock-pin slew at typical | at most 60 ps | 48.2 ps | 45.3 ps |
-| core_clk insertion, skew (SS) | 350 ps, 80 ps | 327.9 ps, 66.7 ps | 362.6 ps, 94.5 ps (open) |
-| axi_clk insertion, skew (SS) | 420 ps, 80 ps | 301.3 ps, 10.1 ps | 308.1 ps, 10.6 ps |
-| port skew, core_clk | 5% of the period | 21.9 ps against 62.5 at SS | 34.1 ps against 62.5 at SS |
-| data slew and capacitance | Liberty's 320 ps | 293.5 ps worst, 0 pins over | 321.7 ps at `output848/Y` in shift, 1 pin over (open) |
+| clock-pin slew at typical | at most 60 ps | 48.2 ps | 50.8 ps |
+| core_clk insertion, skew (SS) | 350 ps, 80 ps | 327.9 ps, 66.7 ps | 389.7 ps, 121.7 ps (open) |
+| axi_clk insertion, skew (SS) | 420 ps, 80 ps | 301.3 ps, 10.1 ps | 316.1 ps, 11.2 ps |
+| port skew, core_clk | 5% of the period | 21.9 ps against 62.5 at SS | 36.2 ps against 62.5 at SS |
+| data slew and capacitance | Liberty's 320 ps | 293.5 ps worst, 0 pins over | 317.6 ps worst, 0 pins over |
 | DRC, LVS, routing | clean | clean: 258 deck rules, LVS 7 of 7, 0 router violations | clean: 258 deck rules, LVS 7 of 7, 0 router violations |
-| cells | about 76,000 placed (two lanes), ceiling 100,000 | 71,457 synthesised, 77,477 routed standard cells | 78,597 routed standard cells |
+| cells | about 76,000 placed (two lanes), ceiling 100,000 | 71,457 synthesised, 77,477 routed standard cells | 79,401 routed standard cells |
 | outline | 3:2, die at most 28,800 um2 | core 201.69 x 134.46 um, die 204.93 x 136.62 um (27,998 um2) | unchanged (frozen check) |
-| starting utilisation | 54% | 54.22% (taps included), 57.91% routed | 58.39% routed |
-| SLVT share | at most 35% of cells | 15.03% | 15.05% |
-| power | | 49.3 mW on the workload | 49.7 mW on the workload |
+| starting utilisation | 54% | 54.22% (taps included), 57.91% routed | 58.67% routed |
+| SLVT share | at most 35% of cells | 15.03% | 15.44% |
+| power | | 49.3 mW on the workload | 49.9 mW on the workload |
 | banned by the kit update | 0 after the ECO | 4,840 (3,791 weak inverters and buffers, 1,049 four-input AOI and OAI) | 0 (`scripts/check_banned.tcl`) |
 | reciprocal and square root | faithful over every mantissa | max 0.88 ulp (rcp), 0.75 ulp (rsqrt), 0 failures (`model/recip_prove.sh`, 3338709) | same RTL |
 | precision, segments 1 to 8192 radii long | hit or miss as in the exact geometry | 28 wrong of 1,680 from 2,048 radii on, all in the cone (open) | same RTL |
@@ -78,18 +87,18 @@ the layer RC and the extraction rules. On it, the frozen database of run r10 rea
 | shift | +4.70 / +4.79 / +4.83 ns | +35.9 / +22.4 / +8.4 ps |
 
 and holds 4,840 banned instances (3,791 weak inverters and buffers, 1,049 four-input AOI and OAI,
-no SLVT register). `make eco` runs the route repair stage twice on a copy of the frozen database
-(run r11). The first run replaces all 4,840, repairs on global routes and routes every signal net
-again, since the router stopped on DRT-1231 when the kept wires met moved cells (run r09). After
-that routing the extracted design missed setup by 31 ps at SS, so the second run repairs on its own
-extraction and routes only what it changed. The second run stopped with 162 DRC markers (run r11), so the figures in the ECO column above are
-those of the first run's database, which is not signed off. The next attempt repairs in the first
-run with the 40 ps margin of the frozen flow's global route and drops the second run.
+no SLVT register). `make eco` takes a copy of the frozen database through two stages (run r12).
+The route repair stage replaces all 4,840, takes up every signal wire, routes the block again
+globally, repairs on those global routes with the global-route stage's margins and routes every net
+again in detail. The route fix stage then swaps the two drivers still over the slew limit on the
+extraction to their SLVT twins, which changes no wire. The ECO column above comes from that
+database.
 
 The integration lead receives, from `make views` on the ECO database: the GDS, the LEF, Liberty at
 SS and FF on the updated kit (each written in a session of its own), the netlist, the SPEF, the SDC
 of each mode and the scan chain list, as listed in [doc/integration.rst](doc/integration.rst).
-The views of run r11 were written from the first run's database, which is not signed off.
+The views of run r12 were written from the database that the ECO column describes, which is not
+signed off while its clock insertion and skew miss.
 
 ## Layout of the repository
 
