@@ -1,9 +1,14 @@
-# Last slew and capacitance fixes on the routed ECO, by threshold-voltage swaps that keep its wires
+# Last fixes on the routed ECO: threshold-voltage swaps for slew and capacitance, and clock nets with a detour routed again
 source flow/common.tcl
 
 read_corner_libraries
 read_db $build/route_repair.odb
 set block [ord::get_db_block]
+
+source $rc_script
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 # Constraints, with the shift mode's 10 fF on every output
 # The constraints time the design to place their port budgets, and the timer then keeps a load set
@@ -67,11 +72,82 @@ if {[llength $left]} {
     utl::error FLW 78 "[llength $left] pins still over their slew or capacitance limit after the swaps: [lrange $left 0 9]"
 }
 
+# Clock nets with a detour
+# Routing every net again in the ECO took one clock net of the root-selection unit
+# (clknet_3_0__leaf_root_clk) from 132 um to 212 um, and its subtree arrived 45 ps later. In the
+# frozen tree no clock net has more than 34 ps of wire delay at SS (ray_clk, the long net to the
+# second ray macro), so a clock net with more than 50 ps is routed again on its own. No cell moves.
+set clock_wire_delay_limit 50.0
+set detoured {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} continue
+    set driver [get_pins -quiet -of_objects $sta_net -filter "direction==output"]
+    if {[llength $driver] != 1 || ![string is double -strict [set start [get_property $driver arrival_max_rise]]]} continue
+    foreach load [get_pins -quiet -of_objects $sta_net -filter "direction==input"] {
+        set arrival [get_property $load arrival_max_rise]
+        if {[string is double -strict $arrival] && $arrival - $start > $clock_wire_delay_limit} {
+            utl::report [format "Route fix: %s has %.1f ps of wire delay to %s, routed again" [$net getName] \
+                [expr {$arrival - $start}] [get_full_name $load]]
+            lappend detoured $net
+            break
+        }
+    }
+}
+
+set markers 0
+if {[llength $detoured]} {
+    # The detour is in the net's global route, which the detailed router follows. Its guides are
+    # cleared with its wires, and a global route of the whole block then routes only the nets
+    # that have no wire. In run r12 that took the net's guides on M5 from 160 um to 35 um.
+    foreach net $detoured {
+        odb::dbWire_destroy [$net getWire]
+        $net clearGuides
+    }
+    global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion_route_fix.rpt
+
+    # Scan-enable nets
+    # Every detailed route on the ECO's routed database stopped on DRT-1231 at the scan-enable pin
+    # of an untouched register (u_recip head_1[7] in run r11, u_hit_record head_t[0] in run r12),
+    # even with no cell moved. The wires of every net that reaches an SE pin are therefore taken
+    # up too and routed again along their guides.
+    set scan_enable_nets 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SE"} {
+                odb::dbWire_destroy [$net getWire]
+                incr scan_enable_nets
+                break
+            }
+        }
+    }
+    utl::report "Route fix: $scan_enable_nets scan-enable nets routed again"
+    detailed_route -output_drc $build/reports/route_fix_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1
+    set markers [detailed_route_num_drvs]
+    if {$markers > 0} {
+        write_db $build/route_fix_drc.odb
+        utl::error FLW 75 "detailed routing after the route fix left $markers DRC markers, see $build/reports/route_fix_drc.rpt"
+    }
+    if {![design_is_routed]} {
+        utl::error FLW 76 "detailed routing after the route fix left nets unrouted"
+    }
+}
+
 save_stage route_fix
 
-# Timing after the swaps
+# Timing after the fix
+# Extraction rewrites the wires and comes after the database is written.
+if {[llength $detoured]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $build/route_fix.spef
+    read_spef -corner slow $build/route_fix.spef
+    read_spef -corner fast $build/route_fix.spef
+}
 utl::teeFileBegin $build/reports/route_fix.txt
-utl::report "Route fix: [llength $swapped] cells swapped to SLVT"
+utl::report "Route fix: [llength $swapped] cells swapped to SLVT, [llength $detoured] clock nets routed again, $markers DRC markers"
 report_tns
 report_wns
 report_worst_slack -max
