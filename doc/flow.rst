@@ -361,14 +361,18 @@ then missed setup by 31 ps at SS. The guides that the routed database keeps cann
 the new global route, because a guide need not reach every pin and the resizer then stops on
 RSZ-0074.
 
-``flow/route_fix.tcl`` then mends what the extraction of that routing still shows, without moving
-a cell or a wire. It reads the SPEF again after setting the 10 fF output load, so that the port nets
-carry it, and swaps each driver over the slew or capacitance limit to its SLVT twin, which the kit
-draws on the same footprint and pins. Incremental routing on the ECO's routed database stopped on
-DRT-1231 at the scan-enable pin of an untouched register in runs r11 and r12, the second time with
-no cell moved, and went through only when the 144 scan-enable nets were routed again as well.
-Then ``finish.tcl`` and ``gds.tcl`` write the ECO's database and GDS into
-``build/whistler_lss_eco``. The outline, the pins and the macros are not touched. ``scripts/check_banned.tcl`` counts banned instances on a database
+``flow/route_fix.tcl`` then mends what the extraction of that routing still shows. It reads the
+SPEF again after setting the 10 fF output load, so that the port nets carry it, and swaps each
+driver over the slew or capacitance limit to its SLVT twin, which the kit draws on the same
+footprint and pins, so no wire changes. A clock net with more than 50 ps of wire delay at SS (the
+frozen tree has none above 34 ps) loses its wires and its guides, and a global route of the block
+then routes that net alone. In run r12 the ECO's global route had sent one root-selection clock net
+over 212 um, and the new route is 99 um. Incremental routing on the ECO's routed database stopped
+on DRT-1231 at the scan-enable pin of an untouched register in runs r11 and r12, the second time
+with no cell moved, and went through only when the 144 scan-enable nets were routed again as well,
+so the stage takes up their wires too before the detailed router runs. Then ``finish.tcl`` and
+``gds.tcl`` write the ECO's database and GDS into ``build/whistler_lss_eco``. The outline, the pins
+and the macros are not touched. ``scripts/check_banned.tcl`` counts banned instances on a database
 and fails on any, and ``scripts/eco_before.tcl`` times a routed database on either kit, one mode and
 corner to a session.
 

@@ -117,9 +117,9 @@ typical-only views are estimates.
      - not recorded
    * - :doc:`r12_kit_update_eco`
      - ECO route repair in one run, route fix by SLVT swaps, GDS, views and sign-off (SIGNOFF PASS, 30 checks; the own clock check fails)
-     - +10.8 (extracted, updated kit, func, SS)
+     - +10.7 (extracted, updated kit, func, SS)
      - 0
-     - +6.9 (func, FF)
+     - +6.4 (func, FF)
      - 0 (no overflow at the new global route)
      - 0 router markers; DRC and LVS clean
      - 15,794 (cells 9,931 and macros 5,863)

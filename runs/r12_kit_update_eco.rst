@@ -5,7 +5,7 @@ Run r11 repaired the ECO on the extraction of the frozen database, where the net
 created had no wire, and after every net was routed again it missed setup by 31 ps at SS. This run
 replaced that with one route repair run that routes the block again globally after the swaps and
 repairs on the new global routes, followed by a short route fix stage on the routed database
-(commits 5682cfb and 76dac22). It ran with ``make eco THREADS=8`` on the frozen database of run r10.
+(commits 5682cfb, 76dac22 and 64afb9b). It ran with ``make eco THREADS=8`` on the frozen database of run r10.
 
 Route repair
 ------------
@@ -83,8 +83,8 @@ carried 75.8 ps of wire delay at SS against 30.0 ps. No other clock net of the f
 more than 34 ps (``ray_clk``, the long net to the second ray macro). The other clock nets of the
 subtree kept their frozen lengths.
 
-Two tries to route that net again
----------------------------------
+Routing that net again
+----------------------
 
 A third version of the route fix routed a clock net with more than 50 ps of wire delay again on its
 own, with no cell moved. It picked only ``clknet_3_0__leaf_root_clk``, and the router stopped again
@@ -100,16 +100,61 @@ database meet none of their access points as the router computes them in a new s
 incremental routing runs into them. A fourth version also took up the wires of the 144 nets that
 reach an SE pin. That routing went through (3,139, 384, 198, 14, 0 violations in 26 minutes), but
 the clock net came back on the same path, 212.2 um, and the latest register still arrived at
-390.1 ps. The detour is in its global route, which the router followed both times. Both versions
-were taken out again, and the route fix stays at the swaps.
+390.1 ps. Its guides had not changed: they held 160 um of M5, so the detour was in the global
+route, which the detailed router followed. A global route of the block with only that net
+unrouted and its guides cleared gave 35 um of M5 in a trial session. The fifth version
+(commit 64afb9b) does that, with the scan-enable nets taken up as before:
+
+::
+
+    Route fix: clknet_3_0__leaf_root_clk has 75.8 ps of wire delay to clkbuf_leaf_78_root_clk/A, routed again
+    Route fix: 144 scan-enable nets routed again
+    Route fix: 2 cells swapped to SLVT, 1 clock nets routed again, 0 DRC markers
+
+The net is now 98.6 um (M4 13, M5 29, M6 56). The root-selection subtree came back in line, and
+the check now reads:
+
+::
+
+    core_clk at slow: 5799 sinks, earliest 268.7 ps at u_clock_divider.toggle_q$_DFF_PN0_/CLK, latest 364.5 ps at u_datapath.discriminant_taps[15068]$_DFFE_PP_/CLK
+    FAIL core_clk insertion delay: 364.5 ps at slow over 5799 sinks, 230.9 ps at fast (at most 350 ps at slow)
+    FAIL core_clk skew: 95.8 ps at slow, 68.4 ps at fast (within 80 ps at slow)
+
+The latest register is now in the discriminant unit, behind ``clock_trim_113534``, the ``BUFx4``
+that the clock-pin slew rule put in front of that one register (over 55 ps at SS on the frozen
+routing under the updated kit). The other registers of its leaf arrive at 303 ps, so the buffer and
+its wire add 61 ps. Without it the latest register would be at 342.3 ps and the skew 73.6 ps. The
+slew rule should leave alone a single pin that it would make the latest, and that change has not
+been run.
 
 What was signed off
 -------------------
 
-The database of the route fix with the swaps was signed off again with the three pending rows
-removed. The before figures are the frozen database of run r10 on the updated kit
-(``scripts/eco_before.tcl``, one mode and corner to a session). The after figures are sign-off's.
-Slack and IR drop rest on the macros' typical-only views and are estimates.
+The database of the first route fix (the swaps only) was signed off with the three pending rows
+removed:
+
+::
+
+    SIGNOFF PASS whistler_lss_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+The database of the fifth version was then signed off the same way, with ``--record``, and is the
+one that ``make eco`` builds from the committed scripts:
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed, 1345 s
+    SIGNOFF PASS whistler_lss_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+The own checks on it: ``scripts/check_banned.tcl`` passes with no banned instance,
+``scripts/check_floorplan.tcl`` passes, and ``scripts/check_targets.tcl`` fails on core_clk
+insertion and skew as above. The ECO is therefore not signed off. ``make views`` wrote the hand-off
+views from this database. The power per bump and the precision checks were not run on the ECO.
+
+The before figures are the frozen database of run r10 on the updated kit (``scripts/eco_before.tcl``,
+one mode and corner to a session). The after figures are sign-off's. Slack, power and IR drop rest
+on the macros' typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -119,10 +164,10 @@ Slack and IR drop rest on the macros' typical-only views and are estimates.
      - after (ECO, run r12)
    * - setup WNS, func, SS / TT / FF
      - -12.6 (2 endpoints) / +242.6 / +326.7 ps
-     - +10.8 / +249.7 / +326.4 ps
-   * - hold WNS, func, SS / TT / FF
+     - +10.7 / +250.2 / +326.7 ps
+   * - hold WNS, func and shift, SS / TT / FF
      - +35.9 / +22.4 / +8.4 ps
-     - +32.2 / +19.0 / +6.9 ps
+     - +30.4 / +15.3 / +6.4 ps
    * - setup WNS, shift, SS / TT / FF
      - +4.70 / +4.79 / +4.83 ns
      - +4.69 / +4.78 / +4.82 ns
@@ -135,31 +180,18 @@ Slack and IR drop rest on the macros' typical-only views and are estimates.
    * - worst data slew
      - not timed
      - 317.6 ps against 320
+   * - clock-pin slew at TT
+     - not timed
+     - 50.7 ps against 60
    * - core_clk insertion, skew at SS
      - not timed
-     - 389.7 ps, 121.7 ps (``scripts/check_targets.tcl``, missed)
-   * - IR drop, VDD
+     - 364.5 ps, 95.8 ps (``scripts/check_targets.tcl``, missed)
+   * - IR drop, VDD / VSS
      - not run
-     - 1.649% (VSS 1.525%) (estimate)
+     - 1.649% / 1.525%
    * - power on the workload
      - not run
-     - 49.9 mW (estimate)
+     - 49.9 mW
 
-Sign-off on that database, with ``--record``:
-
-::
-
-    PASS  electrical   13 of 13 items passed, 492 s
-    PASS  slack        42 of 42 items passed, 501 s
-    PASS  drc          3 of 3 items passed, 1187 s
-    PASS  clocks       16 of 16 items passed, 1204 s
-    SIGNOFF PASS whistler_lss_eco: 30 passed; not applicable: antenna, levels, faults, record
-
-The own checks on the same database: ``scripts/check_banned.tcl`` passes with no banned instance,
-``scripts/check_floorplan.tcl`` passes, and ``scripts/check_targets.tcl`` fails on core_clk
-insertion and skew as above. The ECO is therefore not signed off. ``make views`` wrote the hand-off
-views from this database. The power per bump and the precision checks were not run on the ECO.
-
-Not done: the ECO's clock tree. Keeping the frozen clock wires through the ECO would keep the
-tree as signed off, since no clock cell is banned, but the kept wires of a register beside a
-swapped cell are what stopped run r09 on DRT-1231, and that has not been tried.
+Not done: a slew rule that leaves alone a single clock pin it would make the latest, and one
+clean-checkout ``make signoff`` of both configurations.

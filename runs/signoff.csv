@@ -23,11 +23,11 @@ whistler_lss_eco,core_area_um2,27119.2
 whistler_lss_eco,die_area_um2,27997.5
 whistler_lss_eco,excepted_endpoints,822
 whistler_lss_eco,exceptions,8
-whistler_lss_eco,hold_slack_ns,0.006882
+whistler_lss_eco,hold_slack_ns,0.006419
 whistler_lss_eco,max_delays_ns,10.15
 whistler_lss_eco,period_ns,1.25
-whistler_lss_eco,power_mw,49.9343
-whistler_lss_eco,setup_slack_ns,0.010814
+whistler_lss_eco,power_mw,49.9071
+whistler_lss_eco,setup_slack_ns,0.010659
 whistler_lss_eco,synth_cells,71457
 whistler_lss_eco,timed_endpoints,31159
-whistler_lss_eco,wire_length_um,544700
+whistler_lss_eco,wire_length_um,544590

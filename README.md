@@ -34,10 +34,10 @@ The block is still **not signed off**, for four reasons.
   end would need about 13 more operations than the schedule has) and the power per bump (7.35 mW
   at the busiest bump against about 2.7 mW, while 49.3 mW over 15 VDD bumps is 3.3 mW a bump on
   average).
-- On the ECO database the project's own clock check fails: core_clk insertion is 389.7 ps against
-  350 and skew 121.7 ps against 80 at SS. The ECO routes every net again, and one clock net of the
-  root-selection subtree came out at 212 um against 132 um in the frozen design (run r12). Both
-  stand in `signoff/pending`.
+- On the ECO database the project's own clock check fails: core_clk insertion is 364.5 ps against
+  350 and skew 95.8 ps against 80 at SS (run r12). The latest register sits alone behind a buffer
+  that the clock-pin slew rule added, 61 ps after the rest of its leaf. Both stand in
+  `signoff/pending`.
 - Neither sign-off comes from one clean-checkout `make signoff`. The frozen PASS comes from a
   rebuild from the route repair stage on the routed database of run r08, and the ECO's from
   `make eco` on that frozen database.
@@ -51,15 +51,15 @@ review or a failing test, named in its commit.
 |---|---|---|---|
 | test interval, two lanes | at most 15 cycles | 15.00 (window cycles over TESTS), bench `test=workload` | 15.00, same RTL |
 | acceptance to update, uncontended | at most 72 cycles | 61 at the worst of 30 arrival phases (47 to 61), bench `test=latency` | 61, same RTL |
-| setup, func, SS / TT / FF | 0 ps or better | +14.3 / +256.0 / +334.4 ps | +10.8 / +249.7 / +326.4 ps |
-| hold, func and shift, SS / TT / FF | 0 ps or better | +36.4 / +22.6 / +6.9 ps | +32.2 / +19.0 / +6.9 ps |
+| setup, func, SS / TT / FF | 0 ps or better | +14.3 / +256.0 / +334.4 ps | +10.7 / +250.2 / +326.7 ps |
+| hold, func and shift, SS / TT / FF | 0 ps or better | +36.4 / +22.6 / +6.9 ps | +30.4 / +15.3 / +6.4 ps |
 | setup, shift, SS | 0 ps or better | +4.71 ns, with `scan_en` timed as an input | +4.69 ns |
 | static IR drop | at most 2% per rail | VDD 1.648%, VSS 1.524% (at the tag macro) | VDD 1.649%, VSS 1.525% |
 | power per bump | about 2.7 mW | 7.35 mW at the busiest VDD bump (open) | not run |
-| clock-pin slew at typical | at most 60 ps | 48.2 ps | 50.8 ps |
-| core_clk insertion, skew (SS) | 350 ps, 80 ps | 327.9 ps, 66.7 ps | 389.7 ps, 121.7 ps (open) |
-| axi_clk insertion, skew (SS) | 420 ps, 80 ps | 301.3 ps, 10.1 ps | 316.1 ps, 11.2 ps |
-| port skew, core_clk | 5% of the period | 21.9 ps against 62.5 at SS | 36.2 ps against 62.5 at SS |
+| clock-pin slew at typical | at most 60 ps | 48.2 ps | 50.7 ps |
+| core_clk insertion, skew (SS) | 350 ps, 80 ps | 327.9 ps, 66.7 ps | 364.5 ps, 95.8 ps (open) |
+| axi_clk insertion, skew (SS) | 420 ps, 80 ps | 301.3 ps, 10.1 ps | 316.7 ps, 11.4 ps |
+| port skew, core_clk | 5% of the period | 21.9 ps against 62.5 at SS | 36.5 ps against 62.5 at SS |
 | data slew and capacitance | Liberty's 320 ps | 293.5 ps worst, 0 pins over | 317.6 ps worst, 0 pins over |
 | DRC, LVS, routing | clean | clean: 258 deck rules, LVS 7 of 7, 0 router violations | clean: 258 deck rules, LVS 7 of 7, 0 router violations |
 | cells | about 76,000 placed (two lanes), ceiling 100,000 | 71,457 synthesised, 77,477 routed standard cells | 79,401 routed standard cells |
@@ -91,8 +91,8 @@ no SLVT register). `make eco` takes a copy of the frozen database through two st
 The route repair stage replaces all 4,840, takes up every signal wire, routes the block again
 globally, repairs on those global routes with the global-route stage's margins and routes every net
 again in detail. The route fix stage then swaps the two drivers still over the slew limit on the
-extraction to their SLVT twins, which changes no wire. The ECO column above comes from that
-database.
+extraction to their SLVT twins, and routes again one clock net that the new global route had sent
+on a detour. The ECO column above comes from that database.
 
 The integration lead receives, from `make views` on the ECO database: the GDS, the LEF, Liberty at
 SS and FF on the updated kit (each written in a session of its own), the netlist, the SPEF, the SDC
