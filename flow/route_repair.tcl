@@ -108,14 +108,90 @@ global_route -start_incremental
 # (slow corner, about 7% above typical on these wires) gets a buffer at the centre of the
 # over-limit pins of its net, which then drives them alone. Clock gates are left out, since a
 # buffer there delays a whole unit, and none of them was over the limit at the typical corner.
+#
+# In the kit-update ECO a pin over the limit first moves to the nearest leaf of its own clock gate,
+# when that leaf's driver is nearer than its own, the leaf has room in its cluster and arrives no
+# later. In run r12 a buffer in front of one far discriminant register added 61 ps and made it the
+# latest register of the block (364.5 ps), while another leaf of the same gate had its driver 5 um
+# away. The frozen design keeps the buffer alone, as it was signed off.
 set clock_pin_slew_limit 55.0
 set clock_trim_buffer BUFx4_ASAP7_75t_L
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return {}
+}
+proc clock_source_gate {net} {
+    while {[set driver [net_driver $net]] ne {}} {
+        if {[string match *ICG* [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+    }
+    return {}
+}
+proc pin_distance {iterm inst} {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$inst getLocation] inst_x inst_y
+    return [expr {abs($pin_x - $inst_x) + abs($pin_y - $inst_y)}]
+}
+set leaves {}
+foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {[$net getSigType] ne "CLOCK" || $driver eq {} || [string match *ICG* [[$driver getMaster] getName]]} continue
+    set sinks [lsearch -all -inline -not [$net getITerms] [$driver findITerm Y]]
+    if {[llength $sinks] == 0} continue
+    set leaf 0
+    foreach iterm $sinks {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] || [$master isBlock]} {
+            set leaf 1
+        }
+    }
+    if {!$leaf || [set gate [clock_source_gate $net]] eq {}} continue
+    dict lappend leaves [$gate getName] $net
+}
 set slow_pins {}
 foreach pin [get_pins -hierarchical -filter "is_clock==1" *] {
     if {[string match *ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    if {[get_property $pin slew_max] > $clock_pin_slew_limit} {
-        dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    if {[get_property $pin slew_max] <= $clock_pin_slew_limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set own_net [$iterm getNet]
+    set gate [clock_source_gate $own_net]
+    set best {}
+    set best_distance [pin_distance $iterm [net_driver $own_net]]
+    if {$kit_dir ne "" && $gate ne {} && [dict exists $leaves [$gate getName]]} {
+        set arrival [get_property $pin arrival_max_rise]
+        foreach leaf [dict get $leaves [$gate getName]] {
+            set leaf_sinks [expr {[llength [$leaf getITerms]] - 1}]
+            if {$leaf eq $own_net || $leaf_sinks >= $cts_cluster_size} continue
+            set distance [pin_distance $iterm [net_driver $leaf]]
+            if {$distance >= $best_distance} continue
+            set leaf_arrival 0.0
+            foreach sink [$leaf getITerms] {
+                if {[$sink isInputSignal]} {
+                    set sink_pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+                    set leaf_arrival [expr {max($leaf_arrival, [get_property $sink_pin arrival_max_rise])}]
+                }
+            }
+            if {$leaf_arrival > $arrival} continue
+            set best $leaf
+            set best_distance $distance
+        }
     }
+    if {$best eq {}} {
+        dict lappend slow_pins [$own_net getName] $pin
+        continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    utl::report [format "Clock trim: %s moved from %s to %s, whose driver is %.1f um away" \
+        [get_full_name $pin] [$own_net getName] [$best getName] [ord::dbu_to_microns $best_distance]]
 }
 set trim_index 0
 dict for {net_name pins} $slow_pins {
