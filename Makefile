@@ -27,7 +27,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 SDC_FILES := constraints/whistler_lss_flow.sdc constraints/whistler_lss_func_base.sdc
 
 .PHONY: synth floorplan pdn scan_replace place flow-place scan_stitch cts global_route route route_repair finish gds views flow \
-	ci check-floorplan early check-targets scan-shift xprop precision signoff power-sources power-map clean-flow FORCE
+	ci check-floorplan early check-targets scan-shift xprop precision signoff power-sources power-map power-map-eco clean-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -184,6 +184,9 @@ xprop:
 power-map:
 	python3 scripts/power_map.py --ir build/signoff/whistler_lss/ir 2>&1 | tee $(BUILD)/logs/power_map.log
 
+power-map-eco:
+	python3 scripts/power_map.py --ir build/signoff/whistler_lss_eco/ir 2>&1 | tee $(ECO_BUILD)/logs/power_map.log
+
 # Model precision: the strand classes against the exact entry, then the length-to-radius sweep
 precision:
 	@mkdir -p $(BUILD)/logs
@@ -212,6 +215,7 @@ signoff-eco: views eco-before
 	CHECK_DB=$(ECO_BUILD)/final.odb $(MAKE) --no-print-directory check-banned || status=1; \
 	PLACED_DB=$(ECO_BUILD)/final.odb $(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-targets-eco || status=1; \
+	$(MAKE) --no-print-directory power-map-eco || status=1; \
 	exit $$status
 
 # Clock, cell and utilisation targets of the ECO database, timed on the updated kit

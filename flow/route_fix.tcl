@@ -1,4 +1,4 @@
-# Last fixes on the routed ECO: threshold-voltage swaps for slew and capacitance, and clock nets with a detour routed again
+# Last fixes on the routed ECO: threshold-voltage swaps for slew and capacitance, late clock slew buffers, and clock nets with a detour routed again
 source flow/common.tcl
 
 read_corner_libraries
@@ -72,6 +72,66 @@ if {[llength $left]} {
     utl::error FLW 78 "[llength $left] pins still over their slew or capacitance limit after the swaps: [lrange $left 0 9]"
 }
 
+# Late slew buffers
+# The clock-pin slew rule of the route repair stage puts a BUFx4 in front of a few far registers,
+# and in the frozen design these came out about 60 ps after the rest of their leaf. In run r13 the
+# ECO's latest registers sat behind two of them, at 358.9 and 351.1 ps of latency against 350. A
+# slew buffer whose registers arrive later than the goal below becomes a BUFx6f in SLVT, which took
+# 21 ps off them on the run r13 database. Their hold margin to other registers was 45 ps at the
+# least, so it stays positive. Only the buffer moves, and its two nets are routed again below.
+# The timer's arrivals include the clk port's driving cell and read 23 ps above the latency that
+# scripts/check_targets.tcl reports (382.2 ps here for its 358.9 ps), so the goal of 360 ps is
+# about 337 ps of latency.
+set clock_arrival_goal 360.0
+set clock_trim_faster BUFx6f_ASAP7_75t_SL
+set resized_trims {}
+foreach inst [$block getInsts] {
+    if {![string match clock_trim* [$inst getName]] || [$inst getMaster] eq [[ord::get_db] findMaster $clock_trim_faster]} continue
+    set arrival 0.0
+    set registers_only 1
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![[[$iterm getInst] getMaster] isSequential]} {
+            set registers_only 0
+            break
+        }
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
+    }
+    if {!$registers_only || $arrival <= $clock_arrival_goal} continue
+    set master [[$inst getMaster] getName]
+    replace_cell [$inst getName] $clock_trim_faster
+    lappend resized_trims $inst
+    utl::report [format "Route fix: %s %s -> %s, its registers arriving at %.1f ps" [$inst getName] $master \
+        $clock_trim_faster $arrival]
+}
+
+set trim_nets {}
+if {[llength $resized_trims]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized_trims $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach inst $resized_trims {
+        foreach pin {A Y} {
+            set net [[$inst findITerm $pin] getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            $net clearGuides
+            lappend trim_nets $net
+        }
+    }
+}
+
 # Clock nets with a detour
 # Routing every net again in the ECO took one clock net of the root-selection unit
 # (clknet_3_0__leaf_root_clk) from 132 um to 212 um, and its subtree arrived 45 ps later. In the
@@ -97,7 +157,7 @@ foreach net [$block getNets] {
 }
 
 set markers 0
-if {[llength $detoured]} {
+if {[llength $detoured] || [llength $trim_nets]} {
     # The detour is in the net's global route, which the detailed router follows. Its guides are
     # cleared with its wires, and a global route of the whole block then routes only the nets
     # that have no wire. In run r12 that took the net's guides on M5 from 160 um to 35 um.
@@ -139,7 +199,7 @@ save_stage route_fix
 
 # Timing after the fix
 # Extraction rewrites the wires and comes after the database is written.
-if {[llength $detoured]} {
+if {[llength $detoured] || [llength $trim_nets]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $build/route_fix.spef
@@ -147,7 +207,7 @@ if {[llength $detoured]} {
     read_spef -corner fast $build/route_fix.spef
 }
 utl::teeFileBegin $build/reports/route_fix.txt
-utl::report "Route fix: [llength $swapped] cells swapped to SLVT, [llength $detoured] clock nets routed again, $markers DRC markers"
+utl::report "Route fix: [llength $swapped] cells swapped to SLVT, [llength $resized_trims] slew buffers resized, [llength $detoured] clock nets with a detour routed again, $markers DRC markers"
 report_tns
 report_wns
 report_worst_slack -max
