@@ -361,10 +361,21 @@ then missed setup by 31 ps at SS. The guides that the routed database keeps cann
 the new global route, because a guide need not reach every pin and the resizer then stops on
 RSZ-0074.
 
+In the ECO the clock-pin slew rule first tries to move a slow pin to another leaf of its own clock
+gate, one whose driver is nearer than its own, which holds fewer than 12 sinks and whose registers
+arrive no later. Only the pins left over get a buffer. In run r12 a buffer in front of one far
+discriminant register had made it the latest register of the block, while a leaf of the same gate
+had its driver 5 um away. The frozen design keeps the buffer rule that it was signed off with.
+
 ``flow/route_fix.tcl`` then mends what the extraction of that routing still shows. It reads the
 SPEF again after setting the 10 fF output load, so that the port nets carry it, and swaps each
 driver over the slew or capacitance limit to its SLVT twin, which the kit draws on the same
-footprint and pins, so no wire changes. A clock net with more than 50 ps of wire delay at SS (the
+footprint and pins, so no wire changes. A slew buffer of the clock tree whose registers arrive
+later than 360 ps in the timer (about 337 ps of latency, since the timer's arrivals include the
+clk port's driving cell) becomes a ``BUFx6f`` in SLVT. Only that buffer may move, and its two nets
+are routed again. In run r13 the ECO's latest registers sat behind two of the frozen design's slew
+buffers, about 60 ps after the rest of their leaves. Moving them to a nearer leaf would have taken
+about 80 ps off and broken their hold margins, while the faster buffer takes about 20 ps. A clock net with more than 50 ps of wire delay at SS (the
 frozen tree has none above 34 ps) loses its wires and its guides, and a global route of the block
 then routes that net alone. In run r12 the ECO's global route had sent one root-selection clock net
 over 212 um, and the new route is 99 um. Incremental routing on the ECO's routed database stopped

@@ -16,8 +16,8 @@ divide-by-two clock, and must time its side of the bus against that pin. In shif
 port forwards the scan clock, since the divider's gate then passes every pulse. The traversal unit
 and the SM are balanced to the mean clock arrival at the block's port registers. On the frozen
 design of run r10 that mean is 286.0 ps at SS, 215.2 ps at TT and 176.7 ps at FF after the edge at
-``clk``, and the AXI registers' mean is 299.9 ps at SS. On the ECO database of run r12 the
-core mean is 298.8 ps at SS, 224.9 ps at TT and 184.6 ps at FF, and the AXI mean 315.2 ps at SS.
+``clk``, and the AXI registers' mean is 299.9 ps at SS. On the ECO database of run r14 the
+core mean is 299.6 ps at SS, 225.6 ps at TT and 185.2 ps at FF, and the AXI mean 313.4 ps at SS.
 These rest on the memories' typical views and are estimates.
 
 ``core_rst_n`` and ``axi_rst_n`` are asynchronous and may be asserted and released in any order.

@@ -123,6 +123,22 @@ typical-only views are estimates.
      - 0 (no overflow at the new global route)
      - 0 router markers; DRC and LVS clean
      - 15,794 (cells 9,931 and macros 5,863)
+   * - :doc:`r13_eco_clock_leaf_move`
+     - ECO route repair with slow clock pins moved to a nearer leaf, route fix, GDS and sign-off (SIGNOFF PASS, 30 checks; the own clock check fails at 358.9 ps)
+     - +17.4 (extracted, updated kit, func, SS)
+     - 0
+     - +2.7 (func, FF)
+     - 0 (no overflow at the new global route)
+     - 0 router markers; DRC and LVS clean
+     - 15,796 (cells 9,933 and macros 5,863)
+   * - :doc:`r14_eco_late_slew_buffers`
+     - ECO route fix with the two late slew buffers made faster, GDS, views and sign-off (SIGNOFF PASS, 30 checks; the own clock check passes)
+     - +17.5 (extracted, updated kit, func, SS)
+     - 0
+     - +2.7 (func, FF)
+     - 0 (no overflow)
+     - 0 router markers; DRC and LVS clean
+     - 15,796 (cells 9,933 and macros 5,863)
 
 .. toctree::
    :maxdepth: 1
@@ -139,3 +155,5 @@ typical-only views are estimates.
    r10_clock_trims
    r11_kit_update_eco
    r12_kit_update_eco
+   r13_eco_clock_leaf_move
+   r14_eco_late_slew_buffers
