@@ -9,7 +9,7 @@ and AXI4-Lite registers.
 
 ![Routed block](doc/images/routed.png)
 
-The picture is the routed block of the kit-update ECO (run r12): the primitive FIFO macros in the
+The picture is the routed block of the kit-update ECO (run r14): the primitive FIFO macros in the
 south-west corner, the ray pair, the hit record and the any-hit pair along the south edge, traversal
 pins on the west edge, SM pins on the east edge and AXI, clock, resets and scan at the north centre.
 It is written by `flow/finish.tcl` and reduced to 800 pixels
@@ -24,48 +24,47 @@ from a clean checkout. A full `make signoff` from a clean checkout has not been 
 frozen PASS rests on that partial rebuild.
 
 The kit-update ECO passes the sign-off command too: `signoff run signoff/whistler_lss_eco.toml
---record` gave `SIGNOFF PASS` with 30 checks on the ECO database of run r12 (recorded in
-`runs/signoff.csv` with run r12's record).
+--record` gave `SIGNOFF PASS` with 30 checks on the ECO database of run r14 (commit 73d6612
+records it in `runs/signoff.csv`). On that database the project's own
+ECO checks pass: no banned instance, the floorplan and chain check, and the clock, cell and
+utilisation targets (core_clk insertion 335.3 ps, skew 66.5 ps at SS).
 
-The block is still **not signed off**, for four reasons.
+The block is still **not signed off**, for three reasons.
 
 - Two of the project's own targets are missed and stand in `signoff/pending`: the long-primitive
   precision (28 wrong verdicts of 1,680, all in the cone beyond 2,048 radii, where the cone's far
   end would need about 13 more operations than the schedule has) and the power per bump (7.35 mW
-  at the busiest bump against about 2.7 mW, while 49.3 mW over 15 VDD bumps is 3.3 mW a bump on
-  average).
-- On the ECO database the project's own clock check fails: core_clk insertion is 364.5 ps against
-  350 and skew 95.8 ps against 80 at SS (run r12). The latest register sits alone behind a buffer
-  that the clock-pin slew rule added, 61 ps after the rest of its leaf. Both stand in
-  `signoff/pending`.
+  at the busiest bump of the frozen design and 7.40 mW on the ECO against about 2.7 mW, while
+  49.9 mW over 15 VDD bumps is already 3.3 mW a bump on average).
 - Neither sign-off comes from one clean-checkout `make signoff`. The frozen PASS comes from a
   rebuild from the route repair stage on the routed database of run r08, and the ECO's from
   `make eco` on that frozen database.
-- Release 1.0 has not been made, since `signoff run ... --release` allows nothing open.
+- Release 1.0 (below) was made from the best routed databases with these misses listed, not from
+  a clean checkout.
 
 Slack, power and IR-drop figures rest on the macros' typical-only views and are estimates. The RTL
 is frozen from commit 26bb24c, the last RTL change: an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
 
-| target | specification | frozen design, stock kit (r10) | ECO, updated kit (r12) |
+| target | specification | frozen design, stock kit (r10) | ECO, updated kit (r14) |
 |---|---|---|---|
 | test interval, two lanes | at most 15 cycles | 15.00 (window cycles over TESTS), bench `test=workload` | 15.00, same RTL |
 | acceptance to update, uncontended | at most 72 cycles | 61 at the worst of 30 arrival phases (47 to 61), bench `test=latency` | 61, same RTL |
-| setup, func, SS / TT / FF | 0 ps or better | +14.3 / +256.0 / +334.4 ps | +10.7 / +250.2 / +326.7 ps |
-| hold, func and shift, SS / TT / FF | 0 ps or better | +36.4 / +22.6 / +6.9 ps | +30.4 / +15.3 / +6.4 ps |
-| setup, shift, SS | 0 ps or better | +4.71 ns, with `scan_en` timed as an input | +4.69 ns |
+| setup, func, SS / TT / FF | 0 ps or better | +14.3 / +256.0 / +334.4 ps | +17.5 / +251.0 / +329.3 ps |
+| hold, func and shift, SS / TT / FF | 0 ps or better | +36.4 / +22.6 / +6.9 ps | +26.2 / +11.1 / +2.7 ps |
+| setup, shift, SS | 0 ps or better | +4.71 ns, with `scan_en` timed as an input | +4.68 ns |
 | static IR drop | at most 2% per rail | VDD 1.648%, VSS 1.524% (at the tag macro) | VDD 1.649%, VSS 1.525% |
-| power per bump | about 2.7 mW | 7.35 mW at the busiest VDD bump (open) | not run |
-| clock-pin slew at typical | at most 60 ps | 48.2 ps | 50.7 ps |
-| core_clk insertion, skew (SS) | 350 ps, 80 ps | 327.9 ps, 66.7 ps | 364.5 ps, 95.8 ps (open) |
-| axi_clk insertion, skew (SS) | 420 ps, 80 ps | 301.3 ps, 10.1 ps | 316.7 ps, 11.4 ps |
-| port skew, core_clk | 5% of the period | 21.9 ps against 62.5 at SS | 36.5 ps against 62.5 at SS |
-| data slew and capacitance | Liberty's 320 ps | 293.5 ps worst, 0 pins over | 317.6 ps worst, 0 pins over |
+| power per bump | about 2.7 mW | 7.35 mW at the busiest VDD bump (open) | 7.40 mW at the same bump (open) |
+| clock-pin slew at typical | at most 60 ps | 48.2 ps | 53.0 ps |
+| core_clk insertion, skew (SS) | 350 ps, 80 ps | 327.9 ps, 66.7 ps | 335.3 ps, 66.5 ps |
+| axi_clk insertion, skew (SS) | 420 ps, 80 ps | 301.3 ps, 10.1 ps | 314.9 ps, 10.8 ps |
+| port skew, core_clk | 5% of the period | 21.9 ps against 62.5 at SS | 35.8 ps against 62.5 at SS |
+| data slew and capacitance | Liberty's 320 ps | 293.5 ps worst, 0 pins over | 308.7 ps worst, 0 pins over |
 | DRC, LVS, routing | clean | clean: 258 deck rules, LVS 7 of 7, 0 router violations | clean: 258 deck rules, LVS 7 of 7, 0 router violations |
-| cells | about 76,000 placed (two lanes), ceiling 100,000 | 71,457 synthesised, 77,477 routed standard cells | 79,401 routed standard cells |
+| cells | about 76,000 placed (two lanes), ceiling 100,000 | 71,457 synthesised, 77,477 routed standard cells | 79,433 routed standard cells |
 | outline | 3:2, die at most 28,800 um2 | core 201.69 x 134.46 um, die 204.93 x 136.62 um (27,998 um2) | unchanged (frozen check) |
-| starting utilisation | 54% | 54.22% (taps included), 57.91% routed | 58.67% routed |
-| SLVT share | at most 35% of cells | 15.03% | 15.44% |
+| starting utilisation | 54% | 54.22% (taps included), 57.91% routed | 58.68% routed |
+| SLVT share | at most 35% of cells | 15.03% | 15.38% |
 | power | | 49.3 mW on the workload | 49.9 mW on the workload |
 | banned by the kit update | 0 after the ECO | 4,840 (3,791 weak inverters and buffers, 1,049 four-input AOI and OAI) | 0 (`scripts/check_banned.tcl`) |
 | reciprocal and square root | faithful over every mantissa | max 0.88 ulp (rcp), 0.75 ulp (rsqrt), 0 failures (`model/recip_prove.sh`, 3338709) | same RTL |
@@ -87,18 +86,30 @@ the layer RC and the extraction rules. On it, the frozen database of run r10 rea
 | shift | +4.70 / +4.79 / +4.83 ns | +35.9 / +22.4 / +8.4 ps |
 
 and holds 4,840 banned instances (3,791 weak inverters and buffers, 1,049 four-input AOI and OAI,
-no SLVT register). `make eco` takes a copy of the frozen database through two stages (run r12).
-The route repair stage replaces all 4,840, takes up every signal wire, routes the block again
+no SLVT register). `make eco` takes a copy of the frozen database through two stages (runs r12 to
+r14). The route repair stage replaces all 4,840, takes up every signal wire, routes the block again
 globally, repairs on those global routes with the global-route stage's margins and routes every net
-again in detail. The route fix stage then swaps the two drivers still over the slew limit on the
-extraction to their SLVT twins, and routes again one clock net that the new global route had sent
-on a detour. The ECO column above comes from that database.
+again in detail. Its clock-pin slew rule first moves a slow clock pin to a nearer leaf of its own
+gate and buffers only the pins left over. The route fix stage then swaps the two drivers still over
+the slew limit on the extraction to their SLVT twins, makes the two slew buffers in front of the
+latest registers faster (`BUFx6f` in SLVT), and routes again one clock net that the new global route
+had sent on a detour. The ECO column above comes from that database.
 
 The integration lead receives, from `make views` on the ECO database: the GDS, the LEF, Liberty at
 SS and FF on the updated kit (each written in a session of its own), the netlist, the SPEF, the SDC
 of each mode and the scan chain list, as listed in [doc/integration.rst](doc/integration.rst).
-The views of run r12 were written from the database that the ECO column describes, which is not
-signed off while its clock insertion and skew miss.
+The views of run r14 were written from the database that the ECO column describes.
+
+## Release 1.0
+
+Release 1.0 is commit 73d6612: the frozen design of run r10 on the stock kit and the kit-update ECO
+of run r14 on the updated kit, whose views are the ones handed off. `signoff run
+signoff/whistler_lss.toml --release` gave `SIGNOFF PASS` with 30 checks, and `signoff run
+signoff/whistler_lss_eco.toml --release` gave `SIGNOFF PASS` with 31 checks, the record of run r14
+included. Both ran on the builds of this checkout at that commit, not on a clean checkout. The
+release carries the figures of the table above. It is released with the project's own misses in
+`signoff/pending` (long-primitive precision and power per bump), so the block is **not signed off**
+by this release, as the status above says.
 
 ## Layout of the repository
 
@@ -142,5 +153,6 @@ both corners, netlist, SPEF, SDC of each mode and the scan chain list of the ECO
 off the frozen design with the own checks (`scripts/xprop_reset.sh`, `model/check_precision.py`,
 `scripts/scan_shift_sim.sh`, `scripts/check_targets.tcl`, `scripts/check_floorplan.tcl`,
 `scripts/power_map.py`), and beside it times the frozen database on the updated kit, builds the ECO
-and its views, and signs them off with `scripts/check_banned.tcl` and the floorplan check. It takes
+and its views, and signs them off with `scripts/check_banned.tcl`, the floorplan check, the target
+check and the power map on the updated kit. It takes
 about five hours on 8 threads. The unit benches are in `tests/unit/*/run.sh`.
