@@ -116,6 +116,7 @@ ECO from the frozen database and writes them into ``build/whistler_lss_eco/views
      - the scan chains: length, order of flops and lockup latches, and polarity
 
 Every view is rebuilt by make from the committed files: ``make eco`` reruns the flow where its
-inputs changed, then the ECO, and ``make views`` writes the files above. The memories have a
+inputs changed, then the ECO, and ``make views`` writes the files above. The views of the release
+were written this way by ``make signoff`` in a clean checkout (run r15). The memories have a
 typical timing view only, which stands in at every corner, so the timing models and every slack
 figure that rests on them are estimates until the memories have slow and fast views.

@@ -139,6 +139,14 @@ typical-only views are estimates.
      - 0 (no overflow)
      - 0 router markers; DRC and LVS clean
      - 15,796 (cells 9,933 and macros 5,863)
+   * - :doc:`r15_clean_checkout_signoff`
+     - clean checkout to GDS for both databases, both sign-offs, views and the release runs (SIGNOFF PASS, 29 and 30 checks)
+     - +14.3 frozen, +17.5 ECO (extracted, func, SS)
+     - 0
+     - +6.9 frozen, +2.7 ECO (func, FF)
+     - 0 (no overflow)
+     - 0 router markers; DRC and LVS clean
+     - 15,587 frozen, 15,796 ECO (as in runs r10 and r14)
 
 .. toctree::
    :maxdepth: 1
@@ -157,3 +165,4 @@ typical-only views are estimates.
    r12_kit_update_eco
    r13_eco_clock_leaf_move
    r14_eco_late_slew_buffers
+   r15_clean_checkout_signoff

@@ -17,36 +17,26 @@ It is written by `flow/finish.tcl` and reduced to 800 pixels
 
 ## Status
 
-The frozen design passes the sign-off command: `signoff run signoff/whistler_lss.toml` gave
-`SIGNOFF PASS` with 29 checks on the database of run r10 (commit ad4c886 records it). That run
-rebuilt the frozen design from the route repair stage on the routed database of run r08, which came
-from a clean checkout. A full `make signoff` from a clean checkout has not been run since, so the
-frozen PASS rests on that partial rebuild.
+One `make -j3 -k signoff THREADS=8` from a clean checkout of commit 7e5c568 (run r15) rebuilt
+both databases from the RTL and signed them off. The frozen design gave `SIGNOFF PASS` with 29
+checks on the stock kit, and the kit-update ECO gave `SIGNOFF PASS` with 30 checks on the updated
+kit. Both records wrote the figures that `runs/signoff.csv` already held. The rebuilt databases are
+those of runs r10 and r14: their netlists, DEF and SPEF are identical files, and the GDS differ only
+in the dates of their records. The views handed off were written by that run.
 
-The kit-update ECO passes the sign-off command too: `signoff run signoff/whistler_lss_eco.toml
---record` gave `SIGNOFF PASS` with 30 checks on the ECO database of run r14 (commit 73d6612
-records it in `runs/signoff.csv`). On that database the project's own
-ECO checks pass: no banned instance, the floorplan and chain check, and the clock, cell and
-utilisation targets (core_clk insertion 335.3 ps, skew 66.5 ps at SS).
+The project's own checks pass on both databases except two, which stand in `signoff/pending`, so
+the block is still **not signed off**:
 
-The block is still **not signed off**, for three reasons.
-
-- Two of the project's own targets are missed and stand in `signoff/pending`: the long-primitive
-  precision (28 wrong verdicts of 1,680, all in the cone beyond 2,048 radii, where the cone's far
-  end would need about 13 more operations than the schedule has) and the power per bump (7.35 mW
-  at the busiest bump of the frozen design and 7.40 mW on the ECO against about 2.7 mW, while
-  49.9 mW over 15 VDD bumps is already 3.3 mW a bump on average).
-- Neither sign-off comes from one clean-checkout `make signoff`. The frozen PASS comes from a
-  rebuild from the route repair stage on the routed database of run r08, and the ECO's from
-  `make eco` on that frozen database.
-- Release 1.0 (below) was made from the best routed databases with these misses listed, not from
-  a clean checkout.
+- The long-primitive precision check gives 28 wrong verdicts of 1,680, all in the cone beyond
+  2,048 radii, where the cone's far end would need about 13 more operations than the schedule has.
+- The power per bump is 7.35 mW at the busiest bump of the frozen design and 7.40 mW on the ECO,
+  against about 2.7 mW. The 15 VDD bumps already carry 3.3 mW each on average at 49.9 mW.
 
 Slack, power and IR-drop figures rest on the macros' typical-only views and are estimates. The RTL
 is frozen from commit 26bb24c, the last RTL change: an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
 
-| target | specification | frozen design, stock kit (r10) | ECO, updated kit (r14) |
+| target | specification | frozen design, stock kit (r10, rebuilt in r15) | ECO, updated kit (r14, rebuilt in r15) |
 |---|---|---|---|
 | test interval, two lanes | at most 15 cycles | 15.00 (window cycles over TESTS), bench `test=workload` | 15.00, same RTL |
 | acceptance to update, uncontended | at most 72 cycles | 61 at the worst of 30 arrival phases (47 to 61), bench `test=latency` | 61, same RTL |
@@ -98,18 +88,18 @@ had sent on a detour. The ECO column above comes from that database.
 The integration lead receives, from `make views` on the ECO database: the GDS, the LEF, Liberty at
 SS and FF on the updated kit (each written in a session of its own), the netlist, the SPEF, the SDC
 of each mode and the scan chain list, as listed in [doc/integration.rst](doc/integration.rst).
-The views of run r14 were written from the database that the ECO column describes.
+The views handed off were written by the clean-checkout run r15 from the database that the ECO
+column describes.
 
 ## Release 1.0
 
-Release 1.0 is commit 73d6612: the frozen design of run r10 on the stock kit and the kit-update ECO
-of run r14 on the updated kit, whose views are the ones handed off. `signoff run
-signoff/whistler_lss.toml --release` gave `SIGNOFF PASS` with 30 checks, and `signoff run
-signoff/whistler_lss_eco.toml --release` gave `SIGNOFF PASS` with 31 checks, the record of run r14
-included. Both ran on the builds of this checkout at that commit, not on a clean checkout. The
-release carries the figures of the table above. It is released with the project's own misses in
-`signoff/pending` (long-primitive precision and power per bump), so the block is **not signed off**
-by this release, as the status above says.
+Release 1.0 is commit 7e5c568: the frozen design of runs r10 and r15 on the stock kit and the
+kit-update ECO of runs r14 and r15 on the updated kit, whose views are the ones handed off. In the
+clean checkout of run r15, `signoff run signoff/whistler_lss.toml --release` gave `SIGNOFF PASS`
+with 30 checks, and `signoff run signoff/whistler_lss_eco.toml --release` gave `SIGNOFF PASS` with
+31 checks, the record included. The release carries the figures of the table above. It is released
+with the project's own misses in `signoff/pending` (long-primitive precision and power per bump),
+so the block is **not signed off** by this release, as the status above says.
 
 ## Layout of the repository
 
@@ -155,4 +145,4 @@ off the frozen design with the own checks (`scripts/xprop_reset.sh`, `model/chec
 `scripts/power_map.py`), and beside it times the frozen database on the updated kit, builds the ECO
 and its views, and signs them off with `scripts/check_banned.tcl`, the floorplan check, the target
 check and the power map on the updated kit. It takes
-about five hours on 8 threads. The unit benches are in `tests/unit/*/run.sh`.
+about five and a half hours on 8 threads (run r15). The unit benches are in `tests/unit/*/run.sh`.
