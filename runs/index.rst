@@ -147,6 +147,22 @@ typical-only views are estimates.
      - 0 (no overflow)
      - 0 router markers; DRC and LVS clean
      - 15,587 frozen, 15,796 ECO (as in runs r10 and r14)
+   * - :doc:`r16_cone_closest_point`
+     - model only: the cone solved around the axis point nearest the ray, 0 wrong verdicts of 1,680 in the length sweep (28 built), 67 cycles at the worst phase by the schedule
+     - not built
+     - not built
+     - not built
+     - not built
+     - not built
+     - not built
+   * - :doc:`r17_bump_aligned_mesh`
+     - IR trial on a copy of run r15's frozen database with M9 on the bump lattice: IR 1.616% and 1.606%, busiest bump 6.98 mW (7.35 before)
+     - as run r15 (not timed again)
+     - as run r15
+     - as run r15
+     - as run r15
+     - not checked
+     - 15,587 (as run r15)
 
 .. toctree::
    :maxdepth: 1
@@ -166,3 +182,5 @@ typical-only views are estimates.
    r13_eco_clock_leaf_move
    r14_eco_late_slew_buffers
    r15_clean_checkout_signoff
+   r16_cone_closest_point
+   r17_bump_aligned_mesh

@@ -28,9 +28,12 @@ The project's own checks pass on both databases except two, which stand in `sign
 the block is still **not signed off**:
 
 - The long-primitive precision check gives 28 wrong verdicts of 1,680, all in the cone beyond
-  2,048 radii, where the cone's far end would need about 13 more operations than the schedule has.
+  2,048 radii, because the cone is solved around `a`. Solved around the axis point nearest the
+  ray, the model gives none, at 3 cycles more latency by the schedule (run r16). That form is not in
+  the RTL yet.
 - The power per bump is 7.35 mW at the busiest bump of the frozen design and 7.40 mW on the ECO,
-  against about 2.7 mW. The 15 VDD bumps already carry 3.3 mW each on average at 49.9 mW.
+  against about 2.7 mW. The 15 VDD bumps already carry 3.3 mW each on average at 49.9 mW, and M9
+  straps aligned with the bump lattice brought the busiest bump to 6.98 mW only (run r17).
 
 Slack, power and IR-drop figures rest on the macros' typical-only views and are estimates. The RTL
 is frozen from commit 26bb24c, the last RTL change: an RTL change needs a reason from a report, a
