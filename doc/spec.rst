@@ -19,8 +19,10 @@ A primitive request enters a 64-entry FIFO, which is bypassed when it is empty. 
 counter divides time into test intervals of ``INTERVAL`` cycles, and one test starts at slot 0 of
 each interval. The test reads its ray from the ray memories, and the coefficient engine performs 30
 multiply-adds on ``LANES`` lanes in a fixed schedule. The discriminant unit forms 12 more on two
-multiply-add units (18 with two lanes), the reciprocal unit evaluates three reciprocal square roots
-and one reciprocal, and root selection forms the entry point with 6 more multiply-adds. The hit record then compares
+multiply-add units, the reciprocal unit evaluates three reciprocal square roots and one reciprocal,
+and root selection forms the entry point with 6 more multiply-adds. With two lanes the cone and the
+cap at ``b`` are solved in frames of their own, which takes 40 operations in place of the 12 and a
+fifth reciprocal, shared by the discriminant unit and root selection. The hit record then compares
 the entry point with the ray's nearest hit and writes it, sends the update to the traversal unit,
 or sends it to the SM as a candidate when the primitive is not opaque.
 
@@ -116,7 +118,7 @@ the RTL perform exactly these operations:
    * - E23 to E25
      - ``m5 = dot(os, os)``
    * - E26
-     - ``ra2 = fma(ra, ra, +0)``
+     - ``ra2 = fma(ra, ra, +0)``, with two lanes ``cross2 = fma(-m2, m2, m0)``
    * - E27
      - ``q = fma(rr, ra, +0)``
    * - E28
@@ -126,7 +128,7 @@ the RTL perform exactly these operations:
    * - E30
      - ``g = fma(-rb, rb, m5)``, with two lanes ``rb2 = fma(rb, rb, +0)``
 
-.. list-table:: Discriminant unit (12 operations)
+.. list-table:: Discriminant unit, three and four lanes (12 operations)
    :header-rows: 1
 
    * - name
@@ -156,26 +158,72 @@ the RTL perform exactly these operations:
    * - D12
      - ``h2 = fma(m2, m2, -c7)``
 
-D10 to D12 are the cap at ``b`` of three and four lanes. They form ``h2 = m2^2 - (m0 - 2*m1 + m5 -
-rb^2)``, in which ``m0``, ``m1`` and ``m5`` grow with the squared length of the segment. Beyond
-about 1,000 radii the squared radius falls below their rounding, so a ray that passes the cap
-closely can be taken for a hit, or the reverse. With two lanes the discriminant unit has 30 slots
-per test, so it solves the cap at ``b`` around ``b`` itself. ``pb = os - ba + m2*d`` is the point of
-the ray nearest ``b``, taken from ``b``, and ``h2 = rb^2 - |pb|^2`` is the same value as above
-(``os.d = 0`` and ``d`` has unit length), formed from values of the order of the radius near the
-cap. E30 gives ``rb2`` in place of ``g``, so the engine keeps its 30 operations.
+D10 to D12 form ``h2 = m2^2 - (m0 - 2*m1 + m5 - rb^2)``, in which ``m0``, ``m1`` and ``m5`` grow
+with the squared length of the segment, and so do the terms of ``k0`` and ``h``. Beyond about 1,000
+radii the squared radius falls below their rounding, so a ray that passes the far end of a long
+segment closely can be taken for a hit, or the reverse. With two lanes the discriminant unit and
+root selection have 30 slots each per test, which leaves room to solve both the cone and the cap at
+``b`` in frames of their own.
 
-.. list-table:: Cap at ``b`` with two lanes (in place of D10 to D12)
+The cap at ``b`` is solved around ``b``. ``pb = os - ba + m2*d`` is the point of the ray nearest
+``b``, taken from ``b``, and ``h2 = rb^2 - |pb|^2`` is the same value as above (``os.d = 0`` and
+``d`` has unit length), formed from values of the order of the radius near the cap.
+
+The cone is solved around ``f = a + frame*ba``, the axis point nearest the ray, with
+``frame = m1 / (m0 - m2^2)``. The ray point nearest ``f`` is ``of = os - frame*perp``, with
+``perp = ba - m2*d``, and ``of.d = 0`` as for ``os``. D1 to D9 then hold with ``of``,
+``m1f = ba.of = m1 - frame*cross2`` and the radius at ``f``, ``rf = ra - frame*rr``, in place of
+``os``, ``m1`` and ``ra``. Every term now scales with the length times the ray's distance from the
+axis, so a long segment keeps its far end. ``m1f`` is 0 up to rounding unless ``frame`` was
+limited. The limit keeps ``f`` on the segment when the ray is nearly parallel to the axis
+(``cross2`` near 0): ``frame`` reads +0 when ``m1`` is not above 0 or is NaN, and 1.0 when
+``m1 > cross2``. The flags are formed from the stored ``m1`` and ``cross2`` and applied where
+``frame`` is stored, so no operation waits for them. ``h = k1^2 - k0*k2`` is regrouped as
+``rf*(d2*cross2*rf - 2*rr*d2*m1f) + d2*m1f^2 - (k2*d2)*m5f``, so that only its last operation waits
+for ``m5f``. The cone root counts from ``of``, so R3 takes ``yf = frame*m0 + m1f - q`` in place of
+``-u`` and R6 adds ``tf_shift = frame*m2 - m3`` in place of ``-m3``. E26 gives ``cross2`` in place
+of ``ra2``, so the engine keeps its 30 operations.
+
+.. list-table:: Cone and cap at ``b`` with two lanes (in place of D2 to D12)
    :header-rows: 1
 
    * - name
      - operation
+   * - F1 to F3
+     - ``perp.c = fma(-m2, d.c, ba.c)``
+   * - Q5
+     - ``rcross = rcp(cross2)``
+   * - F4
+     - ``frame = fma(m1, rcross, +0)``, limited to [0, 1]
+   * - F5, F6
+     - ``m1f = fma(-frame, cross2, m1)``, ``rf = fma(-frame, rr, ra)``
+   * - F7 to F9
+     - ``of.c = fma(-frame, perp.c, os.c)``
+   * - F10 to F12
+     - ``m5f = dot(of, of)``
+   * - F13, F14, F15
+     - ``qf = fma(rr, rf, +0)``, ``uf = fma(qf, 1.0, -m1f)``, ``sf = fma(uf, 1.0, qf)``
+   * - F16, F17, F18
+     - ``rf2 = fma(rf, rf, +0)``, ``m0rf2 = fma(m0, rf2, +0)``, ``p2f = fma(m1f, sf, -m0rf2)``
+   * - F19, F20, F21
+     - ``d2c = fma(d2, cross2, +0)``, ``rr2 = fma(rr, -2.0, +0)``, ``rrd2 = fma(rr2, d2, +0)``
+   * - F22, F23
+     - ``hy = fma(rrd2, m1f, +0)``, ``hx = fma(d2c, rf, hy)``
+   * - F24, F25, F26
+     - ``hz = fma(d2, m1f, +0)``, ``hz2 = fma(m1f, hz, +0)``, ``ha = fma(rf, hx, hz2)``
+   * - F27, F28, F29
+     - ``yf0 = fma(m1f, 1.0, -q)``, ``yf = fma(frame, m0, yf0)``, ``tf_shift = fma(frame, m2, -m3)``
+   * - F30, F31, F32
+     - ``hb = fma(k2, d2, +0)``, ``k1 = fma(m2, uf, +0)``, ``k0 = fma(d2, m5f, p2f)``
+   * - F33
+     - ``h = fma(-hb, m5f, ha)``
    * - D10 to D12
-     - ``ob.c = fma(os.c, 1.0, -ba.c)``
+     - ``pb.c = fma(os.c, 1.0, -perp.c)``
    * - D13 to D15
-     - ``pb.c = fma(m2, d.c, ob.c)``
-   * - D16 to D18
      - ``h2 = fma(-pb.z, pb.z, fma(-pb.y, pb.y, fma(-pb.x, pb.x, rb2)))``
+
+D1 (``k2``) is shared by both forms. Root selection runs F15 to F21, F24 and F27 to F29 on its own
+multiply-adds, and the discriminant unit the rest, 29 operations.
 
 The cap at ``a`` has ``h1 = -c5``, a sign flip. The reciprocal unit then evaluates
 ``rh = rsqrt(h)``, ``rh1 = rsqrt(h1)``, ``rh2 = rsqrt(h2)`` and one reciprocal, of ``den`` when
@@ -195,7 +243,7 @@ so the factor is forced to +0 when ``x`` is zero (``zh``, ``zh1``, ``zh2``).
      - ``t = fma(k0, rcp(den), +0)``
      - ``t = fma(num, rcp(k2), +0)``
    * - R3
-     - ``y = fma(t, m2, -u)``
+     - ``y = fma(t, m2, -u)``, with two lanes ``fma(t, m2, yf)``
      - same
    * - R4
      - ``t1 = fma(-h1, zh1, +0)``
@@ -204,7 +252,7 @@ so the factor is forced to +0 when ``x`` is zero (``zh``, ``zh1``, ``zh2``).
      - ``t2 = fma(-h2, zh2, m2)``
      - same
    * - R6
-     - ``tf = fma(tsel, 1.0, -m3)``
+     - ``tf = fma(tsel, 1.0, -m3)``, with two lanes ``fma(t, 1.0, tf_shift)`` for the cone root
      - same
 
 The two forms of R1 and R2 are the two expressions of one root of ``k2 t^2 + 2 k1 t + k0 = 0``.
@@ -249,14 +297,18 @@ that pass a cap or the cone at least half a radius clear of the surface, plus th
      - 20 (4.3)
      - 34 (8.1)
    * - two lanes
-     - 0 (0.27)
-     - 0 (0.23)
-     - 1 (0.96)
-     - 12 (4.3)
-     - 15 (5.1)
+     - 0 (0.0001)
+     - 0 (0.0003)
+     - 0 (0.0005)
+     - 0 (0.0000)
+     - 0 (0.0011)
 
-With two lanes every remaining error comes from the cone, which is still solved around ``a`` in
-every build, and a root on the cap at ``b`` agrees with the exact entry at every length.
+With two lanes no verdict is wrong at any length, and the worst error is about a thousandth of a
+radius. Solved around ``a``, as before :doc:`../runs/r16_cone_closest_point`, the two-lane cone gave
+28 wrong verdicts from 2048 radii on, with a worst error of 5.1 radii. A ray that exactly touches
+the cone can now fall either way by rounding: on the corner case of a cone from radius 4 to 1
+touched at ``t = 10`` (``tangent_cone``), ``rcp(25)`` leaves ``frame`` at 0.59999996 and the touch
+is missed, within the error bound.
 
 The reciprocal unit is described in :doc:`recip` and the multiply-add in :doc:`fma`. The schedule
 of every operation, and the latency budget against the 72-cycle bound, are in :doc:`schedule`.

@@ -40,6 +40,20 @@ def cap_b_local(lanes):
     return lanes == 2
 
 
+def cone_nearest(lanes):
+    """Two lanes also solve the cone around the axis point nearest the ray."""
+    return lanes == 2
+
+
+def frame_limit(m1, cross2, raw):
+    """The frame parameter m1 / cross2 limited to [0, 1] from flags of m1 and cross2."""
+    if is_nan(m1) or m1 & SIGN or is_zero(m1):
+        return ZERO
+    if fp_less(cross2, m1):
+        return ONE
+    return raw
+
+
 @dataclass
 class Primitive:
     a: tuple
@@ -113,6 +127,7 @@ def intersect(prim, ray, trace=False, lanes=None):
     lanes selects the operation list of that build, by default the one in rtl/lss_pkg.sv.
     """
     local_b = cap_b_local(LANES if lanes is None else lanes)
+    nearest = cone_nearest(LANES if lanes is None else lanes)
     v = {}
     a, b, o, d = prim.a, prim.b, ray.o, ray.d
     ra, rb = prim.ra, prim.rb
@@ -144,7 +159,10 @@ def intersect(prim, ray, trace=False, lanes=None):
     m2 = dot("m2", ba, d)
     m5 = dot("m5", os_, os_)
 
-    ra2 = v["ra2"] = fma32(ra, ra, ZERO)
+    if nearest:
+        cross2 = v["cross2"] = fma32(neg(m2), m2, m0)
+    else:
+        ra2 = v["ra2"] = fma32(ra, ra, ZERO)
     q = v["q"] = fma32(rr, ra, ZERO)
     d2 = v["d2"] = fma32(neg(rr), rr, m0)
     c5 = v["c5"] = fma32(neg(ra), ra, m5)
@@ -155,20 +173,57 @@ def intersect(prim, ray, trace=False, lanes=None):
 
     # discriminant
     k2 = v["k2"] = fma32(neg(m2), m2, d2)
-    u = v["u"] = fma32(q, ONE, neg(m1))
-    k1 = v["k1"] = fma32(m2, u, ZERO)
-    s = v["s"] = fma32(u, ONE, q)
-    p = v["p"] = fma32(d2, m5, ZERO)
-    p2 = v["p2"] = fma32(neg(m0), ra2, p)
-    k0 = v["k0"] = fma32(m1, s, p2)
-    r = v["r"] = fma32(neg(k0), k2, ZERO)
-    h = v["h"] = fma32(k1, k1, r)
-    if local_b:
-        # cap at b: rb^2 less the squared distance from b to the ray point nearest it
-        ob = tuple(fma32(os_[i], ONE, neg(ba[i])) for i in range(3))
-        pb = tuple(fma32(m2, d[i], ob[i]) for i in range(3))
+    if nearest:
+        # frame f = a + frame*ba at the axis point nearest the ray, of the ray point nearest f
+        perp = tuple(fma32(neg(m2), d[i], ba[i]) for i in range(3))
         for i in range(3):
-            v["ob." + axes[i]] = ob[i]
+            v["perp." + axes[i]] = perp[i]
+        rcross = v["rcross"] = rcp32(cross2)
+        frame = v["frame"] = frame_limit(m1, cross2, fma32(m1, rcross, ZERO))
+        m1f = v["m1f"] = fma32(neg(frame), cross2, m1)
+        rf = v["rf"] = fma32(neg(frame), rr, ra)
+        of = tuple(fma32(neg(frame), perp[i], os_[i]) for i in range(3))
+        for i in range(3):
+            v["of." + axes[i]] = of[i]
+        m5f = dot("m5f", of, of)
+        qf = v["qf"] = fma32(rr, rf, ZERO)
+        uf = v["uf"] = fma32(qf, ONE, neg(m1f))
+        sf = v["sf"] = fma32(uf, ONE, qf)
+        rf2 = v["rf2"] = fma32(rf, rf, ZERO)
+        m0rf2 = v["m0rf2"] = fma32(m0, rf2, ZERO)
+        p2f = v["p2f"] = fma32(m1f, sf, neg(m0rf2))
+        k1 = v["k1"] = fma32(m2, uf, ZERO)
+        k0 = v["k0"] = fma32(d2, m5f, p2f)
+
+        # h = k1^2 - k0*k2 regrouped so that only its last operation waits for m5f
+        d2c = v["d2c"] = fma32(d2, cross2, ZERO)
+        rr2 = v["rr2"] = fma32(rr, MINUS_TWO, ZERO)
+        rrd2 = v["rrd2"] = fma32(rr2, d2, ZERO)
+        hy = v["hy"] = fma32(rrd2, m1f, ZERO)
+        hx = v["hx"] = fma32(d2c, rf, hy)
+        hz = v["hz"] = fma32(d2, m1f, ZERO)
+        hz2 = v["hz2"] = fma32(m1f, hz, ZERO)
+        ha = v["ha"] = fma32(rf, hx, hz2)
+        hb = v["hb"] = fma32(k2, d2, ZERO)
+        h = v["h"] = fma32(neg(hb), m5f, ha)
+
+        # offsets back to the frame of a and to the ray origin
+        yf0 = v["yf0"] = fma32(m1f, ONE, neg(q))
+        yf = v["yf"] = fma32(frame, m0, yf0)
+        tf_shift = v["tf_shift"] = fma32(frame, m2, neg(m3))
+    else:
+        u = v["u"] = fma32(q, ONE, neg(m1))
+        k1 = v["k1"] = fma32(m2, u, ZERO)
+        s = v["s"] = fma32(u, ONE, q)
+        p = v["p"] = fma32(d2, m5, ZERO)
+        p2 = v["p2"] = fma32(neg(m0), ra2, p)
+        k0 = v["k0"] = fma32(m1, s, p2)
+        r = v["r"] = fma32(neg(k0), k2, ZERO)
+        h = v["h"] = fma32(k1, k1, r)
+    if local_b:
+        # cap at b: rb^2 less the squared distance from b to the ray point nearest it,
+        # pb = os - ba + m2*d = os - perp
+        pb = tuple(fma32(os_[i], ONE, neg(perp[i])) for i in range(3))
         for i in range(3):
             v["pb." + axes[i]] = pb[i]
         h2 = rb2
@@ -199,7 +254,7 @@ def intersect(prim, ray, trace=False, lanes=None):
         num = v["num"] = fma32(neg(h), zh, neg(k1))
         rc = v["rc"] = rcp32(k2)
         t = v["t"] = fma32(num, rc, ZERO)
-    y = v["y"] = fma32(t, m2, neg(u))
+    y = v["y"] = fma32(t, m2, yf) if nearest else fma32(t, m2, neg(u))
     t1 = v["t1"] = fma32(neg(h1), zh1, ZERO)
     t2 = v["t2"] = fma32(neg(h2), zh2, m2)
 
@@ -225,10 +280,12 @@ def intersect(prim, ray, trace=False, lanes=None):
     v["inputs_valid"] = inputs_valid
 
     # The shifted origin lies at ray parameter -m3, so m3 is subtracted to return to the ray origin.
+    # The two-lane cone root counts from the ray point nearest its frame, which tf_shift adds back.
     hit = False
     tf = ZERO
     if tsel is not None:
-        tf = v["tf"] = fma32(tsel, ONE, neg(m3))
+        shift = tf_shift if nearest and kind == KIND_CONE else neg(m3)
+        tf = v["tf"] = fma32(tsel, ONE, shift)
         hit = inputs_valid and not is_nan(tf) and fp_less_equal(ray.tmin, tf)
     if not inputs_valid:
         tf, kind = ZERO, KIND_NONE

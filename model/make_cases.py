@@ -559,10 +559,10 @@ def long_cap_b(cases, ids, seed, count):
 
 def rounding_ties(cases, ids, count):
     # The ray runs level with a = 0 in the plane z = height, with d = (dx, dy, 0), so m3 = 0, os is
-    # (0, 0, height) and pb.y = m2*dy - b.y with m2 = -dx exactly. b.y is at most 8 bits long and
+    # (0, 0, height) and perp.y = b.y - m2*dy with m2 = -dx exactly. b.y is at most 8 bits long and
     # about 2^-40 of the product, and is picked so that the exact sum is halfway between two FP32
     # values. Only the sticky logic can then tell that no bit of b.y fell below the product, and
-    # a wrong sticky bit rounds pb.y the other way. A ray is kept when that other rounding would
+    # a wrong sticky bit rounds perp.y the other way. A ray is kept when that other rounding would
     # move t on the ball at b, which the ray leaves behind it (t < 0).
     heights = (0.0, 0.05, 0.125)
     made = 0
@@ -598,33 +598,39 @@ SHORT_SEGMENTS = (
 
 def short_segments(cases, ids):
     # The segment is about 2^-31 of the radius, so the cone is a band that thin around the
-    # equator. The ray enters the ball at b just past the band, where the cone root's
-    # y = t*m2 - u lies between d2 and 16*d2 after cancelling by about 29 bits, so the verdict
-    # rests on the normalisation of that deep cancellation. Sampled rays of this kind are rare,
-    # so the row is kept as found.
+    # equator. The ray enters the ball at b just past the band. Solved around a, the cone root's
+    # y = t*m2 - u lies between d2 and 16*d2 after cancelling by about 29 bits. Solved around the
+    # nearest axis point (two lanes), y = t*m2 + yf falls below 0 after cancelling by about 23
+    # bits. Either way the verdict rests on the normalisation of a deep cancellation. Sampled rays
+    # of this kind are rare, so the row is kept as found.
     for length, origin, direction in SHORT_SEGMENTS:
         prim = Primitive((0, 0, 0), (0, 0, length), f32(1), f32(1), next(ids), True)
         test_ray = raw_ray(origin, direction, f32(0), f32(100))
         hit, t, kind, values = intersect(prim, test_ray, trace=True)
         y, d2, product = value(values["y"]), value(values["d2"]), value(values["t"]) * value(values["m2"])
-        if kind != 3 or not d2 < y < 16 * d2 or not abs(y / product) < 2.0 ** -28:
+        if "yf" in values:
+            cancels = y < 0 and abs(y / product) < 2.0 ** -22
+        else:
+            cancels = d2 < y < 16 * d2 and abs(y / product) < 2.0 ** -28
+        if kind != 3 or not cancels:
             raise ValueError("short segment %s no longer cancels past the band" % (origin,))
         single(cases, prim, test_ray, "short_segment")
 
 
 def tie_moves_t(prim, test_ray):
-    """True when the ray hits the ball at b and the other rounding of the tie in pb.y moves t."""
+    """True when the ray hits the ball at b and the other rounding of the tie in perp.y moves t."""
     hit, t, kind, values = intersect(prim, test_ray, trace=True)
     if not hit or kind != 3:
         return False
-    rounded = values["pb.y"]
-    exact = Fraction(value(values["m2"])) * Fraction(value(test_ray.d[1])) + Fraction(value(values["ob.y"]))
+    rounded = values["perp.y"]
+    exact = Fraction(value(values["ba.y"])) - Fraction(value(values["m2"])) * Fraction(value(test_ray.d[1]))
     step = 1 if abs(Fraction(value(rounded))) < abs(exact) else -1
     other = rounded + step
-    assert Fraction(value(rounded)) + Fraction(value(other)) == 2 * exact, "pb.y is not a tie"
+    assert Fraction(value(rounded)) + Fraction(value(other)) == 2 * exact, "perp.y is not a tie"
     sign = 0x80000000
+    pb_y = fma32(values["os.y"], 0x3F800000, other ^ sign)
     h2 = fma32(values["pb.x"] ^ sign, values["pb.x"], values["rb2"])
-    h2 = fma32(other ^ sign, other, h2)
+    h2 = fma32(pb_y ^ sign, pb_y, h2)
     h2 = fma32(values["pb.z"] ^ sign, values["pb.z"], h2)
     root = 0 if h2 & 0x7FFFFFFF == 0 else rsqrt32(h2)
     t2 = fma32(h2 ^ sign, root, values["m2"])

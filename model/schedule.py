@@ -45,10 +45,12 @@ CONSTANT_BITS = {"zero": 0x00000000, "one": 0x3F800000, "minus_two": 0xC0000000}
 
 
 # Operations of each lane count: result name -> operands; an operand is (value, negated) or
-# ("special", name). The cap at b has two forms, so a value can have one producer per form.
+# ("special", name). Three and four lanes solve the cone and both caps around a. Two lanes solve
+# the cone around the axis point nearest the ray and the cap at b around b, so a value can have one
+# producer per form.
 LANE_COUNTS = (2, 3, 4)
 AROUND_A = (3, 4)
-AROUND_B = (2,)
+NEAREST = (2,)
 OPS = {lanes: {} for lanes in LANE_COUNTS}
 LABELS = {lanes: {} for lanes in LANE_COUNTS}
 
@@ -60,9 +62,9 @@ def fma(label, result, unit, x, y, z, lane_counts=LANE_COUNTS):
         LABELS[lanes][result] = label
 
 
-def recip(label, result, function, x):
+def recip(label, result, function, x, lane_counts=LANE_COUNTS):
     value(result, "recip", "recip")
-    for lanes in LANE_COUNTS:
+    for lanes in lane_counts:
         OPS[lanes][result] = {"unit": "recip", "type": "recip", "function": function, "x": x}
         LABELS[lanes][result] = label
 
@@ -106,37 +108,80 @@ dot(14, "m0", "ba", "ba")
 dot(17, "m1", "ba", "os")
 dot(20, "m2", "ba", "d")
 dot(23, "m5", "os", "os")
-fma("E26", "ra2", "engine", pos("ra"), pos("ra"), ZERO)
+fma("E26", "ra2", "engine", pos("ra"), pos("ra"), ZERO, AROUND_A)
+fma("E26", "cross2", "engine", neg("m2"), pos("m2"), pos("m0"), NEAREST)
 fma("E27", "q", "engine", pos("rr"), pos("ra"), ZERO)
 fma("E28", "d2", "engine", neg("rr"), pos("rr"), pos("m0"))
 fma("E29", "c5", "engine", neg("ra"), pos("ra"), pos("m5"))
 fma("E30", "g", "engine", neg("rb"), pos("rb"), pos("m5"), AROUND_A)
-fma("E30", "rb2", "engine", pos("rb"), pos("rb"), ZERO, AROUND_B)
+fma("E30", "rb2", "engine", pos("rb"), pos("rb"), ZERO, NEAREST)
+
+# Frame of the two-lane cone. The frame point f = a + frame*ba is the axis point nearest the ray,
+# with frame = m1 / |ba x d|^2 limited to [0, 1], and of is the ray point nearest f, so every
+# cone term scales with the length times the ray's distance from the axis. The limit is applied
+# where frame is stored, from flags of m1 and cross2 (see CLAMPED).
+for index, axis in enumerate("xyz"):
+    fma(f"F{1 + index}", f"perp_{axis}", "discriminant", neg("m2"), pos(f"d_{axis}"), pos(f"ba_{axis}"),
+        NEAREST)
+recip("Q5", "rcross", "rcp", pos("cross2"), NEAREST)
+fma("F4", "frame", "discriminant", pos("m1"), pos("rcross"), ZERO, NEAREST)
+fma("F5", "m1f", "discriminant", neg("frame"), pos("cross2"), pos("m1"), NEAREST)
+fma("F6", "rf", "discriminant", neg("frame"), pos("rr"), pos("ra"), NEAREST)
+for index, axis in enumerate("xyz"):
+    fma(f"F{7 + index}", f"of_{axis}", "discriminant", neg("frame"), pos(f"perp_{axis}"), pos(f"os_{axis}"),
+        NEAREST)
+addend = ZERO
+for index, (axis, partial) in enumerate(zip("xyz", ("m5f_p1", "m5f_p2", "m5f"))):
+    fma(f"F{10 + index}", partial, "discriminant", pos(f"of_{axis}"), pos(f"of_{axis}"), addend, NEAREST)
+    addend = pos(partial)
+fma("F13", "qf", "discriminant", pos("rr"), pos("rf"), ZERO, NEAREST)
+fma("F14", "uf", "discriminant", pos("qf"), ONE, neg("m1f"), NEAREST)
+fma("F15", "sf", "root", pos("uf"), ONE, pos("qf"), NEAREST)
+fma("F16", "rf2", "root", pos("rf"), pos("rf"), ZERO, NEAREST)
+fma("F17", "m0rf2", "root", pos("m0"), pos("rf2"), ZERO, NEAREST)
+fma("F18", "p2f", "root", pos("m1f"), pos("sf"), neg("m0rf2"), NEAREST)
+
+# h = k1^2 - k0*k2 regrouped so that only its last operation waits for m5f:
+# h = rf*(d2*cross2*rf - 2*rr*d2*m1f) + d2*m1f^2 - (k2*d2)*m5f
+fma("F19", "d2c", "root", pos("d2"), pos("cross2"), ZERO, NEAREST)
+fma("F20", "rr2", "root", pos("rr"), pos("minus_two"), ZERO, NEAREST)
+fma("F21", "rrd2", "root", pos("rr2"), pos("d2"), ZERO, NEAREST)
+fma("F22", "hy", "discriminant", pos("rrd2"), pos("m1f"), ZERO, NEAREST)
+fma("F23", "hx", "discriminant", pos("d2c"), pos("rf"), pos("hy"), NEAREST)
+fma("F24", "hz", "root", pos("d2"), pos("m1f"), ZERO, NEAREST)
+fma("F25", "hz2", "discriminant", pos("m1f"), pos("hz"), ZERO, NEAREST)
+fma("F26", "ha", "discriminant", pos("rf"), pos("hx"), pos("hz2"), NEAREST)
+
+# Back to the frame of a for the slab test, y = t*m2 + yf, and to the ray origin, tf = t + tf_shift
+fma("F27", "yf0", "root", pos("m1f"), ONE, neg("q"), NEAREST)
+fma("F28", "yf", "root", pos("frame"), pos("m0"), pos("yf0"), NEAREST)
+fma("F29", "tf_shift", "root", pos("frame"), pos("m2"), neg("m3"), NEAREST)
 
 # Discriminant
 fma("D1", "k2", "discriminant", neg("m2"), pos("m2"), pos("d2"))
-fma("D2", "u", "discriminant", pos("q"), ONE, neg("m1"))
-fma("D3", "k1", "discriminant", pos("m2"), pos("u"), ZERO)
-fma("D4", "s", "discriminant", pos("u"), ONE, pos("q"))
-fma("D5", "p", "discriminant", pos("d2"), pos("m5"), ZERO)
-fma("D6", "p2", "discriminant", neg("m0"), pos("ra2"), pos("p"))
-fma("D7", "k0", "discriminant", pos("m1"), pos("s"), pos("p2"))
-fma("D8", "r", "discriminant", neg("k0"), pos("k2"), ZERO)
-fma("D9", "h", "discriminant", pos("k1"), pos("k1"), pos("r"))
+fma("D2", "u", "discriminant", pos("q"), ONE, neg("m1"), AROUND_A)
+fma("F30", "hb", "discriminant", pos("k2"), pos("d2"), ZERO, NEAREST)
+fma("D3", "k1", "discriminant", pos("m2"), pos("u"), ZERO, AROUND_A)
+fma("F31", "k1", "discriminant", pos("m2"), pos("uf"), ZERO, NEAREST)
+fma("D4", "s", "discriminant", pos("u"), ONE, pos("q"), AROUND_A)
+fma("D5", "p", "discriminant", pos("d2"), pos("m5"), ZERO, AROUND_A)
+fma("D6", "p2", "discriminant", neg("m0"), pos("ra2"), pos("p"), AROUND_A)
+fma("D7", "k0", "discriminant", pos("m1"), pos("s"), pos("p2"), AROUND_A)
+fma("F32", "k0", "discriminant", pos("d2"), pos("m5f"), pos("p2f"), NEAREST)
+fma("D8", "r", "discriminant", neg("k0"), pos("k2"), ZERO, AROUND_A)
+fma("D9", "h", "discriminant", pos("k1"), pos("k1"), pos("r"), AROUND_A)
+fma("F33", "h", "discriminant", neg("hb"), pos("m5f"), pos("ha"), NEAREST)
 
-# Cap at b. Three and four lanes subtract terms of the squared length. Two lanes have room in the
-# discriminant unit to take the ray point nearest b, pb = os - ba + m2*d, and form rb^2 - |pb|^2.
+# Cap at b. Three and four lanes subtract terms of the squared length. Two lanes take the ray
+# point nearest b, pb = os - ba + m2*d = os - perp, and form rb^2 - |pb|^2.
 fma("D10", "e", "discriminant", pos("m1"), pos("minus_two"), pos("m0"), AROUND_A)
 fma("D11", "c7", "discriminant", pos("e"), ONE, pos("g"), AROUND_A)
 for index, axis in enumerate("xyz"):
-    fma(f"D{10 + index}", f"ob_{axis}", "discriminant", pos(f"os_{axis}"), ONE, neg(f"ba_{axis}"),
-        AROUND_B)
-for index, axis in enumerate("xyz"):
-    fma(f"D{13 + index}", f"pb_{axis}", "discriminant", pos("m2"), pos(f"d_{axis}"), pos(f"ob_{axis}"),
-        AROUND_B)
+    fma(f"D{10 + index}", f"pb_{axis}", "discriminant", pos(f"os_{axis}"), ONE, neg(f"perp_{axis}"),
+        NEAREST)
 addend = pos("rb2")
 for index, (axis, partial) in enumerate(zip("xyz", ("h2_p1", "h2_p2", "h2"))):
-    fma(f"D{16 + index}", partial, "discriminant", neg(f"pb_{axis}"), pos(f"pb_{axis}"), addend, AROUND_B)
+    fma(f"D{13 + index}", partial, "discriminant", neg(f"pb_{axis}"), pos(f"pb_{axis}"), addend, NEAREST)
     addend = pos(partial)
 # The value order must put every input before its readers in both forms, so h2 follows the
 # partial sums of the two-lane form as well as c7
@@ -176,14 +221,20 @@ recip("Q3", "rh2", "rsqrt", pos("h2"))
 fma("R1", "w", "root", special("h_signed"), special("h_root"), neg("k1"))
 recip("Q4", "rc", "rcp", special("rcp_operand"))
 fma("R2", "t", "root", special("t_numerator"), pos("rc"), ZERO)
-fma("R3", "y", "root", pos("t"), pos("m2"), neg("u"))
+fma("R3", "y", "root", pos("t"), pos("m2"), neg("u"), AROUND_A)
+fma("R3", "y", "root", pos("t"), pos("m2"), pos("yf"), NEAREST)
 fma("R4", "t1", "root", pos("c5"), special("h1_root"), ZERO)
 fma("R5", "t2", "root", neg("h2"), special("h2_root"), pos("m2"))
-fma("R6", "tf_cone", "root", pos("t"), ONE, neg("m3"))
+fma("R6", "tf_cone", "root", pos("t"), ONE, neg("m3"), AROUND_A)
+fma("R6", "tf_cone", "root", pos("t"), ONE, pos("tf_shift"), NEAREST)
 fma("R6'", "tf_cap", "root", special("t_cap"), ONE, neg("m3"))
 
 for name in FLAGS:
     value(name, "root", "flag", FLAG_WIDTH.get(name, 1))
+
+# Values limited where they are stored, from flags formed in the discriminant unit as soon as the
+# listed values exist: frame reads 0 when m1 is not above 0 (or NaN), and 1 when m1 > cross2
+CLAMPED = {2: {"frame": ["m1", "cross2"]}, 3: {}, 4: {}}
 
 # Result token, formed from these values in the final cycle
 FINAL = ["y", "tf_cone", "tf_cap", "d2", "tmin", "h_flags", "t_nan", "cap_kind", "bad"]
@@ -195,7 +246,9 @@ VALUE = {entry["name"]: entry for entry in VALUES}
 VALUE_INDEX = {entry["name"]: index for index, entry in enumerate(VALUES)}
 SPECIAL_INDEX = {name: index for index, name in enumerate(SPECIALS)}
 OP_ORDER = {lanes: [name for name in VALUE if name in OPS[lanes]] for lanes in LANE_COUNTS}
-CRITICAL = ["oa_x", "m3", "os_x", "m1", "u", "s", "k0", "r", "h", "rh", "w", "rc", "t", "y"]
+# Critical chains, around a (u to r) and around the nearest axis point (frame to m5f)
+CRITICAL = ["oa_x", "m3", "os_x", "m1", "u", "s", "k0", "r", "frame", "of_x", "m5f_p1", "m5f_p2", "m5f",
+            "h", "rh", "w", "rc", "t", "y"]
 
 
 def resources(lanes):
@@ -208,7 +261,7 @@ def interval(lanes):
 
 
 def discriminant_count(lanes):
-    return 18 if lanes in AROUND_B else 12
+    return 29 if lanes in NEAREST else 12
 
 
 def op_inputs(lanes, name):
@@ -274,6 +327,11 @@ class Schedule:
                 self.reads.append((argument, self.flag_time[name], name))
         for argument in FINAL:
             self.reads.append((argument, self.final, "final"))
+        self.clamp_time = {}
+        for name, arguments in CLAMPED[self.lanes].items():
+            self.clamp_time[name] = max(self.avail[a] for a in arguments)
+            for argument in arguments:
+                self.reads.append((argument, self.clamp_time[name], f"{name} limit"))
 
         # Copies of each value, one per test in flight while it is still read
         self.copies = {}
@@ -319,6 +377,8 @@ class Schedule:
             if entry["unit"] in edges:
                 for copy in range(self.copies[name]):
                     edges[entry["unit"]].add(self.avail[name] + copy * period)
+        for time in self.clamp_time.values():
+            edges["discriminant"].add(time)
         for copy in range(self.tag_copies):
             edges["root"].add(copy * period)
         edges["root"].update((self.final, self.final + 1))
@@ -363,6 +423,9 @@ class Schedule:
                 if not (time == self.avail[argument] and VALUE[argument]["kind"] != "flag"):
                     found.append(f"{reader} reads {argument} at {time}, "
                                  f"available at {self.ready(argument)}")
+        for name, time in self.clamp_time.items():
+            if not time < self.avail[name] <= time + period:
+                found.append(f"{name} stored at {self.avail[name]}, its limit flags formed at {time}")
         counts_by_unit = {u: len([n for n in self.order if self.ops[n]["unit"] == u]) for u in counts}
         if counts_by_unit["engine"] != 30 or counts_by_unit["discriminant"] != discriminant_count(self.lanes):
             found.append("operation count")
@@ -393,65 +456,88 @@ class Schedule:
 # Bindings found by --search and checked on every run: result -> (unit, resource, start)
 BINDINGS = {}
 BINDINGS[2] = {
-    'ba_x': ('engine', 0, 2),
-    'ba_y': ('engine', 1, 0),
-    'ba_z': ('engine', 0, 3),
+    'ba_x': ('engine', 1, 0),
+    'ba_y': ('engine', 1, 2),
+    'ba_z': ('engine', 0, 1),
     'oa_x': ('engine', 0, 0),
     'oa_y': ('engine', 1, 1),
     'oa_z': ('engine', 0, 4),
-    'rr': ('engine', 0, 5),
-    'm3_p1': ('engine', 1, 2),
+    'rr': ('engine', 1, 6),
+    'm3_p1': ('engine', 0, 2),
     'm3_p2': ('engine', 1, 4),
     'm3': ('engine', 0, 6),
     'os_x': ('engine', 1, 8),
-    'os_y': ('engine', 0, 8),
-    'os_z': ('engine', 1, 11),
-    'm0_p1': ('engine', 1, 5),
-    'm0_p2': ('engine', 0, 7),
-    'm0': ('engine', 1, 9),
+    'os_y': ('engine', 1, 9),
+    'os_z': ('engine', 0, 9),
+    'm0_p1': ('engine', 0, 3),
+    'm0_p2': ('engine', 1, 5),
+    'm0': ('engine', 0, 8),
     'm1_p1': ('engine', 0, 10),
     'm1_p2': ('engine', 0, 12),
-    'm1': ('engine', 1, 14),
-    'm2_p1': ('engine', 1, 7),
-    'm2_p2': ('engine', 0, 9),
-    'm2': ('engine', 1, 13),
-    'm5_p1': ('engine', 1, 10),
-    'm5_p2': ('engine', 1, 12),
-    'm5': ('engine', 0, 14),
-    'ra2': ('engine', 0, 16),
-    'q': ('engine', 0, 13),
-    'd2': ('engine', 0, 11),
-    'c5': ('engine', 1, 18),
-    'rb2': ('engine', 1, 6),
-    'k2': ('discriminant', 1, 17),
-    'u': ('discriminant', 0, 16),
-    'k1': ('discriminant', 1, 19),
-    's': ('discriminant', 0, 18),
-    'p': ('discriminant', 1, 16),
-    'p2': ('discriminant', 1, 18),
-    'k0': ('discriminant', 1, 20),
-    'r': ('discriminant', 0, 22),
-    'h': ('discriminant', 0, 24),
-    'ob_x': ('discriminant', 0, 10),
-    'ob_y': ('discriminant', 0, 13),
-    'ob_z': ('discriminant', 0, 14),
-    'pb_x': ('discriminant', 0, 15),
-    'pb_y': ('discriminant', 1, 15),
-    'pb_z': ('discriminant', 0, 20),
-    'h2_p1': ('discriminant', 0, 17),
-    'h2_p2': ('discriminant', 0, 19),
-    'h2': ('discriminant', 1, 22),
-    'rh': ('recip', 0, 26),
-    'rh1': ('recip', 0, 21),
-    'rh2': ('recip', 0, 29),
-    'w': ('root', 1, 30),
-    'rc': ('recip', 0, 32),
-    't': ('root', 0, 36),
-    'y': ('root', 0, 38),
-    't1': ('root', 0, 28),
-    't2': ('root', 1, 33),
-    'tf_cone': ('root', 1, 38),
-    'tf_cap': ('root', 1, 36),
+    'm1': ('engine', 0, 14),
+    'm2_p1': ('engine', 1, 3),
+    'm2_p2': ('engine', 0, 5),
+    'm2': ('engine', 0, 7),
+    'm5_p1': ('engine', 0, 11),
+    'm5_p2': ('engine', 1, 13),
+    'm5': ('engine', 1, 22),
+    'cross2': ('engine', 1, 10),
+    'q': ('engine', 1, 14),
+    'd2': ('engine', 1, 11),
+    'c5': ('engine', 1, 27),
+    'rb2': ('engine', 0, 13),
+    'perp_x': ('discriminant', 1, 11),
+    'perp_y': ('discriminant', 0, 10),
+    'perp_z': ('discriminant', 1, 13),
+    'rcross': ('recip', 0, 12),
+    'frame': ('discriminant', 1, 16),
+    'm1f': ('discriminant', 1, 18),
+    'rf': ('discriminant', 1, 19),
+    'of_x': ('discriminant', 0, 18),
+    'of_y': ('discriminant', 1, 20),
+    'of_z': ('discriminant', 0, 19),
+    'm5f_p1': ('discriminant', 0, 20),
+    'm5f_p2': ('discriminant', 1, 22),
+    'm5f': ('discriminant', 0, 24),
+    'qf': ('discriminant', 1, 21),
+    'uf': ('discriminant', 0, 23),
+    'sf': ('root', 1, 25),
+    'rf2': ('root', 0, 25),
+    'm0rf2': ('root', 1, 27),
+    'p2f': ('root', 0, 29),
+    'd2c': ('root', 0, 21),
+    'rr2': ('root', 0, 17),
+    'rrd2': ('root', 1, 19),
+    'hy': ('discriminant', 0, 21),
+    'hx': ('discriminant', 1, 23),
+    'hz': ('root', 0, 20),
+    'hz2': ('discriminant', 0, 22),
+    'ha': ('discriminant', 1, 25),
+    'yf0': ('root', 1, 22),
+    'yf': ('root', 1, 30),
+    'tf_shift': ('root', 1, 31),
+    'k2': ('discriminant', 0, 14),
+    'hb': ('discriminant', 0, 17),
+    'k1': ('discriminant', 1, 29),
+    'k0': ('discriminant', 0, 31),
+    'h': ('discriminant', 1, 27),
+    'pb_x': ('discriminant', 0, 13),
+    'pb_y': ('discriminant', 0, 12),
+    'pb_z': ('discriminant', 0, 15),
+    'h2_p1': ('discriminant', 1, 15),
+    'h2_p2': ('discriminant', 1, 17),
+    'h2': ('discriminant', 1, 24),
+    'rh': ('recip', 0, 29),
+    'rh1': ('recip', 0, 30),
+    'rh2': ('recip', 0, 26),
+    'w': ('root', 1, 33),
+    'rc': ('recip', 0, 35),
+    't': ('root', 0, 39),
+    'y': ('root', 1, 41),
+    't1': ('root', 1, 35),
+    't2': ('root', 0, 30),
+    'tf_cone': ('root', 0, 41),
+    'tf_cap': ('root', 1, 38),
 }
 BINDINGS[3] = {
     'ba_x': ('engine', 2, 1),
@@ -963,7 +1049,7 @@ def package(schedules):
     case_function(out, "port_negate", ["port"], "port",
                   [(l, [(str(p), f"'h{v:x}") for p, v in enumerate(t["PORT_NEGATE"]) if v])
                    for l, t in built], 0)
-    out("  // Cycles of the four recip evaluations")
+    out("  // Cycles of the recip evaluations")
     case_function(out, "recip_start", ["index"], "index",
                   [(l, list(enumerate(t["RECIP_START"]))) for l, t in built], 0)
     out("  // Clock windows of the units, first and last edge")
@@ -976,10 +1062,12 @@ def package(schedules):
     out("  // Whole-test figures")
     case_function(out, "schedule_figure", ["figure"], "figure",
                   [(l, [("0", t["FINAL"]), ("1", t["TAG_COPIES"]),
-                        ("2", f"'h{t['RECIP_RSQRT']:x}")]) for l, t in built], 0)
+                        ("2", f"'h{t['RECIP_RSQRT']:x}"), ("3", len(t["RECIP_START"]))])
+                   for l, t in built], 0)
     out("  localparam int FINAL_TIME = schedule_figure(0);")
     out("  localparam int TAG_COPIES = schedule_figure(1);")
     out("  localparam int RECIP_RSQRT_MASK = schedule_figure(2);")
+    out("  localparam int RECIPS = schedule_figure(3);")
     out("  localparam int DATAPATH_LATENCY = FINAL_TIME + 1;")
     out("")
     out("  // Start of the operation that produces a value")
@@ -1038,9 +1126,10 @@ def chain_rows(schedules):
     """Start and result cycle of each operation on the critical chain, from slot 0."""
     rows = []
     for name in CRITICAL + ["tf_cone"]:
-        row = [schedules[0].labels[name], name]
+        label = ", ".join(dict.fromkeys(s.labels[name] for s in schedules if name in s.binding))
+        row = [label, name]
         for s in schedules:
-            row.append(f"{s.binding[name][2]}, {s.avail[name]}")
+            row.append(f"{s.binding[name][2]}, {s.avail[name]}" if name in s.binding else "")
         rows.append(row)
     return rows
 

@@ -1,7 +1,7 @@
 // Reciprocal unit of the datapath: operand select, lss_recip and copies of its results
 //
-// Each test uses it four times on a fixed schedule: rsqrt of h, h1 and h2, and one reciprocal,
-// of den when k1 < 0 and of k2 otherwise.
+// Each test uses it on a fixed schedule: rsqrt of h, h1 and h2, and one reciprocal, of den when
+// k1 < 0 and of k2 otherwise. Two lanes add the reciprocal of cross2 for the cone's frame.
 module lss_recip_stage
   import lss_pkg::*;
   import lss_schedule_pkg::*;
@@ -57,7 +57,7 @@ module lss_recip_stage
 
   always_comb begin
     valid = 1'b0;
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < RECIPS; index++) begin
       if (int'(interval_slot) == recip_start(index) % INTERVAL
           && test_live[recip_start(index) / INTERVAL]) begin
         valid = 1'b1;

@@ -60,50 +60,79 @@ package lss_schedule_pkg;
   localparam int V_M5_P2 = 41;
   localparam int V_M5 = 42;
   localparam int V_RA2 = 43;
-  localparam int V_Q = 44;
-  localparam int V_D2 = 45;
-  localparam int V_C5 = 46;
-  localparam int V_G = 47;
-  localparam int V_RB2 = 48;
-  localparam int V_K2 = 49;
-  localparam int V_U = 50;
-  localparam int V_K1 = 51;
-  localparam int V_S = 52;
-  localparam int V_P = 53;
-  localparam int V_P2 = 54;
-  localparam int V_K0 = 55;
-  localparam int V_R = 56;
-  localparam int V_H = 57;
-  localparam int V_E = 58;
-  localparam int V_C7 = 59;
-  localparam int V_OB_X = 60;
-  localparam int V_OB_Y = 61;
-  localparam int V_OB_Z = 62;
-  localparam int V_PB_X = 63;
-  localparam int V_PB_Y = 64;
-  localparam int V_PB_Z = 65;
-  localparam int V_H2_P1 = 66;
-  localparam int V_H2_P2 = 67;
-  localparam int V_H2 = 68;
-  localparam int V_RH = 69;
-  localparam int V_RH1 = 70;
-  localparam int V_RH2 = 71;
-  localparam int V_W = 72;
-  localparam int V_RC = 73;
-  localparam int V_T = 74;
-  localparam int V_Y = 75;
-  localparam int V_T1 = 76;
-  localparam int V_T2 = 77;
-  localparam int V_TF_CONE = 78;
-  localparam int V_TF_CAP = 79;
-  localparam int V_BAD = 80;
-  localparam int V_K1_NEGATIVE = 81;
-  localparam int V_H_FLAGS = 82;
-  localparam int V_C5_ZERO = 83;
-  localparam int V_H2_ZERO = 84;
-  localparam int V_CAP_KIND = 85;
-  localparam int V_T_NAN = 86;
-  localparam int VALUES = 87;
+  localparam int V_CROSS2 = 44;
+  localparam int V_Q = 45;
+  localparam int V_D2 = 46;
+  localparam int V_C5 = 47;
+  localparam int V_G = 48;
+  localparam int V_RB2 = 49;
+  localparam int V_PERP_X = 50;
+  localparam int V_PERP_Y = 51;
+  localparam int V_PERP_Z = 52;
+  localparam int V_RCROSS = 53;
+  localparam int V_FRAME = 54;
+  localparam int V_M1F = 55;
+  localparam int V_RF = 56;
+  localparam int V_OF_X = 57;
+  localparam int V_OF_Y = 58;
+  localparam int V_OF_Z = 59;
+  localparam int V_M5F_P1 = 60;
+  localparam int V_M5F_P2 = 61;
+  localparam int V_M5F = 62;
+  localparam int V_QF = 63;
+  localparam int V_UF = 64;
+  localparam int V_SF = 65;
+  localparam int V_RF2 = 66;
+  localparam int V_M0RF2 = 67;
+  localparam int V_P2F = 68;
+  localparam int V_D2C = 69;
+  localparam int V_RR2 = 70;
+  localparam int V_RRD2 = 71;
+  localparam int V_HY = 72;
+  localparam int V_HX = 73;
+  localparam int V_HZ = 74;
+  localparam int V_HZ2 = 75;
+  localparam int V_HA = 76;
+  localparam int V_YF0 = 77;
+  localparam int V_YF = 78;
+  localparam int V_TF_SHIFT = 79;
+  localparam int V_K2 = 80;
+  localparam int V_U = 81;
+  localparam int V_HB = 82;
+  localparam int V_K1 = 83;
+  localparam int V_S = 84;
+  localparam int V_P = 85;
+  localparam int V_P2 = 86;
+  localparam int V_K0 = 87;
+  localparam int V_R = 88;
+  localparam int V_H = 89;
+  localparam int V_E = 90;
+  localparam int V_C7 = 91;
+  localparam int V_PB_X = 92;
+  localparam int V_PB_Y = 93;
+  localparam int V_PB_Z = 94;
+  localparam int V_H2_P1 = 95;
+  localparam int V_H2_P2 = 96;
+  localparam int V_H2 = 97;
+  localparam int V_RH = 98;
+  localparam int V_RH1 = 99;
+  localparam int V_RH2 = 100;
+  localparam int V_W = 101;
+  localparam int V_RC = 102;
+  localparam int V_T = 103;
+  localparam int V_Y = 104;
+  localparam int V_T1 = 105;
+  localparam int V_T2 = 106;
+  localparam int V_TF_CONE = 107;
+  localparam int V_TF_CAP = 108;
+  localparam int V_BAD = 109;
+  localparam int V_K1_NEGATIVE = 110;
+  localparam int V_H_FLAGS = 111;
+  localparam int V_C5_ZERO = 112;
+  localparam int V_H2_ZERO = 113;
+  localparam int V_CAP_KIND = 114;
+  localparam int V_T_NAN = 115;
+  localparam int VALUES = 116;
   localparam int TAPS_PER_VALUE = 7;
   localparam int TAPS = VALUES * TAPS_PER_VALUE;
   localparam int TAG_WIDTH = 33;
@@ -125,7 +154,7 @@ package lss_schedule_pkg;
   localparam int RESOURCE_RECIP = 8;
   localparam int RESOURCES = 9;
   localparam int PORTS = RESOURCES * 3;
-  localparam int PORT_SOURCES = 12;
+  localparam int PORT_SOURCES = 15;
 
   // Unit, width and flag mark of each value
   function automatic int value_unit(int value);
@@ -134,12 +163,15 @@ package lss_schedule_pkg;
       V_D_Z, V_RA, V_RB, V_BA_X, V_BA_Y, V_BA_Z, V_OA_X, V_OA_Y, V_OA_Z, V_RR,
       V_M3_P1, V_M3_P2, V_M3, V_OS_X, V_OS_Y, V_OS_Z, V_M0_P1, V_M0_P2, V_M0,
       V_M1_P1, V_M1_P2, V_M1, V_M2_P1, V_M2_P2, V_M2, V_M5_P1, V_M5_P2, V_M5, V_RA2,
-      V_Q, V_D2, V_C5, V_G, V_RB2: return UNIT_ENGINE;
-      V_K2, V_U, V_K1, V_S, V_P, V_P2, V_K0, V_R, V_H, V_E, V_C7, V_OB_X, V_OB_Y,
-      V_OB_Z, V_PB_X, V_PB_Y, V_PB_Z, V_H2_P1, V_H2_P2, V_H2: return UNIT_DISCRIMINANT;
-      V_RH, V_RH1, V_RH2, V_RC: return UNIT_RECIP;
-      V_TMIN, V_W, V_T, V_Y, V_T1, V_T2, V_TF_CONE, V_TF_CAP, V_BAD, V_K1_NEGATIVE,
-      V_H_FLAGS, V_C5_ZERO, V_H2_ZERO, V_CAP_KIND, V_T_NAN: return UNIT_ROOT;
+      V_CROSS2, V_Q, V_D2, V_C5, V_G, V_RB2: return UNIT_ENGINE;
+      V_PERP_X, V_PERP_Y, V_PERP_Z, V_FRAME, V_M1F, V_RF, V_OF_X, V_OF_Y, V_OF_Z,
+      V_M5F_P1, V_M5F_P2, V_M5F, V_QF, V_UF, V_HY, V_HX, V_HZ2, V_HA, V_K2, V_U,
+      V_HB, V_K1, V_S, V_P, V_P2, V_K0, V_R, V_H, V_E, V_C7, V_PB_X, V_PB_Y, V_PB_Z,
+      V_H2_P1, V_H2_P2, V_H2: return UNIT_DISCRIMINANT;
+      V_RCROSS, V_RH, V_RH1, V_RH2, V_RC: return UNIT_RECIP;
+      V_TMIN, V_SF, V_RF2, V_M0RF2, V_P2F, V_D2C, V_RR2, V_RRD2, V_HZ, V_YF0, V_YF,
+      V_TF_SHIFT, V_W, V_T, V_Y, V_T1, V_T2, V_TF_CONE, V_TF_CAP, V_BAD,
+      V_K1_NEGATIVE, V_H_FLAGS, V_C5_ZERO, V_H2_ZERO, V_CAP_KIND, V_T_NAN: return UNIT_ROOT;
       V_ZERO, V_ONE, V_MINUS_TWO: return UNIT_CONSTANT;
       default: return UNIT_CONSTANT;
     endcase
@@ -165,37 +197,44 @@ package lss_schedule_pkg;
     case (LANES)
       2: begin
         case (value)
-          V_BA_X, V_M3_P1: return 4;
-          V_BA_Y, V_OA_X: return 2;
-          V_BA_Z: return 5;
-          V_OA_Y: return 3;
+          V_BA_X, V_OA_X: return 2;
+          V_BA_Y, V_M3_P1: return 4;
+          V_BA_Z, V_OA_Y: return 3;
           V_OA_Z, V_M3_P2: return 6;
-          V_RR, V_M0_P1: return 7;
-          V_M3, V_RB2: return 8;
-          V_OS_X, V_OS_Y: return 10;
-          V_OS_Z, V_D2: return 13;
-          V_M0_P2, V_M2_P1: return 9;
-          V_M0, V_M2_P2: return 11;
-          V_M1_P1, V_M5_P1, V_OB_X: return 12;
-          V_M1_P2, V_M5_P2: return 14;
-          V_M1, V_M5, V_OB_Z: return 16;
-          V_M2, V_Q, V_OB_Y: return 15;
-          V_RA2, V_U, V_P: return 18;
-          V_C5, V_S, V_P2, V_C5_ZERO: return 20;
-          V_K2, V_H2_P1: return 19;
-          V_K1, V_H2_P2, V_K1_NEGATIVE: return 21;
-          V_K0, V_PB_Z: return 22;
-          V_R, V_H2, V_H2_ZERO: return 24;
-          V_H, V_H_FLAGS: return 26;
-          V_PB_X, V_PB_Y: return 17;
-          V_RH, V_T1: return 30;
-          V_RH1: return 25;
-          V_RH2: return 33;
-          V_W: return 32;
-          V_RC: return 36;
-          V_T, V_TF_CAP, V_T_NAN: return 38;
-          V_Y, V_TF_CONE: return 40;
-          V_T2, V_CAP_KIND: return 35;
+          V_RR, V_M3: return 8;
+          V_OS_X, V_M0: return 10;
+          V_OS_Y, V_OS_Z: return 11;
+          V_M0_P1, V_M2_P1: return 5;
+          V_M0_P2, V_M2_P2: return 7;
+          V_M1_P1, V_CROSS2, V_PERP_Y: return 12;
+          V_M1_P2, V_PB_Y: return 14;
+          V_M1, V_Q, V_RCROSS, V_K2: return 16;
+          V_M2: return 9;
+          V_M5_P1, V_D2, V_PERP_X: return 13;
+          V_M5_P2, V_RB2, V_PERP_Z, V_PB_X: return 15;
+          V_M5, V_M5F_P2, V_HZ2, V_YF0: return 24;
+          V_C5, V_M0RF2, V_H, V_H_FLAGS, V_C5_ZERO: return 29;
+          V_FRAME: return 18;
+          V_M1F, V_OF_X: return 20;
+          V_RF, V_OF_Z, V_RRD2: return 21;
+          V_OF_Y, V_M5F_P1, V_HZ: return 22;
+          V_M5F, V_H2, V_H2_ZERO: return 26;
+          V_QF, V_D2C, V_HY: return 23;
+          V_UF, V_HX: return 25;
+          V_SF, V_RF2, V_HA: return 27;
+          V_P2F, V_K1, V_K1_NEGATIVE: return 31;
+          V_RR2, V_HB, V_H2_P2: return 19;
+          V_YF, V_T2: return 32;
+          V_TF_SHIFT, V_K0, V_RH: return 33;
+          V_PB_Z, V_H2_P1: return 17;
+          V_RH1: return 34;
+          V_RH2: return 30;
+          V_W: return 35;
+          V_RC: return 39;
+          V_T, V_T_NAN: return 41;
+          V_Y, V_TF_CONE: return 43;
+          V_T1, V_CAP_KIND: return 37;
+          V_TF_CAP: return 40;
           default: return 0;
         endcase
       end
@@ -281,13 +320,15 @@ package lss_schedule_pkg;
     case (LANES)
       2: begin
         case (value)
-          V_A_X, V_A_Y, V_A_Z, V_B_X, V_B_Z, V_O_Y, V_O_Z, V_D_X, V_D_Y, V_RB, V_BA_X,
-          V_BA_Y, V_BA_Z, V_OA_X, V_OA_Y, V_OA_Z, V_RR, V_OS_Y, V_OS_Z, V_M0, V_M1,
-          V_M2_P2, V_M5, V_Q, V_C5, V_RB2, V_K2, V_K1, V_K0, V_H, V_OB_X, V_OB_Z, V_PB_Y,
-          V_H2_P2, V_H2, V_RH1, V_W, V_T1, V_T2, V_TF_CAP, V_K1_NEGATIVE, V_H_FLAGS,
-          V_C5_ZERO, V_H2_ZERO, V_CAP_KIND, V_T_NAN: return 1;
-          V_D_Z, V_RA, V_M3, V_M2, V_D2, V_U: return 2;
-          V_TMIN, V_BAD: return 3;
+          V_A_Y, V_A_Z, V_B_Y, V_B_Z, V_O_Y, V_O_Z, V_D_X, V_D_Y, V_D_Z, V_RB, V_BA_X,
+          V_BA_Y, V_BA_Z, V_OA_X, V_OA_Y, V_OA_Z, V_RR, V_OS_X, V_OS_Y, V_OS_Z, V_M0_P2,
+          V_M1, V_M5_P2, V_M5, V_CROSS2, V_Q, V_C5, V_PERP_X, V_PERP_Y, V_PERP_Z,
+          V_FRAME, V_M1F, V_RF, V_OF_Z, V_M5F, V_QF, V_UF, V_SF, V_HZ2, V_YF0, V_YF,
+          V_TF_SHIFT, V_HB, V_K1, V_K0, V_H, V_PB_Y, V_PB_Z, V_H2_P2, V_H2, V_RH1, V_W,
+          V_T1, V_T2, V_TF_CAP, V_K1_NEGATIVE, V_H_FLAGS, V_C5_ZERO, V_H2_ZERO,
+          V_CAP_KIND, V_T_NAN: return 1;
+          V_RA, V_M3, V_M0, V_D2, V_K2: return 2;
+          V_TMIN, V_M2, V_BAD: return 3;
           default: return 0;
         endcase
       end
@@ -325,15 +366,17 @@ package lss_schedule_pkg;
     case (LANES)
       2: begin
         case (value)
-          V_BA_X, V_BA_Z, V_OA_X, V_OA_Z, V_RR, V_M3, V_OS_Y, V_M0_P2, V_M1_P1, V_M1_P2,
-          V_M2_P2, V_M5, V_RA2, V_Q, V_D2: return 0;
-          V_BA_Y, V_OA_Y, V_M3_P1, V_M3_P2, V_OS_X, V_OS_Z, V_M0_P1, V_M0, V_M1, V_M2_P1,
-          V_M2, V_M5_P1, V_M5_P2, V_C5, V_RB2: return 1;
-          V_K2, V_K1, V_P, V_P2, V_K0, V_PB_Y, V_H2: return 5;
-          V_U, V_S, V_R, V_H, V_OB_X, V_OB_Y, V_OB_Z, V_PB_X, V_PB_Z, V_H2_P1, V_H2_P2: return 4;
-          V_RH, V_RH1, V_RH2, V_RC: return 8;
-          V_W, V_T2, V_TF_CONE, V_TF_CAP: return 7;
-          V_T, V_Y, V_T1: return 6;
+          V_BA_X, V_BA_Y, V_OA_Y, V_RR, V_M3_P2, V_OS_X, V_OS_Y, V_M0_P2, V_M2_P1,
+          V_M5_P2, V_M5, V_CROSS2, V_Q, V_D2, V_C5: return 1;
+          V_BA_Z, V_OA_X, V_OA_Z, V_M3_P1, V_M3, V_OS_Z, V_M0_P1, V_M0, V_M1_P1, V_M1_P2,
+          V_M1, V_M2_P2, V_M2, V_M5_P1, V_RB2: return 0;
+          V_PERP_X, V_PERP_Z, V_FRAME, V_M1F, V_RF, V_OF_Y, V_M5F_P2, V_QF, V_HX, V_HA,
+          V_K1, V_H, V_H2_P1, V_H2_P2, V_H2: return 5;
+          V_PERP_Y, V_OF_X, V_OF_Z, V_M5F_P1, V_M5F, V_UF, V_HY, V_HZ2, V_K2, V_HB, V_K0,
+          V_PB_X, V_PB_Y, V_PB_Z: return 4;
+          V_RCROSS, V_RH, V_RH1, V_RH2, V_RC: return 8;
+          V_SF, V_M0RF2, V_RRD2, V_YF0, V_YF, V_TF_SHIFT, V_W, V_Y, V_T1, V_TF_CAP: return 7;
+          V_RF2, V_P2F, V_D2C, V_RR2, V_HZ, V_T, V_T2, V_TF_CONE: return 6;
           default: return -1;
         endcase
       end
@@ -372,276 +415,306 @@ package lss_schedule_pkg;
   function automatic int port_source(int port, int index);
     case (LANES)
       2: begin
-        case (port * 12 + index)
+        case (port * 15 + index)
           0: return V_O_X * TAPS_PER_VALUE + 0;
-          1, 13, 39, 50: return V_RA * TAPS_PER_VALUE + 2;
-          2: return V_B_X * TAPS_PER_VALUE + 1;
-          3: return V_B_Z * TAPS_PER_VALUE + 1;
+          1: return V_B_Z * TAPS_PER_VALUE + 1;
+          2, 61, 251: return V_D_X * TAPS_PER_VALUE + 1;
+          3, 17, 48, 265: return V_BA_X * TAPS_PER_VALUE + 1;
           4: return V_O_Z * TAPS_PER_VALUE + 1;
-          5, 20: return V_RA * TAPS_PER_VALUE + 1;
-          6, 57: return V_D_Z * TAPS_PER_VALUE + 1;
-          7, 15, 177: return V_BA_Y * TAPS_PER_VALUE + 1;
-          8, 43: return V_M3 * TAPS_PER_VALUE + 0;
-          9, 41, 52, 176: return V_BA_X * TAPS_PER_VALUE + 1;
-          10, 18: return V_RR * TAPS_PER_VALUE + 1;
-          11, 21, 59, 154: return V_OS_Z * TAPS_PER_VALUE + 1;
-          12, 48, 157, 266: return V_ONE * TAPS_PER_VALUE + 0;
-          14: return V_OA_Z * TAPS_PER_VALUE + 0;
-          16, 40, 192: return V_D_Y * TAPS_PER_VALUE + 1;
-          17, 45, 56, 152: return V_OS_X * TAPS_PER_VALUE + 0;
-          19, 47, 58, 153: return V_OS_Y * TAPS_PER_VALUE + 1;
-          24: return V_A_X * TAPS_PER_VALUE + 0;
-          25, 62, 174, 205, 240: return V_ZERO * TAPS_PER_VALUE + 0;
-          26: return V_A_X * TAPS_PER_VALUE + 1;
-          27: return V_A_Z * TAPS_PER_VALUE + 1;
-          28, 42, 53: return V_RB * TAPS_PER_VALUE + 1;
-          29: return V_M3_P2 * TAPS_PER_VALUE + 0;
-          30: return V_M0_P1 * TAPS_PER_VALUE + 0;
-          31, 51: return V_OA_Y * TAPS_PER_VALUE + 1;
-          32: return V_M2_P1 * TAPS_PER_VALUE + 0;
-          33: return V_M0 * TAPS_PER_VALUE + 0;
-          34: return V_M1_P1 * TAPS_PER_VALUE + 0;
-          35: return V_M5_P2 * TAPS_PER_VALUE + 0;
-          36: return V_B_Y * TAPS_PER_VALUE + 0;
-          37: return V_O_Y * TAPS_PER_VALUE + 1;
-          38, 54, 156: return V_D_X * TAPS_PER_VALUE + 1;
-          44, 55, 178: return V_BA_Z * TAPS_PER_VALUE + 1;
-          46: return V_M3 * TAPS_PER_VALUE + 1;
-          49: return V_OA_X * TAPS_PER_VALUE + 0;
-          60: return V_A_Y * TAPS_PER_VALUE + 0;
-          61: return V_A_Y * TAPS_PER_VALUE + 1;
-          63: return V_M5 * TAPS_PER_VALUE + 1;
-          64: return V_M3_P1 * TAPS_PER_VALUE + 0;
-          65: return V_OA_X * TAPS_PER_VALUE + 1;
-          66: return V_M0_P2 * TAPS_PER_VALUE + 0;
-          67: return V_OA_Z * TAPS_PER_VALUE + 1;
-          68: return V_M5_P1 * TAPS_PER_VALUE + 0;
-          69: return V_M2_P2 * TAPS_PER_VALUE + 1;
-          70: return V_M1_P2 * TAPS_PER_VALUE + 0;
-          144, 180: return V_M2 * TAPS_PER_VALUE + 0;
-          145, 171: return V_Q * TAPS_PER_VALUE + 1;
-          146, 158: return V_PB_X * TAPS_PER_VALUE + 0;
-          147: return V_U * TAPS_PER_VALUE + 0;
-          148, 159: return V_PB_Y * TAPS_PER_VALUE + 1;
-          149, 182, 194: return V_M2 * TAPS_PER_VALUE + 1;
-          150: return V_K0 * TAPS_PER_VALUE + 0;
-          151, 162, 276: return V_K1 * TAPS_PER_VALUE + 1;
-          160: return V_D_Z * TAPS_PER_VALUE + 2;
-          161: return V_K2 * TAPS_PER_VALUE + 1;
-          168: return V_OB_X * TAPS_PER_VALUE + 1;
-          169: return V_M1 * TAPS_PER_VALUE + 0;
-          170: return V_RB2 * TAPS_PER_VALUE + 1;
-          172: return V_H2_P1 * TAPS_PER_VALUE + 0;
-          173: return V_OB_Z * TAPS_PER_VALUE + 1;
-          175: return V_R * TAPS_PER_VALUE + 0;
-          181, 206: return V_D2 * TAPS_PER_VALUE + 1;
-          183: return V_M0 * TAPS_PER_VALUE + 1;
-          184: return V_M1 * TAPS_PER_VALUE + 1;
-          185, 198: return V_PB_Z * TAPS_PER_VALUE + 0;
-          193: return V_M5 * TAPS_PER_VALUE + 0;
-          195: return V_RA2 * TAPS_PER_VALUE + 0;
-          196: return V_U * TAPS_PER_VALUE + 1;
-          197: return V_S * TAPS_PER_VALUE + 0;
-          204: return V_OB_Y * TAPS_PER_VALUE + 0;
-          207: return V_P * TAPS_PER_VALUE + 0;
-          208: return V_P2 * TAPS_PER_VALUE + 0;
-          209: return V_H2_P2 * TAPS_PER_VALUE + 1;
-          216: return TAPS + S_T_NUMERATOR;
-          217, 255: return V_T * TAPS_PER_VALUE + 0;
-          218, 289: return V_C5 * TAPS_PER_VALUE + 1;
-          228: return V_RC * TAPS_PER_VALUE + 0;
-          229, 277: return V_M2 * TAPS_PER_VALUE + 2;
-          230: return TAPS + S_H1_ROOT;
-          241: return V_U * TAPS_PER_VALUE + 2;
-          252: return TAPS + S_H_SIGNED;
-          253, 291: return V_H2 * TAPS_PER_VALUE + 1;
-          254: return TAPS + S_T_CAP;
-          264: return TAPS + S_H_ROOT;
-          265: return TAPS + S_H2_ROOT;
-          278: return V_M3 * TAPS_PER_VALUE + 2;
-          288: return TAPS + S_RCP_OPERAND;
-          290: return V_H * TAPS_PER_VALUE + 0;
+          5, 50, 63, 217: return V_BA_Y * TAPS_PER_VALUE + 1;
+          6, 20, 253: return V_D_Z * TAPS_PER_VALUE + 1;
+          7, 21, 267: return V_BA_Z * TAPS_PER_VALUE + 1;
+          8, 54: return V_M3 * TAPS_PER_VALUE + 1;
+          9, 23, 192, 213: return V_OS_X * TAPS_PER_VALUE + 1;
+          10, 25, 80: return V_RB * TAPS_PER_VALUE + 1;
+          15, 60, 195, 291, 335: return V_ONE * TAPS_PER_VALUE + 0;
+          16: return V_OA_X * TAPS_PER_VALUE + 0;
+          18, 49, 65, 204: return V_D_Y * TAPS_PER_VALUE + 1;
+          19: return V_OA_Z * TAPS_PER_VALUE + 0;
+          22: return V_OS_X * TAPS_PER_VALUE + 0;
+          24, 58, 69, 191, 260: return V_OS_Y * TAPS_PER_VALUE + 1;
+          26, 52, 64, 180, 214: return V_OS_Z * TAPS_PER_VALUE + 1;
+          30, 75: return V_A_X * TAPS_PER_VALUE + 0;
+          31: return V_A_Z * TAPS_PER_VALUE + 1;
+          32, 77, 212, 256, 301, 348: return V_ZERO * TAPS_PER_VALUE + 0;
+          33: return V_M2_P1 * TAPS_PER_VALUE + 0;
+          34: return V_M3_P2 * TAPS_PER_VALUE + 0;
+          35: return V_M2_P2 * TAPS_PER_VALUE + 0;
+          36: return V_M0_P2 * TAPS_PER_VALUE + 1;
+          37: return V_OA_Z * TAPS_PER_VALUE + 1;
+          38: return V_M1_P1 * TAPS_PER_VALUE + 0;
+          39: return V_M1_P2 * TAPS_PER_VALUE + 0;
+          45: return V_B_X * TAPS_PER_VALUE + 0;
+          46: return V_O_Y * TAPS_PER_VALUE + 1;
+          47: return V_B_Y * TAPS_PER_VALUE + 1;
+          51, 70: return V_RA * TAPS_PER_VALUE + 1;
+          53: return V_M3 * TAPS_PER_VALUE + 0;
+          55, 66, 190, 205, 235: return V_M2 * TAPS_PER_VALUE + 1;
+          56, 67, 230, 244, 271: return V_RR * TAPS_PER_VALUE + 1;
+          57, 68, 259: return V_RA * TAPS_PER_VALUE + 2;
+          62, 83: return V_OA_Y * TAPS_PER_VALUE + 1;
+          76: return V_A_Y * TAPS_PER_VALUE + 1;
+          78: return V_M3_P1 * TAPS_PER_VALUE + 0;
+          79: return V_M0_P1 * TAPS_PER_VALUE + 0;
+          81: return V_M5_P2 * TAPS_PER_VALUE + 1;
+          82: return V_OA_X * TAPS_PER_VALUE + 1;
+          84: return V_M0 * TAPS_PER_VALUE + 0;
+          85: return V_M0 * TAPS_PER_VALUE + 1;
+          86: return V_M5 * TAPS_PER_VALUE + 1;
+          87: return V_M5_P1 * TAPS_PER_VALUE + 0;
+          181: return V_D2 * TAPS_PER_VALUE + 2;
+          182: return V_K2 * TAPS_PER_VALUE + 1;
+          183, 228: return V_FRAME * TAPS_PER_VALUE + 0;
+          184, 229, 315: return V_FRAME * TAPS_PER_VALUE + 1;
+          185, 200: return V_OF_X * TAPS_PER_VALUE + 0;
+          186: return V_RRD2 * TAPS_PER_VALUE + 0;
+          187, 201, 215, 276, 319: return V_M1F * TAPS_PER_VALUE + 1;
+          188: return V_QF * TAPS_PER_VALUE + 0;
+          189, 203: return V_OF_Z * TAPS_PER_VALUE + 1;
+          196, 252: return V_M5F * TAPS_PER_VALUE + 1;
+          197, 220, 272, 333: return V_D2 * TAPS_PER_VALUE + 1;
+          198: return V_PERP_X * TAPS_PER_VALUE + 1;
+          199: return V_PERP_Z * TAPS_PER_VALUE + 1;
+          202: return V_HZ * TAPS_PER_VALUE + 0;
+          210: return V_PERP_Z * TAPS_PER_VALUE + 0;
+          211: return V_P2F * TAPS_PER_VALUE + 0;
+          216: return V_M5F_P2 * TAPS_PER_VALUE + 0;
+          218: return V_PERP_Y * TAPS_PER_VALUE + 0;
+          219: return V_PERP_X * TAPS_PER_VALUE + 0;
+          225, 240: return V_PB_X * TAPS_PER_VALUE + 0;
+          226: return V_M1 * TAPS_PER_VALUE + 0;
+          227, 242: return V_PB_Y * TAPS_PER_VALUE + 1;
+          231, 247: return V_OF_Y * TAPS_PER_VALUE + 0;
+          232: return V_D2C * TAPS_PER_VALUE + 0;
+          233, 249: return V_PB_Z * TAPS_PER_VALUE + 1;
+          234, 248, 274, 290: return V_RF * TAPS_PER_VALUE + 1;
+          236: return V_HB * TAPS_PER_VALUE + 1;
+          237, 300, 331: return V_M2 * TAPS_PER_VALUE + 2;
+          241: return V_RCROSS * TAPS_PER_VALUE + 0;
+          243, 288: return V_CROSS2 * TAPS_PER_VALUE + 1;
+          245: return V_PERP_Y * TAPS_PER_VALUE + 1;
+          246: return V_RF * TAPS_PER_VALUE + 0;
+          250: return V_HX * TAPS_PER_VALUE + 0;
+          254: return V_UF * TAPS_PER_VALUE + 1;
+          255: return V_RB2 * TAPS_PER_VALUE + 0;
+          257: return V_H2_P1 * TAPS_PER_VALUE + 0;
+          258: return V_M1 * TAPS_PER_VALUE + 1;
+          261: return V_M5F_P1 * TAPS_PER_VALUE + 0;
+          262: return V_HY * TAPS_PER_VALUE + 0;
+          263: return V_H2_P2 * TAPS_PER_VALUE + 1;
+          264: return V_HZ2 * TAPS_PER_VALUE + 1;
+          266: return V_HA * TAPS_PER_VALUE + 0;
+          270: return V_H2 * TAPS_PER_VALUE + 1;
+          273: return TAPS + S_T_NUMERATOR;
+          275, 322: return V_T * TAPS_PER_VALUE + 0;
+          285: return TAPS + S_H2_ROOT;
+          286: return V_MINUS_TWO * TAPS_PER_VALUE + 0;
+          287: return V_M1F * TAPS_PER_VALUE + 0;
+          289: return V_RC * TAPS_PER_VALUE + 0;
+          292: return V_SF * TAPS_PER_VALUE + 1;
+          302: return V_TF_SHIFT * TAPS_PER_VALUE + 1;
+          303: return V_M0RF2 * TAPS_PER_VALUE + 0;
+          316: return TAPS + S_H_SIGNED;
+          317: return V_RR2 * TAPS_PER_VALUE + 0;
+          318, 360: return V_C5 * TAPS_PER_VALUE + 1;
+          320: return TAPS + S_T_CAP;
+          321: return V_UF * TAPS_PER_VALUE + 0;
+          323, 330: return V_M0 * TAPS_PER_VALUE + 2;
+          332: return TAPS + S_H_ROOT;
+          334: return TAPS + S_H1_ROOT;
+          336: return V_M2 * TAPS_PER_VALUE + 3;
+          337: return V_RF2 * TAPS_PER_VALUE + 0;
+          345: return V_YF0 * TAPS_PER_VALUE + 1;
+          346: return V_M3 * TAPS_PER_VALUE + 2;
+          347: return V_K1 * TAPS_PER_VALUE + 1;
+          349: return V_Q * TAPS_PER_VALUE + 1;
+          350: return V_QF * TAPS_PER_VALUE + 1;
+          351: return V_YF * TAPS_PER_VALUE + 1;
+          361: return TAPS + S_RCP_OPERAND;
+          362: return V_H2 * TAPS_PER_VALUE + 0;
+          363: return V_CROSS2 * TAPS_PER_VALUE + 0;
+          364: return V_H * TAPS_PER_VALUE + 0;
           default: return -1;
         endcase
       end
       3: begin
-        case (port * 12 + index)
+        case (port * 15 + index)
           0: return V_O_X * TAPS_PER_VALUE + 0;
           1: return V_O_Z * TAPS_PER_VALUE + 1;
-          2, 87: return V_D_X * TAPS_PER_VALUE + 1;
-          3, 14, 75: return V_BA_X * TAPS_PER_VALUE + 0;
-          4, 52: return V_D_Y * TAPS_PER_VALUE + 1;
+          2, 108: return V_D_X * TAPS_PER_VALUE + 1;
+          3, 17, 93: return V_BA_X * TAPS_PER_VALUE + 0;
+          4, 64: return V_D_Y * TAPS_PER_VALUE + 1;
           5: return V_B_Z * TAPS_PER_VALUE + 1;
-          6, 18: return V_D_Z * TAPS_PER_VALUE + 1;
-          7, 17: return V_BA_Z * TAPS_PER_VALUE + 0;
-          8, 44, 79: return V_M3 * TAPS_PER_VALUE + 0;
-          9, 80, 92: return V_RR * TAPS_PER_VALUE + 0;
-          12, 49, 85, 158, 195, 265: return V_ONE * TAPS_PER_VALUE + 0;
-          13: return V_OA_X * TAPS_PER_VALUE + 0;
-          15, 67: return V_OA_Y * TAPS_PER_VALUE + 1;
-          16, 30: return V_OA_Z * TAPS_PER_VALUE + 1;
-          19, 43, 54: return V_RA * TAPS_PER_VALUE + 1;
-          24: return V_A_X * TAPS_PER_VALUE + 0;
-          25: return V_A_Z * TAPS_PER_VALUE + 1;
-          26, 60, 96, 205, 241: return V_ZERO * TAPS_PER_VALUE + 0;
-          27: return V_M3_P1 * TAPS_PER_VALUE + 0;
-          28: return V_M3_P2 * TAPS_PER_VALUE + 0;
-          29: return V_M0_P2 * TAPS_PER_VALUE + 0;
-          36: return V_BA_X * TAPS_PER_VALUE + 1;
-          37: return V_O_Y * TAPS_PER_VALUE + 1;
-          38: return V_BA_Y * TAPS_PER_VALUE + 1;
-          39: return V_B_Y * TAPS_PER_VALUE + 1;
-          40, 51, 88: return V_OS_Z * TAPS_PER_VALUE + 1;
-          41, 77, 89: return V_BA_Y * TAPS_PER_VALUE + 0;
-          42, 53: return V_RB * TAPS_PER_VALUE + 2;
-          48, 72, 84: return V_OS_X * TAPS_PER_VALUE + 0;
-          50, 74, 86: return V_OS_Y * TAPS_PER_VALUE + 1;
-          61: return V_A_Y * TAPS_PER_VALUE + 1;
-          62: return V_M1_P1 * TAPS_PER_VALUE + 0;
-          63: return V_M5_P2 * TAPS_PER_VALUE + 0;
-          64: return V_M2_P1 * TAPS_PER_VALUE + 0;
-          65, 101, 196: return V_M5 * TAPS_PER_VALUE + 0;
-          66: return V_RB * TAPS_PER_VALUE + 1;
-          73: return V_B_X * TAPS_PER_VALUE + 1;
-          76: return V_BA_Z * TAPS_PER_VALUE + 1;
-          78, 90: return V_RA * TAPS_PER_VALUE + 2;
-          91: return V_D_Z * TAPS_PER_VALUE + 2;
-          97: return V_A_X * TAPS_PER_VALUE + 1;
-          98: return V_M5_P1 * TAPS_PER_VALUE + 0;
-          99: return V_M1_P2 * TAPS_PER_VALUE + 0;
-          100: return V_M0_P1 * TAPS_PER_VALUE + 0;
-          102: return V_M2_P2 * TAPS_PER_VALUE + 1;
-          103: return V_OA_X * TAPS_PER_VALUE + 1;
-          104: return V_M0 * TAPS_PER_VALUE + 0;
-          144: return V_M1 * TAPS_PER_VALUE + 1;
-          145, 157, 276: return V_K1 * TAPS_PER_VALUE + 1;
-          146, 208: return V_Q * TAPS_PER_VALUE + 1;
-          147, 172: return V_M0 * TAPS_PER_VALUE + 1;
-          156: return V_S * TAPS_PER_VALUE + 0;
-          159: return V_RA2 * TAPS_PER_VALUE + 1;
-          160: return V_MINUS_TWO * TAPS_PER_VALUE + 0;
-          168: return V_P2 * TAPS_PER_VALUE + 0;
-          169: return V_R * TAPS_PER_VALUE + 0;
-          170: return V_M1 * TAPS_PER_VALUE + 0;
-          171: return V_P * TAPS_PER_VALUE + 0;
-          180, 192: return V_M2 * TAPS_PER_VALUE + 1;
-          181: return V_K0 * TAPS_PER_VALUE + 0;
-          182: return V_E * TAPS_PER_VALUE + 1;
-          183, 204: return V_D2 * TAPS_PER_VALUE + 1;
-          184: return V_U * TAPS_PER_VALUE + 0;
-          193: return V_U * TAPS_PER_VALUE + 1;
-          194: return V_K2 * TAPS_PER_VALUE + 0;
-          206: return V_G * TAPS_PER_VALUE + 1;
-          207: return V_C7 * TAPS_PER_VALUE + 0;
-          216: return V_H2 * TAPS_PER_VALUE + 1;
-          217: return V_C5 * TAPS_PER_VALUE + 2;
-          218: return TAPS + S_T_NUMERATOR;
-          219, 254: return V_T * TAPS_PER_VALUE + 0;
-          228: return TAPS + S_H2_ROOT;
-          229: return TAPS + S_H1_ROOT;
-          230: return V_RC * TAPS_PER_VALUE + 0;
-          231, 240: return V_M2 * TAPS_PER_VALUE + 2;
-          242: return V_U * TAPS_PER_VALUE + 2;
-          252: return TAPS + S_H_SIGNED;
-          253: return TAPS + S_T_CAP;
-          264: return TAPS + S_H_ROOT;
-          277: return V_M3 * TAPS_PER_VALUE + 3;
-          288: return TAPS + S_RCP_OPERAND;
-          289: return V_H * TAPS_PER_VALUE + 0;
-          290: return V_H2 * TAPS_PER_VALUE + 0;
-          291: return V_C5 * TAPS_PER_VALUE + 1;
+          6, 21: return V_D_Z * TAPS_PER_VALUE + 1;
+          7, 20: return V_BA_Z * TAPS_PER_VALUE + 0;
+          8, 53, 97: return V_M3 * TAPS_PER_VALUE + 0;
+          9, 98, 113: return V_RR * TAPS_PER_VALUE + 0;
+          15, 61, 106, 197, 243, 331: return V_ONE * TAPS_PER_VALUE + 0;
+          16: return V_OA_X * TAPS_PER_VALUE + 0;
+          18, 82: return V_OA_Y * TAPS_PER_VALUE + 1;
+          19, 36: return V_OA_Z * TAPS_PER_VALUE + 1;
+          22, 52, 66: return V_RA * TAPS_PER_VALUE + 1;
+          30: return V_A_X * TAPS_PER_VALUE + 0;
+          31: return V_A_Z * TAPS_PER_VALUE + 1;
+          32, 75, 120, 256, 301: return V_ZERO * TAPS_PER_VALUE + 0;
+          33: return V_M3_P1 * TAPS_PER_VALUE + 0;
+          34: return V_M3_P2 * TAPS_PER_VALUE + 0;
+          35: return V_M0_P2 * TAPS_PER_VALUE + 0;
+          45: return V_BA_X * TAPS_PER_VALUE + 1;
+          46: return V_O_Y * TAPS_PER_VALUE + 1;
+          47: return V_BA_Y * TAPS_PER_VALUE + 1;
+          48: return V_B_Y * TAPS_PER_VALUE + 1;
+          49, 63, 109: return V_OS_Z * TAPS_PER_VALUE + 1;
+          50, 95, 110: return V_BA_Y * TAPS_PER_VALUE + 0;
+          51, 65: return V_RB * TAPS_PER_VALUE + 2;
+          60, 90, 105: return V_OS_X * TAPS_PER_VALUE + 0;
+          62, 92, 107: return V_OS_Y * TAPS_PER_VALUE + 1;
+          76: return V_A_Y * TAPS_PER_VALUE + 1;
+          77: return V_M1_P1 * TAPS_PER_VALUE + 0;
+          78: return V_M5_P2 * TAPS_PER_VALUE + 0;
+          79: return V_M2_P1 * TAPS_PER_VALUE + 0;
+          80, 125, 244: return V_M5 * TAPS_PER_VALUE + 0;
+          81: return V_RB * TAPS_PER_VALUE + 1;
+          91: return V_B_X * TAPS_PER_VALUE + 1;
+          94: return V_BA_Z * TAPS_PER_VALUE + 1;
+          96, 111: return V_RA * TAPS_PER_VALUE + 2;
+          112: return V_D_Z * TAPS_PER_VALUE + 2;
+          121: return V_A_X * TAPS_PER_VALUE + 1;
+          122: return V_M5_P1 * TAPS_PER_VALUE + 0;
+          123: return V_M1_P2 * TAPS_PER_VALUE + 0;
+          124: return V_M0_P1 * TAPS_PER_VALUE + 0;
+          126: return V_M2_P2 * TAPS_PER_VALUE + 1;
+          127: return V_OA_X * TAPS_PER_VALUE + 1;
+          128: return V_M0 * TAPS_PER_VALUE + 0;
+          180: return V_M1 * TAPS_PER_VALUE + 1;
+          181, 196, 345: return V_K1 * TAPS_PER_VALUE + 1;
+          182, 259: return V_Q * TAPS_PER_VALUE + 1;
+          183, 214: return V_M0 * TAPS_PER_VALUE + 1;
+          195: return V_S * TAPS_PER_VALUE + 0;
+          198: return V_RA2 * TAPS_PER_VALUE + 1;
+          199: return V_MINUS_TWO * TAPS_PER_VALUE + 0;
+          210: return V_P2 * TAPS_PER_VALUE + 0;
+          211: return V_R * TAPS_PER_VALUE + 0;
+          212: return V_M1 * TAPS_PER_VALUE + 0;
+          213: return V_P * TAPS_PER_VALUE + 0;
+          225, 240: return V_M2 * TAPS_PER_VALUE + 1;
+          226: return V_K0 * TAPS_PER_VALUE + 0;
+          227: return V_E * TAPS_PER_VALUE + 1;
+          228, 255: return V_D2 * TAPS_PER_VALUE + 1;
+          229: return V_U * TAPS_PER_VALUE + 0;
+          241: return V_U * TAPS_PER_VALUE + 1;
+          242: return V_K2 * TAPS_PER_VALUE + 0;
+          257: return V_G * TAPS_PER_VALUE + 1;
+          258: return V_C7 * TAPS_PER_VALUE + 0;
+          270: return V_H2 * TAPS_PER_VALUE + 1;
+          271: return V_C5 * TAPS_PER_VALUE + 2;
+          272: return TAPS + S_T_NUMERATOR;
+          273, 317: return V_T * TAPS_PER_VALUE + 0;
+          285: return TAPS + S_H2_ROOT;
+          286: return TAPS + S_H1_ROOT;
+          287: return V_RC * TAPS_PER_VALUE + 0;
+          288, 300: return V_M2 * TAPS_PER_VALUE + 2;
+          302: return V_U * TAPS_PER_VALUE + 2;
+          315: return TAPS + S_H_SIGNED;
+          316: return TAPS + S_T_CAP;
+          330: return TAPS + S_H_ROOT;
+          346: return V_M3 * TAPS_PER_VALUE + 3;
+          360: return TAPS + S_RCP_OPERAND;
+          361: return V_H * TAPS_PER_VALUE + 0;
+          362: return V_H2 * TAPS_PER_VALUE + 0;
+          363: return V_C5 * TAPS_PER_VALUE + 1;
           default: return -1;
         endcase
       end
       4: begin
-        case (port * 12 + index)
+        case (port * 15 + index)
           0: return V_O_Z * TAPS_PER_VALUE + 0;
-          1, 40: return V_BA_Y * TAPS_PER_VALUE + 1;
-          2, 15, 114: return V_BA_X * TAPS_PER_VALUE + 1;
+          1, 49: return V_BA_Y * TAPS_PER_VALUE + 1;
+          2, 18, 141: return V_BA_X * TAPS_PER_VALUE + 1;
           3: return V_D_Y * TAPS_PER_VALUE + 1;
-          4, 17: return V_BA_Y * TAPS_PER_VALUE + 0;
-          5, 18, 124: return V_OS_Z * TAPS_PER_VALUE + 1;
-          6, 19, 75: return V_RR * TAPS_PER_VALUE + 1;
-          12, 48, 120, 192, 264: return V_ONE * TAPS_PER_VALUE + 0;
-          13, 86: return V_D_Y * TAPS_PER_VALUE + 2;
-          14, 110, 121: return V_OS_X * TAPS_PER_VALUE + 0;
-          16, 98: return V_OA_Y * TAPS_PER_VALUE + 1;
-          24: return V_A_Z * TAPS_PER_VALUE + 0;
-          25: return V_M2_P1 * TAPS_PER_VALUE + 0;
-          26, 62, 100, 134, 205, 241: return V_ZERO * TAPS_PER_VALUE + 0;
-          27: return V_M3_P1 * TAPS_PER_VALUE + 0;
-          28: return V_M0_P1 * TAPS_PER_VALUE + 0;
-          29: return V_M5_P2 * TAPS_PER_VALUE + 0;
-          30: return V_M0 * TAPS_PER_VALUE + 0;
-          36: return V_O_X * TAPS_PER_VALUE + 0;
-          37: return V_B_Z * TAPS_PER_VALUE + 1;
-          38, 84, 125: return V_D_X * TAPS_PER_VALUE + 1;
-          39: return V_B_Y * TAPS_PER_VALUE + 1;
-          41, 51, 77, 113: return V_BA_Z * TAPS_PER_VALUE + 2;
-          42: return V_D_Z * TAPS_PER_VALUE + 1;
-          43: return V_RA * TAPS_PER_VALUE + 1;
-          49: return V_OA_X * TAPS_PER_VALUE + 0;
-          50, 112, 123: return V_OS_Y * TAPS_PER_VALUE + 0;
-          52, 97: return V_OA_Z * TAPS_PER_VALUE + 1;
-          60, 132: return V_A_X * TAPS_PER_VALUE + 0;
-          61: return V_A_Z * TAPS_PER_VALUE + 1;
-          63, 133: return V_A_Y * TAPS_PER_VALUE + 1;
-          64: return V_M1_P1 * TAPS_PER_VALUE + 0;
-          65: return V_M0_P2 * TAPS_PER_VALUE + 1;
-          66: return V_M3_P2 * TAPS_PER_VALUE + 0;
-          67: return V_RB * TAPS_PER_VALUE + 1;
-          72: return V_M3 * TAPS_PER_VALUE + 0;
-          73: return V_M3 * TAPS_PER_VALUE + 1;
-          74, 87: return V_RB * TAPS_PER_VALUE + 3;
-          76, 88: return V_RA * TAPS_PER_VALUE + 2;
-          85: return V_D_Z * TAPS_PER_VALUE + 2;
-          96: return V_OA_X * TAPS_PER_VALUE + 1;
-          99, 135, 193: return V_M5 * TAPS_PER_VALUE + 1;
-          101: return V_M2_P2 * TAPS_PER_VALUE + 1;
-          108: return V_B_X * TAPS_PER_VALUE + 0;
-          109: return V_O_Y * TAPS_PER_VALUE + 1;
-          111, 122: return V_RA * TAPS_PER_VALUE + 3;
-          136: return V_M5_P1 * TAPS_PER_VALUE + 0;
-          137: return V_M1_P2 * TAPS_PER_VALUE + 0;
-          144, 204: return V_M1 * TAPS_PER_VALUE + 0;
-          145, 157: return V_K1 * TAPS_PER_VALUE + 1;
-          146, 168: return V_M0 * TAPS_PER_VALUE + 1;
-          147: return V_M1 * TAPS_PER_VALUE + 1;
-          148, 160, 182, 195: return V_M2 * TAPS_PER_VALUE + 1;
-          156: return V_MINUS_TWO * TAPS_PER_VALUE + 0;
-          158: return V_RA2 * TAPS_PER_VALUE + 1;
-          159: return V_S * TAPS_PER_VALUE + 0;
-          169: return V_R * TAPS_PER_VALUE + 0;
-          170: return V_P * TAPS_PER_VALUE + 0;
-          171: return V_P2 * TAPS_PER_VALUE + 0;
-          172: return V_C7 * TAPS_PER_VALUE + 0;
-          180, 206: return V_Q * TAPS_PER_VALUE + 1;
-          181: return V_D2 * TAPS_PER_VALUE + 0;
-          183: return V_U * TAPS_PER_VALUE + 1;
-          184: return V_E * TAPS_PER_VALUE + 1;
-          185: return V_K0 * TAPS_PER_VALUE + 0;
-          194: return V_U * TAPS_PER_VALUE + 0;
-          196: return V_K2 * TAPS_PER_VALUE + 1;
-          207: return V_D2 * TAPS_PER_VALUE + 1;
-          208: return V_G * TAPS_PER_VALUE + 0;
-          216, 252: return V_T * TAPS_PER_VALUE + 0;
-          217: return V_C5 * TAPS_PER_VALUE + 2;
-          218: return TAPS + S_T_NUMERATOR;
-          219: return TAPS + S_H_SIGNED;
-          228, 277: return V_M2 * TAPS_PER_VALUE + 3;
-          229: return TAPS + S_H1_ROOT;
-          230: return V_RC * TAPS_PER_VALUE + 0;
-          231: return TAPS + S_H_ROOT;
-          240: return V_U * TAPS_PER_VALUE + 3;
-          242: return V_K1 * TAPS_PER_VALUE + 2;
-          253: return V_H2 * TAPS_PER_VALUE + 2;
-          254: return TAPS + S_T_CAP;
-          265: return TAPS + S_H2_ROOT;
-          276: return V_M3 * TAPS_PER_VALUE + 4;
-          288: return TAPS + S_RCP_OPERAND;
-          289: return V_H * TAPS_PER_VALUE + 0;
-          290: return V_C5 * TAPS_PER_VALUE + 0;
-          291: return V_H2 * TAPS_PER_VALUE + 1;
+          4, 20: return V_BA_Y * TAPS_PER_VALUE + 0;
+          5, 21, 154: return V_OS_Z * TAPS_PER_VALUE + 1;
+          6, 22, 93: return V_RR * TAPS_PER_VALUE + 1;
+          15, 60, 150, 240, 330: return V_ONE * TAPS_PER_VALUE + 0;
+          16, 107: return V_D_Y * TAPS_PER_VALUE + 2;
+          17, 137, 151: return V_OS_X * TAPS_PER_VALUE + 0;
+          19, 122: return V_OA_Y * TAPS_PER_VALUE + 1;
+          30: return V_A_Z * TAPS_PER_VALUE + 0;
+          31: return V_M2_P1 * TAPS_PER_VALUE + 0;
+          32, 77, 124, 167, 256, 301: return V_ZERO * TAPS_PER_VALUE + 0;
+          33: return V_M3_P1 * TAPS_PER_VALUE + 0;
+          34: return V_M0_P1 * TAPS_PER_VALUE + 0;
+          35: return V_M5_P2 * TAPS_PER_VALUE + 0;
+          36: return V_M0 * TAPS_PER_VALUE + 0;
+          45: return V_O_X * TAPS_PER_VALUE + 0;
+          46: return V_B_Z * TAPS_PER_VALUE + 1;
+          47, 105, 155: return V_D_X * TAPS_PER_VALUE + 1;
+          48: return V_B_Y * TAPS_PER_VALUE + 1;
+          50, 63, 95, 140: return V_BA_Z * TAPS_PER_VALUE + 2;
+          51: return V_D_Z * TAPS_PER_VALUE + 1;
+          52: return V_RA * TAPS_PER_VALUE + 1;
+          61: return V_OA_X * TAPS_PER_VALUE + 0;
+          62, 139, 153: return V_OS_Y * TAPS_PER_VALUE + 0;
+          64, 121: return V_OA_Z * TAPS_PER_VALUE + 1;
+          75, 165: return V_A_X * TAPS_PER_VALUE + 0;
+          76: return V_A_Z * TAPS_PER_VALUE + 1;
+          78, 166: return V_A_Y * TAPS_PER_VALUE + 1;
+          79: return V_M1_P1 * TAPS_PER_VALUE + 0;
+          80: return V_M0_P2 * TAPS_PER_VALUE + 1;
+          81: return V_M3_P2 * TAPS_PER_VALUE + 0;
+          82: return V_RB * TAPS_PER_VALUE + 1;
+          90: return V_M3 * TAPS_PER_VALUE + 0;
+          91: return V_M3 * TAPS_PER_VALUE + 1;
+          92, 108: return V_RB * TAPS_PER_VALUE + 3;
+          94, 109: return V_RA * TAPS_PER_VALUE + 2;
+          106: return V_D_Z * TAPS_PER_VALUE + 2;
+          120: return V_OA_X * TAPS_PER_VALUE + 1;
+          123, 168, 241: return V_M5 * TAPS_PER_VALUE + 1;
+          125: return V_M2_P2 * TAPS_PER_VALUE + 1;
+          135: return V_B_X * TAPS_PER_VALUE + 0;
+          136: return V_O_Y * TAPS_PER_VALUE + 1;
+          138, 152: return V_RA * TAPS_PER_VALUE + 3;
+          169: return V_M5_P1 * TAPS_PER_VALUE + 0;
+          170: return V_M1_P2 * TAPS_PER_VALUE + 0;
+          180, 255: return V_M1 * TAPS_PER_VALUE + 0;
+          181, 196: return V_K1 * TAPS_PER_VALUE + 1;
+          182, 210: return V_M0 * TAPS_PER_VALUE + 1;
+          183: return V_M1 * TAPS_PER_VALUE + 1;
+          184, 199, 227, 243: return V_M2 * TAPS_PER_VALUE + 1;
+          195: return V_MINUS_TWO * TAPS_PER_VALUE + 0;
+          197: return V_RA2 * TAPS_PER_VALUE + 1;
+          198: return V_S * TAPS_PER_VALUE + 0;
+          211: return V_R * TAPS_PER_VALUE + 0;
+          212: return V_P * TAPS_PER_VALUE + 0;
+          213: return V_P2 * TAPS_PER_VALUE + 0;
+          214: return V_C7 * TAPS_PER_VALUE + 0;
+          225, 257: return V_Q * TAPS_PER_VALUE + 1;
+          226: return V_D2 * TAPS_PER_VALUE + 0;
+          228: return V_U * TAPS_PER_VALUE + 1;
+          229: return V_E * TAPS_PER_VALUE + 1;
+          230: return V_K0 * TAPS_PER_VALUE + 0;
+          242: return V_U * TAPS_PER_VALUE + 0;
+          244: return V_K2 * TAPS_PER_VALUE + 1;
+          258: return V_D2 * TAPS_PER_VALUE + 1;
+          259: return V_G * TAPS_PER_VALUE + 0;
+          270, 315: return V_T * TAPS_PER_VALUE + 0;
+          271: return V_C5 * TAPS_PER_VALUE + 2;
+          272: return TAPS + S_T_NUMERATOR;
+          273: return TAPS + S_H_SIGNED;
+          285, 346: return V_M2 * TAPS_PER_VALUE + 3;
+          286: return TAPS + S_H1_ROOT;
+          287: return V_RC * TAPS_PER_VALUE + 0;
+          288: return TAPS + S_H_ROOT;
+          300: return V_U * TAPS_PER_VALUE + 3;
+          302: return V_K1 * TAPS_PER_VALUE + 2;
+          316: return V_H2 * TAPS_PER_VALUE + 2;
+          317: return TAPS + S_T_CAP;
+          331: return TAPS + S_H2_ROOT;
+          345: return V_M3 * TAPS_PER_VALUE + 4;
+          360: return TAPS + S_RCP_OPERAND;
+          361: return V_H * TAPS_PER_VALUE + 0;
+          362: return V_C5 * TAPS_PER_VALUE + 0;
+          363: return V_H2 * TAPS_PER_VALUE + 1;
           default: return -1;
         endcase
       end
@@ -653,92 +726,100 @@ package lss_schedule_pkg;
   function automatic int port_mask(int port, int index);
     case (LANES)
       2: begin
-        case (port * 12 + index)
-          0, 24, 36, 60, 144, 156, 168, 180, 192, 204, 252, 264, 276: return 'h1;
-          1, 13, 37, 61, 145, 169, 181, 193: return 'h2;
-          2, 26, 38, 49, 146, 158, 170, 194, 206, 288: return 'h4;
-          3, 39, 50, 63, 147, 171, 183, 195, 207, 253, 265, 277: return 'h8;
-          4, 40, 51, 64, 148, 159, 172, 196: return 'h10;
-          5, 28, 52, 149, 160, 173, 184, 197, 208: return 'h20;
-          6, 14, 29, 42, 53, 216, 228, 254, 289: return 'h40;
-          7: return 'h1280;
-          8, 31, 43, 65, 217, 229, 241, 255: return 'h100;
-          9, 17, 45, 56, 152, 176: return 'h400;
-          10, 57: return 'h2800;
-          11, 21, 35, 59, 70, 154, 178, 291: return 'h4000;
-          12: return 'h3d;
-          15, 30, 150, 161, 174, 185, 198, 209: return 'h80;
-          16: return 'h300;
-          18, 33, 46, 67, 290: return 'h800;
-          19, 34, 47, 58, 68: return 'h1000;
-          20, 69, 153, 177, 218, 230: return 'h2000;
-          25: return 'h2402;
-          27: return 'h18;
-          32, 55, 66, 151, 162, 175: return 'h200;
-          41: return 'ha0;
-          44: return 'h6200;
-          48: return 'h3;
-          54: return 'h180;
-          62: return 'h4e4;
-          157: return 'h640a;
-          182: return 'h14;
-          205: return 'h12;
-          240: return 'h2040;
-          266, 278: return 'h140;
+        case (port * 15 + index)
+          0, 30, 45, 75, 180, 210, 225, 240, 255, 270, 285, 300, 330, 345, 360: return 'h1;
+          1, 46, 181, 196, 211, 226, 241, 331: return 'h2;
+          2, 16, 47, 182, 197, 227, 242, 257, 271, 286: return 'h4;
+          3: return 'h408;
+          4, 49, 62, 78, 184, 199, 214, 244, 259, 317, 333: return 'h10;
+          5: return 'h1020;
+          6, 19, 34, 51, 80, 186, 201, 230, 246, 288: return 'h40;
+          7: return 'h4180;
+          8, 37, 54, 65, 83, 189, 203, 216, 233, 249, 263, 273, 289: return 'h200;
+          9, 23, 67, 85, 251, 265, 275, 291, 302, 322, 336, 351, 362: return 'h800;
+          10, 25, 58, 69, 87, 192, 219, 253, 267: return 'h2000;
+          15: return 'h13;
+          17, 48, 183, 198, 213, 228, 243, 258, 316, 332, 347: return 'h8;
+          18, 33, 50, 63, 79, 185, 200, 245, 260, 287, 318, 334, 361: return 'h20;
+          20: return 'h280;
+          21, 36, 53, 82, 188, 215, 232, 248, 262, 320: return 'h100;
+          22, 55, 66, 84, 204, 217, 234, 250, 264, 274, 290, 321, 350: return 'h400;
+          24, 38, 57, 68, 86, 191, 218, 236, 252, 266, 323, 337, 363: return 'h1000;
+          26, 39, 70, 205, 220, 237, 254, 276, 292, 303, 364: return 'h4000;
+          31: return 'h12;
+          32: return 'h2c0c;
+          35, 52, 64, 81, 187, 202, 231, 247, 261, 319, 349: return 'h80;
+          56: return 'h4800;
+          60: return 'h47;
+          61: return 'h108;
+          76: return 'h6;
+          77: return 'h4008;
+          190: return 'h4400;
+          195: return 'h3101;
+          212: return 'he4;
+          229: return 'h30;
+          235: return 'h2800;
+          256: return 'h4042;
+          272: return 'h60;
+          301: return 'h664;
+          315: return 'h3;
+          335: return 'h580;
+          346: return 'h102;
+          348: return 'h1030;
           default: return 0;
         endcase
       end
       3: begin
-        case (port * 12 + index)
-          0, 24, 36, 48, 72, 84, 156, 168, 204, 252, 264, 276: return 'h1;
-          1, 37, 73, 85, 97, 193, 216, 228, 240: return 'h2;
-          2, 13, 38, 50, 62, 74, 86, 98, 181, 194, 217, 229, 288: return 'h4;
-          3, 14, 39, 75, 182, 206: return 'h8;
-          4, 15, 27, 40, 51, 63, 88, 99, 145, 157, 169: return 'h10;
-          5, 41, 64, 77, 89, 100, 207, 253: return 'h20;
-          6, 16, 28, 42, 53, 65, 78, 90, 101, 146, 158, 170, 183, 196, 218, 230, 289: return 'h40;
-          7, 17, 29, 66, 91, 102, 290: return 'h80;
-          8, 18, 30, 44, 67, 79, 103, 147, 159, 171, 184, 208, 219, 231, 242, 254: return 'h100;
-          9, 19, 54, 80, 92, 104, 160, 172, 291: return 'h200;
-          12, 180: return 'h23;
-          25: return 'h22;
-          26: return 'h20c;
-          43: return 'h280;
-          49: return 'h8a;
-          52, 265, 277: return 'h120;
-          60, 144: return 'h201;
-          61: return 'ha;
-          76: return 'h90;
-          87, 195: return 'h108;
-          96: return 'h9;
-          192: return 'h21;
-          205: return 'h46;
-          241: return 'h44;
+        case (port * 15 + index)
+          0, 30, 45, 60, 90, 105, 195, 210, 255, 315, 330, 345: return 'h1;
+          1, 46, 91, 106, 121, 241, 270, 285, 300: return 'h2;
+          2, 16, 47, 62, 77, 92, 107, 122, 226, 242, 271, 286, 360: return 'h4;
+          3, 17, 48, 93, 227, 257: return 'h8;
+          4, 18, 33, 49, 63, 78, 109, 123, 181, 196, 211: return 'h10;
+          5, 50, 79, 95, 110, 124, 258, 316: return 'h20;
+          6, 19, 34, 51, 65, 80, 96, 111, 125, 182, 197, 212, 228, 244, 272, 287, 361: return 'h40;
+          7, 20, 35, 81, 112, 126, 362: return 'h80;
+          8, 21, 36, 53, 82, 97, 127, 183, 198, 213, 229, 259, 273, 288, 302, 317: return 'h100;
+          9, 22, 66, 98, 113, 128, 199, 214, 363: return 'h200;
+          15, 225: return 'h23;
+          31: return 'h22;
+          32: return 'h20c;
+          52: return 'h280;
+          61: return 'h8a;
+          64, 331, 346: return 'h120;
+          75, 180: return 'h201;
+          76: return 'ha;
+          94: return 'h90;
+          108, 243: return 'h108;
+          120: return 'h9;
+          240: return 'h21;
+          256: return 'h46;
+          301: return 'h44;
           default: return 0;
         endcase
       end
       4: begin
-        case (port * 12 + index)
-          0, 12, 24, 36, 60, 72, 84, 96, 108, 132, 144, 156, 168, 180, 204, 216, 228,
-          240, 252: return 'h1;
-          1, 13, 25, 37, 61, 97, 109, 133, 145, 157, 169, 181, 193, 217, 229: return 'h2;
-          2, 26: return 'hc;
-          3, 16, 27, 40, 50, 64, 75, 112, 123, 136, 195, 207: return 'h10;
-          4, 17, 28, 41, 51, 65, 76, 147, 159, 171, 184, 208, 290: return 'h20;
-          5, 18, 29, 42, 52, 66, 77, 101, 113, 124, 137, 218, 230, 254, 291: return 'h40;
-          6, 19, 30, 43, 67, 114, 125, 148, 160, 172, 185, 196, 219, 231, 242: return 'h80;
-          14, 38, 49, 62, 86, 98, 110, 121, 194, 253, 265, 277, 288: return 'h4;
-          15, 39, 63, 74, 87, 99, 111, 122, 135, 146, 158, 170, 183, 206, 289: return 'h8;
-          48: return 'h8b;
-          73: return 'h6;
-          85, 241: return 'h42;
-          88, 100: return 'h30;
-          120: return 'h3;
-          134: return 'h84;
-          182: return 'h14;
-          192: return 'h29;
-          205: return 'h86;
-          264, 276: return 'h41;
+        case (port * 15 + index)
+          0, 15, 30, 45, 75, 90, 105, 120, 135, 165, 180, 195, 210, 225, 255, 270, 285,
+          300, 315: return 'h1;
+          1, 16, 31, 46, 76, 121, 136, 166, 181, 196, 211, 226, 241, 271, 286: return 'h2;
+          2, 32: return 'hc;
+          3, 19, 33, 49, 62, 79, 93, 139, 153, 169, 243, 258: return 'h10;
+          4, 20, 34, 50, 63, 80, 94, 183, 198, 213, 229, 259, 362: return 'h20;
+          5, 21, 35, 51, 64, 81, 95, 125, 140, 154, 170, 272, 287, 317, 363: return 'h40;
+          6, 22, 36, 52, 82, 141, 155, 184, 199, 214, 230, 244, 273, 288, 302: return 'h80;
+          17, 47, 61, 77, 107, 122, 137, 151, 242, 316, 331, 346, 360: return 'h4;
+          18, 48, 78, 92, 108, 123, 138, 152, 168, 182, 197, 212, 228, 257, 361: return 'h8;
+          60: return 'h8b;
+          91: return 'h6;
+          106, 301: return 'h42;
+          109, 124: return 'h30;
+          150: return 'h3;
+          167: return 'h84;
+          227: return 'h14;
+          240: return 'h29;
+          256: return 'h86;
+          330, 345: return 'h41;
           default: return 0;
         endcase
       end
@@ -751,17 +832,16 @@ package lss_schedule_pkg;
     case (LANES)
       2: begin
         case (port)
-          0: return 'h900;
-          2: return 'h3d;
-          3: return 'h908;
-          5: return 'h3;
-          12: return 'h94;
-          14: return 'h6402;
-          15: return 'h8c;
-          20: return 'h100;
-          21: return 'h8;
-          23: return 'h141;
-          24: return 'h40;
+          0: return 'h200;
+          2: return 'h13;
+          3: return 'h1f00;
+          5: return 'h47;
+          12: return 'h4418;
+          14: return 'h3101;
+          15: return 'h3a3d;
+          18, 24: return 'h1;
+          20: return 'h4000;
+          23: return 'h18a;
           default: return 0;
         endcase
       end
@@ -801,15 +881,16 @@ package lss_schedule_pkg;
     endcase
   endfunction
 
-  // Cycles of the four recip evaluations
+  // Cycles of the recip evaluations
   function automatic int recip_start(int index);
     case (LANES)
       2: begin
         case (index)
-          0: return 26;
-          1: return 21;
-          2: return 29;
-          3: return 32;
+          0: return 12;
+          1: return 29;
+          2: return 30;
+          3: return 26;
+          4: return 35;
           default: return 0;
         endcase
       end
@@ -841,7 +922,7 @@ package lss_schedule_pkg;
       2: begin
         case (unit)
           UNIT_DISCRIMINANT: return 9;
-          UNIT_RECIP: return 20;
+          UNIT_RECIP: return 11;
           default: return 0;
         endcase
       end
@@ -867,10 +948,10 @@ package lss_schedule_pkg;
     case (LANES)
       2: begin
         case (unit)
-          UNIT_ENGINE: return 30;
+          UNIT_ENGINE: return 39;
           UNIT_DISCRIMINANT: return 33;
-          UNIT_RECIP: return 35;
-          UNIT_ROOT: return 41;
+          UNIT_RECIP: return 38;
+          UNIT_ROOT: return 44;
           default: return 0;
         endcase
       end
@@ -901,16 +982,17 @@ package lss_schedule_pkg;
     case (LANES)
       2: begin
         case (figure)
-          0: return 40;
+          0: return 43;
           1: return 3;
-          2: return 'h4840;
+          2: return 'h4801;
+          3: return 5;
           default: return 0;
         endcase
       end
       3: begin
         case (figure)
           0: return 40;
-          1: return 4;
+          1, 3: return 4;
           2: return 'h2c0;
           default: return 0;
         endcase
@@ -920,6 +1002,7 @@ package lss_schedule_pkg;
           0: return 42;
           1: return 6;
           2: return 'h68;
+          3: return 4;
           default: return 0;
         endcase
       end
@@ -930,6 +1013,7 @@ package lss_schedule_pkg;
   localparam int FINAL_TIME = schedule_figure(0);
   localparam int TAG_COPIES = schedule_figure(1);
   localparam int RECIP_RSQRT_MASK = schedule_figure(2);
+  localparam int RECIPS = schedule_figure(3);
   localparam int DATAPATH_LATENCY = FINAL_TIME + 1;
 
   // Start of the operation that produces a value
