@@ -100,8 +100,8 @@ handled in the design. One is still open.
    * - 14
      - A 1 m string of radius 2^-13 and a ray 1.75 radii beyond ``b``. ``m5`` rounds to ``1 + 2D``, so ``c7`` and ``h2`` come out 0 and the ray is reported as a hit. The cone's ``k0`` and ``h`` cancel alike.
      - high
-     - Partly fixed. The arithmetic holds within 0.27 radii up to 512 radii of length. With two lanes the discriminant unit solves cap ``b`` around ``b`` (:doc:`spec`), the thin case is a miss, and the wrong verdicts left are in the cone from 2048 radii on. Three and four lanes keep the old form. The cone's far end would also have to be worked around ``b``, which is still pending.
-     - ``model/check_precision.py --aspect`` (1 to 8192 radii, fails with 28 wrong verdicts of 1,680 at two lanes and 61 at three), ``model/test_review_cases.py`` and testbench run ``test=corners`` (category ``long_cap_b``)
+     - Fixed at two lanes, which solve cap ``b`` around ``b`` and the cone around the axis point nearest the ray (:doc:`spec`). The thin case is a miss, and no verdict is wrong up to 8192 radii. Three and four lanes keep the old form, which holds within 0.27 radii up to 512 radii of length.
+     - ``model/check_precision.py --aspect`` (1 to 8192 radii, 0 wrong verdicts of 1,680 at two lanes, 61 at three), ``model/test_review_cases.py`` and testbench run ``test=corners`` (category ``long_cap_b``)
    * - 15
      - An unbounded ray (``tmin = 0``, ``tmax = +inf``) is rejected by the rule that an infinite input gives no hit.
      - medium
@@ -139,8 +139,8 @@ found.
    * - 18
      - The cone's far end worked around ``b`` as well as cap ``b`` needs about 32 of the discriminant unit's 30 slots, and moves ``h`` from cycle 26 to about 33 and the worst latency to 71 to 73 cycles.
      - medium
-     - Cap ``b`` alone is worked around ``b`` (18 of 30 slots, latency unchanged at 61). The cone's far end stays open with its measured range.
-     - ``model/check_precision.py --aspect`` (61 wrong verdicts before, 28 after, all in the cone), the bench's latency run
+     - Cap ``b`` was first worked around ``b`` alone (18 of 30 slots, latency unchanged at 61), which left 28 wrong verdicts in the cone. The cone is now solved around the axis point nearest the ray rather than around ``b``, which removes the squared length from every term. It takes 29 discriminant slots and 11 of root selection's, and moves ``h`` to cycle 29 and the worst latency to 64 cycles in the bench (67 by the schedule).
+     - ``model/check_precision.py --aspect`` (61 wrong verdicts around ``a``, 28 with cap ``b`` around ``b``, 0 with the cone around the nearest axis point), ``model/schedule.py --check``, the bench's latency run
    * - 19
      - The registers alone arrived from 259.9 to about 349 ps in the first pass, so no placement of the macros brings the skew within 80 ps.
      - medium

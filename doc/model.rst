@@ -313,7 +313,7 @@ The derivation counts the roundings in the frame of ``a``:
      - ``os.d`` is not 0: 3 roundings of ``m3`` (``3u*|o - a|``), a direction off unit length
        (``n*|m3|``), the rounding of ``os`` (``u*S``)
      - the model drops ``2*d2*(os.d)*t`` from the cone polynomial and ``2*(os.d)*t`` from the caps
-   * - E14 to E30, D1 to D12 (D18 with two lanes)
+   * - E14 to E30, D1 to D12 (F1 to F33 and D10 to D15 with two lanes)
      - every fma rounds once, every dot product three times
      - ``eta`` on the cone polynomial and the cap discriminants
    * - R1 to R5, reciprocal unit
@@ -331,7 +331,10 @@ the cone ``rho >= r_min*sqrt(d2)/L``. The dropped shift term is at most ``2*d2*m
 the discriminant operations of the build with a magnitude and a first-order error bound for every
 value. For a thin strand the walk gives ``eta_cone = 49*u*L^2*S^2``, ``eta_a = 4*u*S^2`` and
 ``eta_b = 6*u*S^2``, or ``8*u*S^2`` with two lanes, where ``|pb|`` is bounded by ``2*S``. So
-``delta_local`` is about ``25*u*S^2/r_min`` in every build.
+``delta_local`` is about ``25*u*S^2/r_min`` in every build. The walk of the cone is the one around
+``a`` in every build. It is not redone for the two-lane frame, whose terms scale with ``L`` times the
+ray's distance from the axis rather than ``L*S``, so for two lanes the bound is the around-``a``
+bound applied to the two-lane results, and the table below shows how much of it they use.
 
 ``delta_shift`` dominates. It grows with the distance and with the segment's aspect ratio, because
 the residual ``os.d`` is of the order of an ulp of the distance and the dropped terms multiply it by
@@ -344,7 +347,7 @@ direction in double precision and round it, so ``n <= 1.3u`` there.
 ``model/check_precision.py`` applies the bound to every test of the files it is given (the
 precision file by default) and exits non-zero on a violation. ``--usage`` reports the smallest
 share of ``delta`` with which each test still passes, and ``--lanes`` checks the form of another
-lane count. On the committed files, with two lanes:
+lane count. On the committed files, with two lanes (commit 441416c):
 
 .. list-table:: Measured against the bound
    :header-rows: 1
@@ -360,51 +363,53 @@ lane count. On the committed files, with two lanes:
    * - hair
      - 50 um, 2 mm, at 1.5 m
      - 240
-     - 106
+     - 103
      - 0.23 to 0.69
-     - 0.23
-     - 74 ulp, 0.18 r
-     - 0.007 r
+     - 0.011
+     - 18 ulp, 0.042 r
+     - 0.002 r
    * - fur
      - 20 um, 5 mm, at 0.5 m
      - 240
-     - 105
+     - 103
      - 1.2 to 3.4
-     - 0.25
-     - 792 ulp, 2.3 r
-     - 0.021 r
+     - 0.006
+     - 13 ulp, 0.040 r
+     - 0.001 r
    * - cable
      - 5 mm, 1 m, at 20 m
      - 240
-     - 105
+     - 101
      - 0.20 to 0.82
-     - 0.19
-     - 1274 ulp, 0.49 r
-     - 0.003 r
+     - 0.003
+     - 11 ulp, 0.0043 r
+     - 0.0003 r
    * - random
      -
      - 2400
      - 1537
      -
-     - 0.28
-     - 280 ulp, 0.062 r
+     - 0.11
+     - 25 ulp, 0.0014 r
      -
    * - workload
      - 35 to 60 um, 2 mm, at 0.3 m
      - 2107
-     - 254
+     - 253
      -
-     - 0.29
-     - 215 ulp, 0.64 r
-     - 0.002 r
+     - 0.012
+     - 6 ulp, 0.0079 r
+     - 0.0005 r
 
 Half of the strands taper to 0.6 of the radius over two segments, and a tenth of the rays are aimed
 at the joint. The largest errors along the ray come from grazing rays, where a small change of the
 radius moves the entry far along the ray. The bound is first order and sums the terms without
-cancellation. On the committed files no test uses more than 0.29 of ``delta``, and on 11,432 more
-tests from the same generators with other seeds none used more than 0.38. For fur ``delta`` exceeds
-the radius, so silhouettes of a 250:1 segment at 0.5 m are not guaranteed in FP32 with this
-operation list, although the worst committed test needs only 0.42 r.
+cancellation. On the committed files no test uses more than 0.12 of ``delta``. With the two-lane
+cone still solved around ``a``, the same files used up to 0.29 (hair 0.18 r, fur 2.3 r and cable
+0.49 r at the worst), and 11,432 more tests from the same generators with other seeds up to 0.38.
+Those extra tests have not been run on the current form. For fur ``delta`` exceeds the radius, so
+the bound alone does not guarantee silhouettes of a 250:1 segment at 0.5 m, although the worst
+committed test now needs 0.04 r.
 
 The check fails on the unshifted form of the same algorithm (E11 to E13 skipped, ``m3`` kept in
 ``k1`` and in the caps, nothing added back at R6). It then reports 269 violations of 720 on the
@@ -416,8 +421,7 @@ surface or at least 0.5 radii inside, and compares each verdict with the exact o
 the worst error is 0.27 radii in every build. With three and four lanes (``--lanes 3``), ``m5`` and
 ``g`` lose the squared radius against the squared length from 1024 radii on, and the sweep gives 61
 wrong hit or miss verdicts of 1,680, with a worst error of 8.1 radii at 8192 radii on cap ``b``.
-With two lanes the cap at ``b`` is solved around ``b``, and where the model and the exact geometry
-both choose it the root needs no change of the radii at any length. The cone is still solved around
-``a``, and 28 wrong verdicts remain, every one of them a cone root or a missed cone: 1 at 2048
-radii, 12 at 4096 and 15 at 8192, with a worst error of 5.1 radii at 8192 radii. The check fails on
-the design as it stands, and the item is open in the pending list.
+With two lanes the cap at ``b`` is solved around ``b`` and the cone around the axis point nearest
+the ray, and the sweep gives no wrong verdict at any length, with a worst error of 0.0011 radii at
+8192 radii. Seeds 1 to 3 with 120 rays for each place (5,040 rays each) also give none, where the
+two-lane cone solved around ``a`` gave 54 to 65 (:doc:`../runs/r16_cone_closest_point`).

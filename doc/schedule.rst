@@ -2,9 +2,10 @@ Datapath schedule
 =================
 
 The datapath works through every test on one fixed schedule. Each of the 30 coefficient-engine
-operations is bound to a lane and a cycle, each of the 12 discriminant operations (18 with two
-lanes) and the 7 of root selection to one of that unit's two FMAs and a cycle, and the reciprocal unit gets its four
-evaluations at fixed cycles. Cycles count from slot 0 of the test's interval, which is the cycle in
+operations is bound to a lane and a cycle, each of the 12 discriminant operations and the 7 of
+root selection to one of that unit's two FMAs and a cycle, and the reciprocal unit gets its four
+evaluations at fixed cycles. With two lanes the frames of the cone and the cap at ``b`` add 28
+operations and a fifth reciprocal, and root selection takes 11 of them (:doc:`spec`). Cycles count from slot 0 of the test's interval, which is the cycle in
 which the issue token is presented (cycle 0). A test can start every ``INTERVAL`` cycles, so an
 operation in cycle ``c`` occupies its FMA in slot ``c mod INTERVAL`` of every interval, and no two
 operations of one FMA share a slot. Tests therefore overlap, and in slot 0 a lane may still work on
@@ -37,6 +38,11 @@ dependent operands are formed in the cycle of their operation: ``h`` or ``-h`` a
 ``k0`` or ``num`` for R2, ``den`` or ``k2`` for the reciprocal, ``zh1`` and ``zh2`` for R4 and R5,
 and the chosen cap root for R6'.
 
+With two lanes the discriminant unit also forms two flags of its own in the cycle in which ``m1``
+and ``cross2`` have both appeared: ``m1`` is not above 0 (or is NaN), and ``m1 > cross2``. They
+select +0 or 1.0 in place of the FMA result where ``frame`` is stored, so ``frame`` must appear
+after them and within one interval. ``model/schedule.py`` checks both.
+
 R6 is done twice. R6' adds back the shift to the chosen cap root as soon as the caps are known, and
 R6 does the same for the cone root beside R3. The final choice picks one of the two, which gives
 exactly ``fma(tsel, 1.0, -m3)``. This costs one FMA slot and saves the two cycles that R6 would
@@ -51,12 +57,12 @@ and ``..`` is a free slot.
 
 .. rubric:: LANES = 2, INTERVAL = 15
 
-======  ====  ======  ====  ======  ====  =====  =====  =====  =====  =====  ======  ======  ======  ======  ======
-slot    0     1       2     3       4     5      6      7      8      9      10      11      12      13      14
-======  ====  ======  ====  ======  ====  =====  =====  =====  =====  =====  ======  ======  ======  ======  ======
-lane 0  E4@0  E26@16  E1@2  E3@3    E6@4  E7@5   E10@6  E15@7  E12@8  E21@9  E17@10  E28@11  E18@12  E27@13  E25@14
-lane 1  E2@0  E5@1    E8@2  E29@18  E9@4  E14@5  E30@6  E20@7  E11@8  E16@9  E23@10  E13@11  E24@12  E22@13  E19@14
-======  ====  ======  ====  ======  ====  =====  =====  =====  =====  =====  ======  ======  ======  ======  ======
+======  ====  ====  ====  =====  ====  =====  =====  ======  =====  =====  ======  ======  ======  ======  ======
+slot    0     1     2     3      4     5      6      7       8      9      10      11      12      13      14
+======  ====  ====  ====  =====  ====  =====  =====  ======  =====  =====  ======  ======  ======  ======  ======
+lane 0  E4@0  E3@1  E8@2  E14@3  E6@4  E21@5  E10@6  E22@7   E16@8  E13@9  E17@10  E23@11  E18@12  E30@13  E19@14
+lane 1  E1@0  E5@1  E2@2  E20@3  E9@4  E15@5  E7@6   E25@22  E11@8  E12@9  E26@10  E28@11  E29@27  E24@13  E27@14
+======  ====  ====  ====  =====  ====  =====  =====  ======  =====  =====  ======  ======  ======  ======  ======
 
 .. rubric:: LANES = 3, INTERVAL = 10
 
@@ -84,25 +90,26 @@ Discriminant, reciprocal unit and root selection
 
 ``D-FMA 0`` and ``D-FMA 1`` are the discriminant unit's FMAs and ``R-FMA 0`` and ``R-FMA 1`` those
 of root selection. Q1 to Q3 are ``rsqrt(h)``, ``rsqrt(h1)`` and ``rsqrt(h2)``, and Q4 is the
-reciprocal. The discriminant operations start as soon as their inputs exist. With two lanes D10 to
-D18 solve the cap at ``b`` (:doc:`spec`) in slots that D1 to D9 leave free. D10 starts when
-``os.x`` appears in cycle 10, so the unit's clock window opens in cycle 9, and ``h2`` is ready in
-cycle 24, well before Q3 reads it in cycle 29. With four lanes,
+reciprocal. With two lanes F1 to F33 and Q5 are the frames of the cone and of the cap at ``b``
+(:doc:`spec`). The discriminant operations start as soon as their inputs exist. With two lanes the
+engine forms ``m0`` and ``m2`` early (cycles 10 and 9), so that ``cross2`` (E26, ready in cycle 12)
+and its reciprocal (Q5, ready in cycle 16) are there when ``m1`` appears in cycle 16. F2 starts in
+cycle 10, so the discriminant unit's clock window opens in cycle 9. With four lanes,
 cycles 16 and 24 share a slot, so ``h`` comes one cycle later than with two or three lanes. R1 and
 the pair R3 and R6 are then also eight cycles apart and would need three FMAs in one slot, so the
 reciprocal starts one cycle after ``w`` appears and R3 and R6 still run side by side.
 
 .. rubric:: LANES = 2
 
-=======  ======  =====  ======  =====  ======  ======  ======  ======  =====  =====  ======  =====  ==  ======  ======
-slot     0       1      2       3      4       5       6       7       8      9      10      11     12  13      14
-=======  ======  =====  ======  =====  ======  ======  ======  ======  =====  =====  ======  =====  ==  ======  ======
-D-FMA 0  D13@15  D2@16  D16@17  D4@18  D17@19  D15@20  ..      D8@22   ..     D9@24  D10@10  ..     ..  D11@13  D12@14
-D-FMA 1  D14@15  D5@16  D1@17   D6@18  D3@19   D7@20   ..      D18@22  ..     ..     ..      ..     ..  ..      ..
-recip    ..      ..     Q4@32   ..     ..      ..      Q2@21   ..      ..     ..     ..      Q1@26  ..  ..      Q3@29
-R-FMA 0  ..      ..     ..      ..     ..      ..      R2@36   ..      R3@38  ..     ..      ..     ..  R4@28   ..
-R-FMA 1  R1@30   ..     ..      R5@33  ..      ..      R6'@36  ..      R6@38  ..     ..      ..     ..  ..      ..
-=======  ======  =====  ======  =====  ======  ======  ======  ======  =====  =====  ======  =====  ==  ======  ======
+=======  ======  ======  ======  =====  ======  ======  ======  ======  ======  ======  ======  =====  ======  ======  ======
+slot     0       1       2       3      4       5       6       7       8       9       10      11     12      13      14
+=======  ======  ======  ======  =====  ======  ======  ======  ======  ======  ======  ======  =====  ======  ======  ======
+D-FMA 0  D12@15  F32@31  F30@17  F7@18  F9@19   F10@20  F22@21  F25@22  F14@23  F12@24  F2@10   ..     D11@12  D10@13  D1@14
+D-FMA 1  D13@15  F4@16   D14@17  F5@18  F6@19   F8@20   F13@21  F11@22  F23@23  D15@24  F26@25  F1@11  F33@27  F3@13   F31@29
+recip    Q2@30   ..      ..      ..     ..      Q4@35   ..      ..      ..      ..      ..      Q3@26  Q5@12   ..      Q1@29
+R-FMA 0  R5@30   ..      F20@17  ..     ..      F24@20  F19@21  ..      ..      R2@39   F16@25  R6@41  ..      ..      F18@29
+R-FMA 1  F28@30  F29@31  ..      R1@33  F21@19  R4@35   ..      F27@22  R6'@38  ..      F15@25  R3@41  F17@27  ..      ..
+=======  ======  ======  ======  =====  ======  ======  ======  ======  ======  ======  ======  =====  ======  ======  ======
 
 .. rubric:: LANES = 3
 
@@ -139,47 +146,53 @@ the cycle after the last root-selection result, and the hit record and the outpu
 after it.
 
 The critical chain runs through the origin shift, ``m1``, ``k0``, ``h``, ``rsqrt(h)``, R1, the
-reciprocal, ``t`` and ``y``. The first table gives, for each of its operations, the cycle in which
+reciprocal, ``t`` and ``y``. With two lanes it runs from ``m1`` through ``frame``, ``of`` and
+``m5f`` to ``h``, three cycles longer, because ``h`` waits for ``m5f`` alone. The first table gives, for each of its operations, the cycle in which
 it starts and the cycle in which its result can be used, both counted from slot 0.
 
-===  =======  =======  =======  =======
-op   value    LANES 2  LANES 3  LANES 4
-===  =======  =======  =======  =======
-E4   oa_x     0, 2     0, 2     0, 2
-E10  m3       6, 8     6, 8     6, 8
-E11  os_x     8, 10    8, 10    8, 10
-E19  m1       14, 16   14, 16   14, 16
-D2   u        16, 18   16, 18   16, 18
-D4   s        18, 20   18, 20   19, 21
-D7   k0       20, 22   20, 22   21, 23
-D8   r        22, 24   22, 24   23, 25
-D9   h        24, 26   24, 26   25, 27
-Q1   rh       26, 30   26, 30   27, 31
-R1   w        30, 32   30, 32   31, 33
-Q4   rc       32, 36   32, 36   34, 38
-R2   t        36, 38   36, 38   38, 40
-R3   y        38, 40   38, 40   40, 42
-R6   tf_cone  38, 40   38, 40   40, 42
-===  =======  =======  =======  =======
+=======  =======  =======  =======  =======
+op       value    LANES 2  LANES 3  LANES 4
+=======  =======  =======  =======  =======
+E4       oa_x     0, 2     0, 2     0, 2
+E10      m3       6, 8     6, 8     6, 8
+E11      os_x     8, 10    8, 10    8, 10
+E19      m1       14, 16   14, 16   14, 16
+D2       u        ..       16, 18   16, 18
+D4       s        ..       18, 20   19, 21
+F32, D7  k0       31, 33   20, 22   21, 23
+D8       r        ..       22, 24   23, 25
+F4       frame    16, 18   ..       ..
+F7       of_x     18, 20   ..       ..
+F10      m5f_p1   20, 22   ..       ..
+F11      m5f_p2   22, 24   ..       ..
+F12      m5f      24, 26   ..       ..
+F33, D9  h        27, 29   24, 26   25, 27
+Q1       rh       29, 33   26, 30   27, 31
+R1       w        33, 35   30, 32   31, 33
+Q4       rc       35, 39   32, 36   34, 38
+R2       t        39, 41   36, 38   38, 40
+R3       y        41, 43   38, 40   40, 42
+R6       tf_cone  41, 43   38, 40   40, 42
+=======  =======  =======  =======  =======
 
 ===============================  =======  =======  =======
 part                             LANES 2  LANES 3  LANES 4
 ===============================  =======  =======  =======
 acceptance to slot 0, front end  5        5        5
 wait for slot 0, worst phase     14       9        7
-slot 0 to the result token       41       41       43
+slot 0 to the result token       44       41       43
 hit record and output            4        4        4
-total                            64       59       59
-margin to 72                     8        13       13
+total                            67       59       59
+margin to 72                     5        13       13
 ===============================  =======  =======  =======
 
-A request that arrives in slot 0 itself waits 0 cycles, so the latency runs from 50 cycles (52 with
-four lanes) to the totals above, depending on the phase.
+A request that arrives in slot 0 itself waits 0 cycles, so the latency runs from 53 cycles with two
+lanes (50 with three, 52 with four) to the totals above, depending on the phase.
 
 The budget above allows 5 cycles for the front end. The front end as built takes 4, because the
 ``trv_prim`` request is registered at the boundary before it enters the FIFO (:doc:`frontend`). The
 testbench's latency run therefore measures 47 to 56 cycles over 30 arrival phases at three lanes,
-and 47 to 61 over 45 at two lanes, 3 cycles under the budget at every phase.
+and 50 to 64 over 45 at two lanes, 3 cycles under the budget at every phase.
 
 Copies and selects
 ------------------
@@ -197,15 +210,15 @@ slot 0.
      - LANES = 3
      - LANES = 4
    * - copy and tag register bits
-     - 1873
+     - 2385
      - 2008
      - 2432
    * - operand select inputs beyond the first, all FMAs and the recip
-     - 120
+     - 176
      - 105
      - 107
    * - select and negate registers
-     - 150
+     - 206
      - 141
      - 146
 
@@ -228,7 +241,7 @@ every other.
      - LANES = 3
      - LANES = 4
    * - engine
-     - 0, 30
+     - 0, 39
      - 0, 31
      - 0, 41
    * - discriminant
@@ -236,11 +249,11 @@ every other.
      - 15, 32
      - 15, 34
    * - reciprocal unit
-     - 20, 35
+     - 11, 38
      - 18, 35
      - 20, 37
    * - root selection
-     - 0, 41
+     - 0, 44
      - 0, 41
      - 0, 43
 
@@ -252,8 +265,8 @@ Datapath ports
 
 ``lss_datapath`` holds the four units and their control. The issue token is presented for one
 cycle in slot 0, and the datapath reads the operands only in that cycle. One result token leaves
-for every issue token, in order, ``FINAL_TIME + 1`` cycles after it (41 with two or three lanes, 43
-with four).
+for every issue token, in order, ``FINAL_TIME + 1`` cycles after it (44 with two lanes, 41 with
+three, 43 with four).
 
 .. list-table::
    :header-rows: 1

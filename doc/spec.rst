@@ -50,8 +50,8 @@ The interval is ``ceil(30 / LANES)``. No lane count reaches the first estimate o
 since each of the seven multiply-adds is about 7,000 cells (:doc:`../runs/r01_first_synthesis`).
 The lane count is set after trial synthesis to come nearest the planned size, so we build two
 lanes, with a goal of at most 15 cycles per test. The planned size is then the two-lane build's
-placed count, about 76,000 standard cells: 71,464 at synthesis, and the clock tree, the hold
-buffers and repair add about 7% in the layout. The table below splits the two-lane synthesis by
+placed count, about 76,000 standard cells: 71,464 at synthesis before the two-lane cone frame
+and 73,670 with it, and the clock tree, the hold buffers and repair add about 7% in the layout. The table below splits the two-lane synthesis by
 unit, in the generic cells that Yosys counts before mapping, since the flat mapped netlist keeps
 no unit names.
 
@@ -411,9 +411,10 @@ the core registers, well inside 420 ps. :doc:`flow` describes how the tree is bu
 Floorplan and power
 -------------------
 
-The outline follows the two-lane synthesis. With 8,724 um2 of cells and 5,863 um2 of macros at 54%
-utilisation, three wide to two high, the core is 201.69 by 134.46 um (498 rows) and the die 204.93
-by 136.62 um, 27,998 um2 against the limit of 28,800. The macros stand flush with the south and
+The outline follows the two-lane synthesis. With 9,041 um2 of cells and 5,863 um2 of macros at 54%
+utilisation, three wide to two high, the core is 203.31 by 135.54 um (502 rows) and the die 206.55
+by 137.70 um, 28,442 um2 against the limit of 28,800. Before the two-lane cone frame the cells took
+8,724 um2 and the die 27,998 um2. The macros stand flush with the south and
 west edges in the order of the data flow, with 10.8 um channels between the members of each pair,
 and the pins of each interface stand on its edge. :doc:`flow` derives these sizes and lists the
 pins per edge, the power grid and the constraints by mode.
@@ -428,10 +429,11 @@ across the east and west edges (``scripts/power_sources.tcl`` writes them into t
 configuration). Over each macro the M5 straps are two and a half times denser than over the cells,
 because the drop built up in the few via stacks over the tag macro.
 
-In the sign-off run (run r08) the workload drew 49.3 mW, and the drop was 1.648% on VDD and 1.524%
-on VSS, both at the tag macro on the west edge. The table is the power map by bump from that run's
-currents (``scripts/power_map.py``), the five busiest of each rail. Every figure here is an
-estimate, since the macros' power is the 2 mW per macro above.
+In the sign-off run of the design before the two-lane cone frame (run r08, on its 27,998 um2
+outline) the workload drew 49.3 mW, and the drop was 1.648% on VDD and 1.524% on VSS, both at the
+tag macro on the west edge. The table is the power map by bump from that run's currents
+(``scripts/power_map.py``), the five busiest of each rail. Every figure here is an estimate, since
+each macro draws its typical view's own power plus the 2 mW above, which ``signoff`` adds to it.
 
 .. list-table:: Busiest bumps, run r08
    :header-rows: 1
@@ -482,15 +484,19 @@ estimate, since the macros' power is the 2 mW per macro above.
      - 3.01
 
 The VDD bumps carry 3.3 mW on average, so no grid meets the plan's 2.7 mW per bump at this power
-and pitch. The busiest bump stands beside the FIFO macros, whose 4 mW and the dense front end
-share it. This stays open (``signoff/pending``), since the bump pitch is the chip's.
+and pitch. The busiest bump stands beside the FIFO macros, whose 10.7 mW in the analysis and the
+dense front end share it. M9 straps on an 8 um pitch, placed so that every pad lands on two straps
+of its rail, brought the busiest bump to 6.98 mW only (:doc:`../runs/r17_bump_aligned_mesh`). This
+stays open (``signoff/pending``), since the bump pitch is the chip's.
 
 RTL freeze
 ----------
 
 The RTL was first frozen at commit 2e1615c, after the first full pass. The review of that pass
 called for one more round: two lanes and the result queue's check held off until the first reset
-(eadf5b8), and cap ``b`` worked around ``b`` at two lanes (26bb24c). The RTL is frozen again from
-commit 26bb24c, the last RTL change. From now on an RTL change needs a reason from a report, a
+(eadf5b8), and cap ``b`` worked around ``b`` at two lanes (26bb24c). The length sweep then still
+failed in the cone, and the two-lane cone is now solved around the axis point nearest the ray
+(441416c, after :doc:`../runs/r16_cone_closest_point`). The RTL is frozen again from commit
+441416c, the last RTL change. From now on an RTL change needs a reason from a report, a
 review or a failing test, and its commit names that reason. A change after sign-off goes into
 ``eco/`` as a patch that make applies to a copy, so that make still rebuilds the frozen design.
