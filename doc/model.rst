@@ -263,13 +263,14 @@ only after the ray 256 places earlier has returned its hit.
        lanes gives the wrong verdict
    * - 30
      - ``rounding_tie``
-     - rays level with ``a`` that leave the ball at ``b`` behind them, where ``pb.y = m2*dy - b.y`` is
+     - rays level with ``a`` that leave the ball at ``b`` behind them, where ``perp.y = b.y - m2*dy`` is
        exactly halfway between two FP32 values with ``b.y`` about 2^-40 of the product, and rounding
-       it the other way would move ``t``
+       it the other way would move ``t``, then 8 more with the axes turned so that the tie falls in
+       ``perp.z``, which the two-lane schedule runs on the other discriminant FMA
    * - 31
      - ``short_segment``
      - balls of radius 1 joined by a segment about 2^-31 long, with a ray that enters the ball at ``b`` just
-       past the thin cone, where the cone root's ``y`` cancels by about 29 bits
+       past the thin cone, where the cone root's ``y`` cancels by about 29 bits (23 with two lanes)
 
 The random, precision and workload files come from fixed seeds, and so does the random batch of the
 corner file.

@@ -469,6 +469,7 @@ def corner_cases():
     cap_b_cancellation(cases, ids, cases.seed, 40)
     long_cap_b(cases, ids, cases.seed, 40)
     rounding_ties(cases, ids, 8)
+    rounding_ties(cases, ids, 8, axis=2)
     short_segments(cases, ids)
     return cases
 
@@ -557,16 +558,25 @@ def long_cap_b(cases, ids, seed, count):
         made += 1
 
 
-def rounding_ties(cases, ids, count):
+def rounding_ties(cases, ids, count, axis=1):
     # The ray runs level with a = 0 in the plane z = height, with d = (dx, dy, 0), so m3 = 0, os is
     # (0, 0, height) and perp.y = b.y - m2*dy with m2 = -dx exactly. b.y is at most 8 bits long and
     # about 2^-40 of the product, and is picked so that the exact sum is halfway between two FP32
     # values. Only the sticky logic can then tell that no bit of b.y fell below the product, and
     # a wrong sticky bit rounds perp.y the other way. A ray is kept when that other rounding would
-    # move t on the ball at b, which the ray leaves behind it (t < 0).
+    # move t on the ball at b, which the ray leaves behind it (t < 0). With axis 2 the axes turn
+    # once (x to y, y to z), so the tie falls in perp.z, which the schedule gives the other FMA.
     heights = (0.0, 0.05, 0.125)
     made = 0
     dy_bits = bits(0.75)
+
+    def turn(v):
+        shift = axis - 1
+        turned = [None] * 3
+        for index in range(3):
+            turned[(index + shift) % 3] = v[index]
+        return tuple(turned)
+
     while made < count:
         dy_bits += 1
         dx_bits = f32(math.sqrt(1 - value(dy_bits) ** 2))
@@ -578,12 +588,12 @@ def rounding_ties(cases, ids, count):
             if not 0 < abs(addend) < 256 or made >= count:
                 continue
             height = heights[made % len(heights)]
-            b = (-1.0, addend * 2.0 ** lsb, 0.0)
+            b = turn((-1.0, addend * 2.0 ** lsb, 0.0))
             reach = math.sqrt(value(dy_bits) ** 4 + (value(dx_bits) * value(dy_bits)) ** 2 + height ** 2)
             for grow in (1.001, 1.01, 1.05):
                 prim = make_prim((0, 0, 0), b, 0.01, reach * grow, next(ids))
-                test_ray = raw_ray(vec((0, 0, height)), (dx_bits, dy_bits, 0), 0xFF800000, 0x7F800000)
-                if tie_moves_t(prim, test_ray):
+                test_ray = raw_ray(vec(turn((0, 0, height))), turn((dx_bits, dy_bits, 0)), 0xFF800000, 0x7F800000)
+                if tie_moves_t(prim, test_ray, axis):
                     single(cases, prim, test_ray, "rounding_tie")
                     made += 1
                     break
@@ -617,21 +627,24 @@ def short_segments(cases, ids):
         single(cases, prim, test_ray, "short_segment")
 
 
-def tie_moves_t(prim, test_ray):
-    """True when the ray hits the ball at b and the other rounding of the tie in perp.y moves t."""
+def tie_moves_t(prim, test_ray, axis=1):
+    """True when the ray hits the ball at b and the other rounding of the tie in perp moves t."""
     hit, t, kind, values = intersect(prim, test_ray, trace=True)
     if not hit or kind != 3:
         return False
-    rounded = values["perp.y"]
-    exact = Fraction(value(values["ba.y"])) - Fraction(value(values["m2"])) * Fraction(value(test_ray.d[1]))
+    name = "xyz"[axis]
+    rounded = values["perp." + name]
+    exact = (Fraction(value(values["ba." + name]))
+             - Fraction(value(values["m2"])) * Fraction(value(test_ray.d[axis])))
     step = 1 if abs(Fraction(value(rounded))) < abs(exact) else -1
     other = rounded + step
-    assert Fraction(value(rounded)) + Fraction(value(other)) == 2 * exact, "perp.y is not a tie"
+    assert Fraction(value(rounded)) + Fraction(value(other)) == 2 * exact, "perp is not a tie"
     sign = 0x80000000
-    pb_y = fma32(values["os.y"], 0x3F800000, other ^ sign)
-    h2 = fma32(values["pb.x"] ^ sign, values["pb.x"], values["rb2"])
-    h2 = fma32(pb_y ^ sign, pb_y, h2)
-    h2 = fma32(values["pb.z"] ^ sign, values["pb.z"], h2)
+    pb = [values["pb." + c] for c in "xyz"]
+    pb[axis] = fma32(values["os." + name], 0x3F800000, other ^ sign)
+    h2 = values["rb2"]
+    for component in pb:
+        h2 = fma32(component ^ sign, component, h2)
     root = 0 if h2 & 0x7FFFFFFF == 0 else rsqrt32(h2)
     t2 = fma32(h2 ^ sign, root, values["m2"])
     return fma32(t2, 0x3F800000, values["m3"] ^ sign) != t
