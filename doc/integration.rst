@@ -117,6 +117,8 @@ ECO from the frozen database and writes them into ``build/whistler_lss_eco/views
 
 Every view is rebuilt by make from the committed files: ``make eco`` reruns the flow where its
 inputs changed, then the ECO, and ``make views`` writes the files above. The views of the release
-were written this way by ``make signoff`` in a clean checkout (run r15). The memories have a
+were written this way by ``make signoff`` in a clean checkout (run r15). They are release 1.0's
+and predate the two-lane cone frame of commit 441416c, whose frozen design has a larger outline
+(206.55 by 137.70 um, run r18) and has no ECO or views yet. The memories have a
 typical timing view only, which stands in at every corner, so the timing models and every slack
 figure that rests on them are estimates until the memories have slow and fast views.

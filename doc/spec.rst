@@ -429,13 +429,13 @@ across the east and west edges (``scripts/power_sources.tcl`` writes them into t
 configuration). Over each macro the M5 straps are two and a half times denser than over the cells,
 because the drop built up in the few via stacks over the tag macro.
 
-In the sign-off run of the design before the two-lane cone frame (run r08, on its 27,998 um2
-outline) the workload drew 49.3 mW, and the drop was 1.648% on VDD and 1.524% on VSS, both at the
-tag macro on the west edge. The table is the power map by bump from that run's currents
-(``scripts/power_map.py``), the five busiest of each rail. Every figure here is an estimate, since
-each macro draws its typical view's own power plus the 2 mW above, which ``signoff`` adds to it.
+In the sign-off run of the frozen design (run r18) the workload drew 54.0 mW, and the drop was
+1.767% on VDD and 1.528% on VSS, both at the tag macro on the west edge. The table is the power map
+by bump from that run's currents (``scripts/power_map.py``), the five busiest of each rail. Every
+figure here is an estimate, since each macro draws its typical view's own power plus the 2 mW
+above, which ``signoff`` adds to it.
 
-.. list-table:: Busiest bumps, run r08
+.. list-table:: Busiest bumps, run r18
    :header-rows: 1
 
    * - rail
@@ -443,50 +443,51 @@ each macro draws its typical view's own power plus the 2 mW above, which ``signo
      - current (mA)
      - power (mW)
    * - VDD
-     - 23.2, 68.3
-     - 10.50
-     - 7.35
+     - 185.2, 28.9
+     - 10.74
+     - 7.51
    * - VDD
-     - 179.8, 28.3
-     - 8.42
-     - 5.89
+     - 23.2, 28.9
+     - 9.21
+     - 6.45
    * - VDD
-     - 23.2, 28.3
-     - 7.60
-     - 5.32
+     - 23.2, 68.8
+     - 9.04
+     - 6.33
    * - VDD
-     - 142.0, 28.3
-     - 6.17
-     - 4.32
+     - 142.0, 28.9
+     - 6.21
+     - 4.34
    * - VDD
-     - 23.2, 108.3
-     - 4.33
-     - 3.03
+     - 23.2, 108.8
+     - 4.79
+     - 3.35
    * - VSS
-     - 4.6, 48.3
-     - 6.05
-     - 4.23
+     - 4.6, 48.9
+     - 6.35
+     - 4.45
    * - VSS
-     - 42.4, 48.3
-     - 5.79
-     - 4.05
+     - 199.0, 8.8
+     - 5.97
+     - 4.18
    * - VSS
-     - 161.2, 8.3
-     - 5.65
-     - 3.95
+     - 161.2, 8.8
+     - 5.75
+     - 4.02
    * - VSS
-     - 199.0, 8.3
-     - 5.51
-     - 3.86
+     - 42.4, 48.9
+     - 5.63
+     - 3.94
    * - VSS
-     - 42.4, 88.3
-     - 4.30
-     - 3.01
+     - 42.4, 88.8
+     - 4.50
+     - 3.15
 
-The VDD bumps carry 3.3 mW on average, so no grid meets the plan's 2.7 mW per bump at this power
-and pitch. The busiest bump stands beside the FIFO macros, whose 10.7 mW in the analysis and the
-dense front end share it. M9 straps on an 8 um pitch, placed so that every pad lands on two straps
-of its rail, brought the busiest bump to 6.98 mW only (:doc:`../runs/r17_bump_aligned_mesh`). This
+The VDD bumps carry 3.6 mW on average, so no grid meets the plan's 2.7 mW per bump at this power
+and pitch. The busiest bumps stand beside the macro groups: the any-hit pair with the hit record in
+the south-east, and the FIFO macros in the south-west with the dense front end. M9 straps on an 8 um pitch, placed so that every pad lands on two straps
+of its rail, brought the busiest bump of the previous design from 7.35 to 6.98 mW only
+(:doc:`../runs/r17_bump_aligned_mesh`). This
 stays open (``signoff/pending``), since the bump pitch is the chip's.
 
 RTL freeze

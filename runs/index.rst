@@ -163,6 +163,14 @@ typical-only views are estimates.
      - as run r15
      - not checked
      - 15,587 (as run r15)
+   * - :doc:`r18_frozen_cone_frame`
+     - frozen design with the two-lane cone frame (commit 441416c), clean checkout to GDS and sign-off (SIGNOFF PASS, 29 checks); power map 7.51 mW
+     - +12.1 (extracted, func, SS)
+     - 0
+     - +9.8 (func, FF)
+     - 0 (no overflow)
+     - 0 router markers; DRC and LVS clean
+     - 16,012 (10,149 cells and 5,863 macros)
 
 .. toctree::
    :maxdepth: 1
@@ -184,3 +192,4 @@ typical-only views are estimates.
    r15_clean_checkout_signoff
    r16_cone_closest_point
    r17_bump_aligned_mesh
+   r18_frozen_cone_frame

@@ -27,13 +27,16 @@ axis instead of the length squared. We keep the two-lane cap at ``b`` and share 
 * ``y = t*m2 + (s*m0 + m1' - q)`` for the slab test, and ``tf = t + (s*m2 - m3)`` for the cone root
 
 The clamp matters for rays nearly parallel to the axis, where ``s`` would otherwise put the frame
-far outside the segment. The operation list is ``model/closest_point_form.py``, which
-``model/check_precision.py --model`` reads in place of the built model.
+far outside the segment. The operation list was ``model/closest_point_form.py`` (commit 3460fe2),
+which ``model/check_precision.py --model`` reads in place of the built model. Commit 441416c then
+moved the form into ``model/lss_model.py`` and the RTL, with the clamp taken from flags of ``m1``
+and ``cross2`` (run r18), and removed the separate file.
 
 Precision
 ---------
 
-``python3 model/check_precision.py --aspect --model model/closest_point_form.py`` read:
+``python3 model/check_precision.py --aspect --model model/closest_point_form.py`` read, at commit
+3460fe2:
 
 ::
 

@@ -1,20 +1,20 @@
 name,figure,value
-whistler_lss,bench_cycles,31723
+whistler_lss,bench_cycles,31739
 whistler_lss,bench_test_interval_cycles,15
-whistler_lss,bench_update_latency_cycles,61
-whistler_lss,cell_area_um2,9724.47
-whistler_lss,core_area_um2,27119.2
-whistler_lss,die_area_um2,27997.5
-whistler_lss,excepted_endpoints,822
+whistler_lss,bench_update_latency_cycles,64
+whistler_lss,cell_area_um2,10149.2
+whistler_lss,core_area_um2,27556.6
+whistler_lss,die_area_um2,28441.9
+whistler_lss,excepted_endpoints,860
 whistler_lss,exceptions,8
-whistler_lss,hold_slack_ns,0.006935
+whistler_lss,hold_slack_ns,0.009836
 whistler_lss,max_delays_ns,10.15
 whistler_lss,period_ns,1.25
-whistler_lss,power_mw,49.2595
-whistler_lss,setup_slack_ns,0.014335
-whistler_lss,synth_cells,71457
-whistler_lss,timed_endpoints,31159
-whistler_lss,wire_length_um,537379
+whistler_lss,power_mw,53.9788
+whistler_lss,setup_slack_ns,0.012057
+whistler_lss,synth_cells,73663
+whistler_lss,timed_endpoints,33824
+whistler_lss,wire_length_um,570392
 whistler_lss_eco,bench_cycles,31723
 whistler_lss_eco,bench_test_interval_cycles,15
 whistler_lss_eco,bench_update_latency_cycles,61

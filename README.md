@@ -9,62 +9,63 @@ and AXI4-Lite registers.
 
 ![Routed block](doc/images/routed.png)
 
-The picture is the routed block of the kit-update ECO (run r14): the primitive FIFO macros in the
-south-west corner, the ray pair, the hit record and the any-hit pair along the south edge, traversal
+The picture is the routed frozen design of run r18: the primitive FIFO macros in the south-west
+corner, the ray pair, the hit record and the any-hit pair along the south edge, traversal
 pins on the west edge, SM pins on the east edge and AXI, clock, resets and scan at the north centre.
 It is written by `flow/finish.tcl` and reduced to 800 pixels
 (`convert final.png -resize 800x -colors 64`).
 
 ## Status
 
-One `make -j3 -k signoff THREADS=8` from a clean checkout of commit 7e5c568 (run r15) rebuilt
-both databases from the RTL and signed them off. The frozen design gave `SIGNOFF PASS` with 29
-checks on the stock kit, and the kit-update ECO gave `SIGNOFF PASS` with 30 checks on the updated
-kit. Both records wrote the figures that `runs/signoff.csv` already held. The rebuilt databases are
-those of runs r10 and r14: their netlists, DEF and SPEF are identical files, and the GDS differ only
-in the dates of their records. The views handed off were written by that run.
+The RTL changed after release 1.0 (commit 7e5c568). With two lanes the cone is now solved around
+the axis point nearest the ray (commit 441416c, the form of run r16), so the long-primitive
+precision check passes: no wrong verdict of 1,680 in the length sweep, where the release gave 28.
+The bench's worst-phase latency rose from 61 to 64 cycles, and synthesis from 71,464 to 73,670
+cells, which moved the outline to 28,442 um2.
 
-The project's own checks pass on both databases except two, which stand in `signoff/pending`, so
-the block is still **not signed off**:
+Run r18 took the frozen design of that RTL from a clean checkout to GDS and signed it off on the
+stock kit: `SIGNOFF PASS` with 29 checks, and `runs/signoff.csv` holds its record. The kit-update
+ECO has not been rebuilt on this database yet, so the ECO column below and the views handed off are
+still those of release 1.0 (runs r14 and r15), on the previous RTL.
 
-- The long-primitive precision check gives 28 wrong verdicts of 1,680, all in the cone beyond
-  2,048 radii, because the cone is solved around `a`. Solved around the axis point nearest the
-  ray, the model gives none, at 3 cycles more latency by the schedule (run r16). That form is not in
-  the RTL yet.
-- The power per bump is 7.35 mW at the busiest bump of the frozen design and 7.40 mW on the ECO,
-  against about 2.7 mW. The 15 VDD bumps already carry 3.3 mW each on average at 49.9 mW, and M9
-  straps aligned with the bump lattice brought the busiest bump to 6.98 mW only (run r17).
+The project's own checks pass on the frozen design except the power per bump, which stands in
+`signoff/pending` with the ECO's, so the block is still **not signed off**. The busiest bump carries
+7.51 mW against about 2.7 mW. The 15 VDD bumps carry 3.6 mW each on average at 54.0 mW, and M9
+straps aligned with the bump lattice brought the busiest bump of the previous design from 7.35 to
+6.98 mW only (run r17), so the load and not the grid sets it. Seven macros draw 26.1 mW of the
+54.0 mW in the analysis, because each is charged its typical view's own power, clock edges
+included, as well as the 2 mW that the specification gives it.
 
 Slack, power and IR-drop figures rest on the macros' typical-only views and are estimates. The RTL
-is frozen from commit 26bb24c, the last RTL change: an RTL change needs a reason from a report, a
+is frozen from commit 441416c, the last RTL change: an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
 
-| target | specification | frozen design, stock kit (r10, rebuilt in r15) | ECO, updated kit (r14, rebuilt in r15) |
+| target | specification | frozen design, stock kit (r18, commit 441416c) | ECO of release 1.0, updated kit (r14, rebuilt in r15) |
 |---|---|---|---|
-| test interval, two lanes | at most 15 cycles | 15.00 (window cycles over TESTS), bench `test=workload` | 15.00, same RTL |
-| acceptance to update, uncontended | at most 72 cycles | 61 at the worst of 30 arrival phases (47 to 61), bench `test=latency` | 61, same RTL |
-| setup, func, SS / TT / FF | 0 ps or better | +14.3 / +256.0 / +334.4 ps | +17.5 / +251.0 / +329.3 ps |
-| hold, func and shift, SS / TT / FF | 0 ps or better | +36.4 / +22.6 / +6.9 ps | +26.2 / +11.1 / +2.7 ps |
-| setup, shift, SS | 0 ps or better | +4.71 ns, with `scan_en` timed as an input | +4.68 ns |
-| static IR drop | at most 2% per rail | VDD 1.648%, VSS 1.524% (at the tag macro) | VDD 1.649%, VSS 1.525% |
-| power per bump | about 2.7 mW | 7.35 mW at the busiest VDD bump (open) | 7.40 mW at the same bump (open) |
-| clock-pin slew at typical | at most 60 ps | 48.2 ps | 53.0 ps |
-| core_clk insertion, skew (SS) | 350 ps, 80 ps | 327.9 ps, 66.7 ps | 335.3 ps, 66.5 ps |
-| axi_clk insertion, skew (SS) | 420 ps, 80 ps | 301.3 ps, 10.1 ps | 314.9 ps, 10.8 ps |
-| port skew, core_clk | 5% of the period | 21.9 ps against 62.5 at SS | 35.8 ps against 62.5 at SS |
-| data slew and capacitance | Liberty's 320 ps | 293.5 ps worst, 0 pins over | 308.7 ps worst, 0 pins over |
+| test interval, two lanes | at most 15 cycles | 15.00 (window cycles over TESTS), bench `test=workload` | 15.00, release RTL |
+| acceptance to update, uncontended | at most 72 cycles | 64 at the worst of 45 arrival phases (50 to 64), bench `test=latency` | 61, release RTL |
+| setup, func, SS / TT / FF | 0 ps or better | +12.1 / +282.1 / +355.9 ps | +17.5 / +251.0 / +329.3 ps |
+| hold, func and shift, SS / TT / FF | 0 ps or better | +36.1 / +21.2 / +9.8 ps | +26.2 / +11.1 / +2.7 ps |
+| setup, shift, SS | 0 ps or better | +4.79 ns, with `scan_en` timed as an input | +4.68 ns |
+| static IR drop | at most 2% per rail | VDD 1.767%, VSS 1.528% (at the tag macro) | VDD 1.649%, VSS 1.525% |
+| power per bump | about 2.7 mW | 7.51 mW at the busiest VDD bump (open) | 7.40 mW at the same bump (open) |
+| clock-pin slew at typical | at most 60 ps | 46.4 ps | 53.0 ps |
+| core_clk insertion, skew (SS) | 350 ps, 80 ps | 319.4 ps, 62.6 ps | 335.3 ps, 66.5 ps |
+| axi_clk insertion, skew (SS) | 420 ps, 80 ps | 286.6 ps, 9.4 ps | 314.9 ps, 10.8 ps |
+| port skew, core_clk | 5% of the period | 45.5 ps against 62.5 at SS | 35.8 ps against 62.5 at SS |
+| data slew and capacitance | Liberty's 320 ps | 286.8 ps worst, 0 pins over | 308.7 ps worst, 0 pins over |
 | DRC, LVS, routing | clean | clean: 258 deck rules, LVS 7 of 7, 0 router violations | clean: 258 deck rules, LVS 7 of 7, 0 router violations |
-| cells | about 76,000 placed (two lanes), ceiling 100,000 | 71,457 synthesised, 77,477 routed standard cells | 79,433 routed standard cells |
-| outline | 3:2, die at most 28,800 um2 | core 201.69 x 134.46 um, die 204.93 x 136.62 um (27,998 um2) | unchanged (frozen check) |
-| starting utilisation | 54% | 54.22% (taps included), 57.91% routed | 58.68% routed |
-| SLVT share | at most 35% of cells | 15.03% | 15.38% |
-| power | | 49.3 mW on the workload | 49.9 mW on the workload |
-| banned by the kit update | 0 after the ECO | 4,840 (3,791 weak inverters and buffers, 1,049 four-input AOI and OAI) | 0 (`scripts/check_banned.tcl`) |
-| reciprocal and square root | faithful over every mantissa | max 0.88 ulp (rcp), 0.75 ulp (rsqrt), 0 failures (`model/recip_prove.sh`, 3338709) | same RTL |
-| precision, segments 1 to 8192 radii long | hit or miss as in the exact geometry | 28 wrong of 1,680 from 2,048 radii on, all in the cone (open) | same RTL |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | pass, same RTL |
-| coverage | 90% of lines and branches | 99.84% of lines, 99.66% of branches | pass, same RTL |
-| scan | 16 chains, shift through every chain | 16 chains of 364 or 365 flops, 9 lockup latches, all 16 shift (`scripts/scan_shift_sim.sh`) | chains unchanged (floorplan check) |
+| cells | about 76,000 placed (two lanes), ceiling 100,000 | 73,663 synthesised, 80,172 routed standard cells | 79,433 routed standard cells |
+| outline | 3:2, die at most 28,800 um2 | core 203.31 x 135.54 um, die 206.55 x 137.70 um (28,442 um2) | core 201.69 x 134.46 um, die 204.93 x 136.62 um (27,998 um2) |
+| starting utilisation | 54% | 54.52% (taps included), 58.54% routed | 58.68% routed |
+| SLVT share | at most 35% of cells | 14.57% | 15.38% |
+| power | | 54.0 mW on the workload | 49.9 mW on the workload |
+| banned by the kit update | 0 after the ECO | 5,078 (4,003 weak inverters and buffers, 1,075 four-input AOI and OAI) | 0 (`scripts/check_banned.tcl`) |
+| reciprocal and square root | faithful over every mantissa | max 0.88 ulp (rcp), 0.75 ulp (rsqrt), 0 failures (`model/recip_prove.sh`, 3338709) | same unit |
+| precision, segments 1 to 8192 radii long | hit or miss as in the exact geometry | 0 wrong of 1,680, worst error 0.0011 radii | 28 wrong of 1,680 from 2,048 radii on, all in the cone (release RTL) |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 27 of 30, 18 of 20 (release RTL) |
+| coverage | 90% of lines and branches | 99.84% of lines, 99.66% of branches | pass (release RTL) |
+| scan | 16 chains, shift through every chain | 16 chains of 397 or 398 flops, 9 lockup latches, all 16 shift (`scripts/scan_shift_sim.sh`) | chains unchanged (floorplan check) |
 
 ## Kit update
 
