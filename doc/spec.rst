@@ -55,25 +55,28 @@ and 73,670 with it, and the clock tree, the hold buffers and repair add about 7%
 unit, in the generic cells that Yosys counts before mapping, since the flat mapped netlist keeps
 no unit names.
 
-.. list-table:: Two-lane synthesis by unit
+.. list-table:: Two-lane synthesis by unit (commit 441416c, run r18)
    :header-rows: 1
 
    * - unit
      - share of the generic cells
    * - coefficient engine (two lanes, operand registers)
-     - 20%
+     - 18%
    * - discriminant unit
-     - 19%
+     - 18%
    * - root selection
-     - 19%
+     - 18%
    * - reciprocal unit
-     - 5%
+     - 4%
    * - value store, operand selects and the rest of the datapath
-     - 34%
+     - 40%
    * - hit record, any-hit queue and result queue
      - 2%
    * - front end, registers and counters
      - 1%
+
+The two-lane cone frame added 14% to the datapath's generic cells (190,170 against 166,253), most
+of it in the value store and the operand selects.
 
 Arithmetic
 ----------
