@@ -1,4 +1,4 @@
-# Last fixes on the routed ECO: threshold-voltage swaps for slew and capacitance, late clock slew buffers, and clock nets with a detour routed again
+# Last fixes on the routed ECO: threshold-voltage swaps for slew, capacitance and setup, late clock slew buffers, and clock nets with a detour routed again
 source flow/common.tcl
 
 read_corner_libraries
@@ -42,12 +42,32 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::teeFileEnd
 
+# Cells of the updated kit
+set banned {}
+set file [open $kit_dir/banned.txt]
+foreach {name class} [read $file] {
+    dict set banned $name $class
+}
+close $file
+
+proc allowed_twin {master vt} {
+    global banned
+    if {![regsub {_75t_(L|R|SL)$} $master "_75t_$vt" twin] || $twin eq $master || [dict exists $banned $twin] ||
+        [[ord::get_db] findMaster $twin] eq "NULL"} {
+        return {}
+    }
+    return $twin
+}
+
 # Threshold-voltage swaps
 # A driver whose net breaks the slew or capacitance limit is swapped to the SLVT cell of the same
 # function and drive. The kit draws every threshold voltage on the same footprint and pins, so the
 # routing stays as it is and nothing moves. The ECO's last misses were a few ps over 320 ps behind
 # BUFx2 cells with long wires, which the repair on global routes had read as under its margin.
+# A register has no allowed SLVT twin, so it gets the next drive of its own threshold voltage. That
+# cell is wider, so it is legalised and its nets are routed again below.
 set swapped {}
+set resized_cells {}
 foreach pin [electrical_violators] {
     set object [get_pins -quiet $pin]
     if {$object eq ""} {
@@ -58,8 +78,18 @@ foreach pin [electrical_violators] {
         set inst [[sta::sta_to_db_pin $driver] getInst]
         if {[$inst getName] in $swapped} continue
         set master [[$inst getMaster] getName]
-        if {![regsub {_75t_[LR]$} $master {_75t_SL} faster] || [[ord::get_db] findMaster $faster] eq "NULL"} {
-            utl::error FLW 77 "[$inst getName] ($master) drives $pin over its limit and has no SLVT twin"
+        set faster [allowed_twin $master SL]
+        if {$faster eq {} && [regexp {^(.*x)(\d)(_ASAP7_75t_[LR])$} $master -> stem drive suffix]} {
+            for {set larger [expr {$drive + 1}]} {$larger <= 4} {incr larger} {
+                if {[[ord::get_db] findMaster $stem$larger$suffix] ne "NULL" && ![dict exists $banned $stem$larger$suffix]} {
+                    set faster $stem$larger$suffix
+                    lappend resized_cells $inst
+                    break
+                }
+            }
+        }
+        if {$faster eq {}} {
+            utl::error FLW 77 "[$inst getName] ($master) drives $pin over its limit and has no allowed faster cell"
         }
         replace_cell [$inst getName] $faster
         lappend swapped [$inst getName]
@@ -70,6 +100,48 @@ foreach pin [electrical_violators] {
 set left [electrical_violators]
 if {[llength $left]} {
     utl::error FLW 78 "[llength $left] pins still over their slew or capacitance limit after the swaps: [lrange $left 0 9]"
+}
+
+# Setup swaps
+# On the extraction of the route repair stage's detailed routes, the ECO of the run r18 database
+# read -5.0 ps at SS on one multiply-add stage of the discriminant unit, which the repair on global
+# routes had read as met. While the worst path is under the flow's setup margin, its slowest stage
+# whose cell has an allowed SLVT twin is swapped to it. Nothing moves.
+set setup_swapped {}
+while {[llength $setup_swapped] < 100} {
+    set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+    if {$path eq "" || [get_property $path slack] >= $setup_margin} break
+    set stages {}
+    set previous {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne {} && [get_property $pin direction] eq "output"} {
+            lappend stages [list [expr {$arrival - $previous}] $pin]
+        }
+        set previous $arrival
+    }
+    set swap {}
+    foreach stage [lsort -real -decreasing -index 0 $stages] {
+        set inst [[sta::sta_to_db_pin [lindex $stage 1]] getInst]
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+        set faster [allowed_twin [[$inst getMaster] getName] SL]
+        if {$faster ne {}} {
+            set swap [list $inst $faster [lindex $stage 0]]
+            break
+        }
+    }
+    if {$swap eq {}} {
+        utl::warn FLW 79 [format "no cell left to swap on the path to %s (%.1f ps)" \
+            [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+        break
+    }
+    lassign $swap inst faster delay
+    set master [[$inst getMaster] getName]
+    replace_cell [$inst getName] $faster
+    lappend setup_swapped [$inst getName]
+    utl::report [format "Route fix: %s %s -> %s, %.1f ps of the path to %s at %.1f ps" [$inst getName] $master $faster \
+        $delay [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
 
 # Late slew buffers
@@ -107,10 +179,11 @@ foreach inst [$block getInsts] {
 }
 
 set trim_nets {}
-if {[llength $resized_trims]} {
+set moved_cells [concat $resized_trims $resized_cells]
+if {[llength $moved_cells]} {
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized_trims $inst] < 0} {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved_cells $inst] < 0} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -120,9 +193,10 @@ if {[llength $resized_trims]} {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
-    foreach inst $resized_trims {
-        foreach pin {A Y} {
-            set net [[$inst findITerm $pin] getNet]
+    foreach inst $moved_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [lsearch -exact $trim_nets $net] >= 0} continue
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
@@ -207,7 +281,7 @@ if {[llength $detoured] || [llength $trim_nets]} {
     read_spef -corner fast $build/route_fix.spef
 }
 utl::teeFileBegin $build/reports/route_fix.txt
-utl::report "Route fix: [llength $swapped] cells swapped to SLVT, [llength $resized_trims] slew buffers resized, [llength $detoured] clock nets with a detour routed again, $markers DRC markers"
+utl::report "Route fix: [llength $swapped] drivers made faster ([llength $resized_cells] of them larger), [llength $setup_swapped] cells swapped to SLVT for setup, [llength $resized_trims] slew buffers resized, [llength $detoured] clock nets with a detour routed again, $markers DRC markers"
 report_tns
 report_wns
 report_worst_slack -max
