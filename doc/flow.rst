@@ -370,7 +370,14 @@ had its driver 5 um away. The frozen design keeps the buffer rule that it was si
 ``flow/route_fix.tcl`` then mends what the extraction of that routing still shows. It reads the
 SPEF again after setting the 10 fF output load, so that the port nets carry it, and swaps each
 driver over the slew or capacitance limit to its SLVT twin, which the kit draws on the same
-footprint and pins, so no wire changes. A slew buffer of the clock tree whose registers arrive
+footprint and pins, so no wire changes. A register has no allowed SLVT twin, since the update bans
+SLVT sequential cells, so a register over the limit gets the next drive of its own threshold
+voltage (``SDFHx1`` to ``SDFHx2``). That cell is wider, so it is legalised with every other cell
+locked and its nets are routed again. On the database of run r18 the first route fix swapped three
+such registers to SLVT, which the banned-cell check would have failed. While the worst path is
+under the flow's 5 ps setup margin, the stage then swaps that path's slowest stage whose cell has
+an allowed SLVT twin, and times again. On the same database the extraction read -5.0 ps at SS on
+one multiply-add stage of the discriminant unit, and two swaps brought it to +5.6 ps. A slew buffer of the clock tree whose registers arrive
 later than 360 ps in the timer (about 337 ps of latency, since the timer's arrivals include the
 clk port's driving cell) becomes a ``BUFx6f`` in SLVT. Only that buffer may move, and its two nets
 are routed again. In run r13 the ECO's latest registers sat behind two of the frozen design's slew

@@ -490,8 +490,12 @@ The VDD bumps carry 3.6 mW on average, so no grid meets the plan's 2.7 mW per bu
 and pitch. The busiest bumps stand beside the macro groups: the any-hit pair with the hit record in
 the south-east, and the FIFO macros in the south-west with the dense front end. M9 straps on an 8 um pitch, placed so that every pad lands on two straps
 of its rail, brought the busiest bump of the previous design from 7.35 to 6.98 mW only
-(:doc:`../runs/r17_bump_aligned_mesh`). This
-stays open (``signoff/pending``), since the bump pitch is the chip's.
+(:doc:`../runs/r17_bump_aligned_mesh`). Most of the macros' share is the views' clock charge, so
+a trial put a clock gate in front of the FIFO macros and the any-hit pair, enabled by their own
+enables (:doc:`../runs/r20_macro_clock_gates`). It took the workload to 44.8 mW, the drop to
+0.731% and 0.714% and the busiest bump to 4.90 mW, which is still above 2.7 mW, since 44.8 mW over
+15 VDD bumps is 3.0 mW a bump on average. The frozen design does not carry those gates. The power
+map stays open (``signoff/pending``), since the bump pitch is the chip's.
 
 RTL freeze
 ----------

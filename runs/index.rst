@@ -171,6 +171,14 @@ typical-only views are estimates.
      - 0 (no overflow)
      - 0 router markers; DRC and LVS clean
      - 16,012 (10,149 cells and 5,863 macros)
+   * - :doc:`r20_macro_clock_gates`
+     - power trial with clock gates in front of the FIFO and any-hit macros, to detailed routing and ``--only power,ir``: 44.8 mW, IR 0.731% and 0.714%, busiest bump 4.90 mW
+     - 0 at global route (not signed off)
+     - 0 at global route
+     - not judged
+     - 0 (no overflow)
+     - 0 router violations; DRC and LVS not run
+     - not recorded
 
 .. toctree::
    :maxdepth: 1
@@ -193,3 +201,4 @@ typical-only views are estimates.
    r16_cone_closest_point
    r17_bump_aligned_mesh
    r18_frozen_cone_frame
+   r20_macro_clock_gates
