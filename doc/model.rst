@@ -75,10 +75,10 @@ other bits are 0.
      - 1581
      - random primitives, 1 to 8 per ray (plus copies for ties), 70% opaque, some ``tmin`` and ``tmax`` cuts
    * - ``cases_corner.hex``
-     - 2322
-     - 885
-     - 1437
-     - 750
+     - 2380
+     - 914
+     - 1466
+     - 749
      - the corner cases by category, mostly one ray each, tie sequences, a ray without tests, rays with several hits behind the origin, a random batch over a wide range of sizes and long segments grazing the cap at ``b``
    * - ``cases_precision.hex``
      - 1080
@@ -230,7 +230,7 @@ only after the ray 256 places earlier has returned its hit.
      - rays meeting only the caps, and rays along or beside the axis
    * - 17, 18, 19
      - ``zero_direction``, ``overflow``, ``signed_zero``
-     - a zero direction, finite inputs up to 1e38 whose products overflow to infinity in the coefficient engine and the discriminant unit, and ``-0`` inputs
+     - a zero direction, finite inputs up to 1e38 whose products overflow to infinity in the coefficient engine and the discriminant unit, segments of 10^10 to 10^13 with radii below 1 crossed within a radius of ``a``, where ``d2*cross2`` and ``k2*d2`` overflow so that ``h`` is NaN and only the cap at ``a`` can be found, and ``-0`` inputs
    * - 20, 21, 22
      - ``hair``, ``fur``, ``cable``
      - the precision classes below

@@ -10,7 +10,8 @@ from fractions import Fraction
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from fp32 import fma32  # noqa: E402
-from lss_model import HitRecord, Primitive, Ray, bits, entry_exact, intersect, value  # noqa: E402
+from lss_model import (KIND_CAP_A, KIND_CONE, KIND_NONE, HitRecord, Primitive, Ray, bits, entry_exact,  # noqa: E402
+                       intersect, is_nan, value)
 from recip import rsqrt32  # noqa: E402
 
 # Record layout, 768 bits, most significant field first: (name, msb, width)
@@ -471,6 +472,7 @@ def corner_cases():
     rounding_ties(cases, ids, 8)
     rounding_ties(cases, ids, 8, axis=2)
     short_segments(cases, ids)
+    overflow_near_a(cases, ids, cases.seed, 12)
     return cases
 
 
@@ -625,6 +627,39 @@ def short_segments(cases, ids):
         if kind != 3 or not cancels:
             raise ValueError("short segment %s no longer cancels past the band" % (origin,))
         single(cases, prim, test_ray, "short_segment")
+
+
+def overflow_near_a(cases, ids, seed, count):
+    # Segments of 10^10 to 10^13 with radii below 1 and rays that cross the axis within a radius
+    # of a, where the exact entry is the cone. d2c = d2*cross2 and hb = k2*d2 overflow while rf and
+    # m5f stay below 1, so hx and h take an infinite first operand on the second discriminant FMA.
+    # h must come out NaN and the cone must stay invalid, and the cap at a still finds the ball on
+    # half of the rays.
+    rng = random.Random(seed)
+    wanted = {KIND_NONE: count // 2, KIND_CAP_A: count - count // 2}
+    while any(wanted.values()):
+        length = 10 ** rng.uniform(10, 13)
+        ra = 10 ** rng.uniform(-2, -0.3)
+        rb = ra * rng.uniform(0.5, 1.5)
+        axis = random_unit(rng)
+        a = [rng.uniform(-1, 1) for _ in range(3)]
+        b = add(a, scale(axis, length))
+        target = add(a, add(scale(axis, ra * rng.uniform(-1, 2)),
+                            scale(perpendicular(axis, rng), ra * rng.uniform(-1, 1))))
+        origin = add(target, scale(random_unit(rng), ra * rng.uniform(2, 20)))
+        prim = make_prim(a, b, ra, rb, next(ids))
+        test_ray = make_ray(origin, sub(target, origin), -3.0e38, 3.0e38)
+        hit, t, kind, values = intersect(prim, test_ray, trace=True)
+        if values["d2c"] != INF or values["hb"] != INF or not is_nan(values["h"]):
+            continue
+        if not value(values["rf"]) < 1 or not value(values["m5f"]) < 1:
+            continue
+        entry = entry_exact(prim, test_ray)
+        found = kind if hit else KIND_NONE
+        if entry is None or entry[1] != KIND_CONE or not wanted.get(found):
+            continue
+        single(cases, prim, test_ray, "overflow")
+        wanted[found] -= 1
 
 
 def tie_moves_t(prim, test_ray, axis=1):
