@@ -426,3 +426,39 @@ With two lanes the cap at ``b`` is solved around ``b`` and the cone around the a
 the ray, and the sweep gives no wrong verdict at any length, with a worst error of 0.0011 radii at
 8192 radii. Seeds 1 to 3 with 120 rays for each place (5,040 rays each) also give none, where the
 two-lane cone solved around ``a`` gave 54 to 65 (:doc:`../runs/r16_cone_closest_point`).
+
+Surviving mutants
+-----------------
+
+The sign-off's mutant draw leaves five survivors on the current cases. We believe each of them is
+equivalent at the ports while ``test_mode`` and ``scan_en`` are low. The arguments below were
+checked by reading the RTL and by a lockstep simulation of the design against each mutant (all
+ports compared on every cycle, 0.9 to 2.4 million cycles each with about 150 core resets in every
+300,000 cycles). That simulation is evidence and not a proof, and it is not part of the
+repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - why no port sequence shows it
+   * - ``res_id`` and ``res_opaque`` of root selection loaded on every slot but the last
+       (``lss_root_select.sv``, two draws)
+     - The tag chain shifts only at slot 0, so the tag loaded at slot 12 equals the one loaded at
+       slot 13. The hit record reads these fields only when ``res_valid`` pushes them into its
+       queue.
+   * - the root clock gate's reset term stuck at 0 (``whistler_lss.sv``)
+     - The root request is low only when no test is in flight. Root selection then differs from a
+       freshly reset one only in bits of a token that has left, and the next root edge is an
+       issue at slot 0, which shifts them out. A request that is high at reset keeps the gate
+       open through it.
+   * - a bit of the reset value of lane 0's next slot inverted (``lss_datapath_control.sv``)
+     - The select is loaded from the true next slot on every edge after the reset, and the first
+       issue comes 16 edges after the release, so no test uses a select loaded in reset.
+   * - the mantissa term of ``op_t_nan`` stuck at 0 (``lss_hit_record.sv``)
+     - A test reaches the compare only with its hit bit set, which root selection sets only when
+       ``t`` is a number. The end-of-ray markers do not use the compare.
+
+The overflow cases near ``a`` in the corner file were added for a sixth survivor (an exponent bit
+of the second discriminant multiply-add's infinity detection stuck at 0), which ``test=corners``
+now catches.
