@@ -84,13 +84,13 @@ other bits are 0.
      - 1080
      - 360
      - 720
-     - 316
+     - 307
      - hair, fur and cable strands at viewing distance, two segments per ray
    * - ``cases_workload.hex``
      - 2235
      - 128
      - 2107
-     - 254
+     - 253
      - 128 rays into a patch of hair, 8 to 24 segments each, 60% opaque
 
 A ray is a run of records with the same ``ray`` number. Its first record has ``first`` set and its
