@@ -171,6 +171,14 @@ typical-only views are estimates.
      - 0 (no overflow)
      - 0 router markers; DRC and LVS clean
      - 16,012 (10,149 cells and 5,863 macros)
+   * - :doc:`r19_clean_rebuild`
+     - ECO on the database of run r18, lost with its machine after the route repair; then the frozen design again from a clean checkout on a new machine, to GDS and the frozen sign-off (SIGNOFF PASS, 29 checks, figures as run r18); power map 7.51 mW
+     - +12.1 (extracted, func, SS, frozen); -5.0 after the ECO's route repair on the updated kit
+     - 0
+     - +9.8 (func, FF, frozen)
+     - 0 (no overflow)
+     - 0 router markers
+     - 16,012 (as run r18)
    * - :doc:`r20_macro_clock_gates`
      - power trial with clock gates in front of the FIFO and any-hit macros, to detailed routing and ``--only power,ir``: 44.8 mW, IR 0.731% and 0.714%, busiest bump 4.90 mW
      - 0 at global route (not signed off)
@@ -201,4 +209,5 @@ typical-only views are estimates.
    r16_cone_closest_point
    r17_bump_aligned_mesh
    r18_frozen_cone_frame
+   r19_clean_rebuild
    r20_macro_clock_gates

@@ -24,9 +24,14 @@ The bench's worst-phase latency rose from 61 to 64 cycles, and synthesis from 71
 cells, which moved the outline to 28,442 um2.
 
 Run r18 took the frozen design of that RTL from a clean checkout to GDS and signed it off on the
-stock kit: `SIGNOFF PASS` with 29 checks, and `runs/signoff.csv` holds its record. The kit-update
-ECO has not been rebuilt on this database yet, so the ECO column below and the views handed off are
-still those of release 1.0 (runs r14 and r15), on the previous RTL.
+stock kit: `SIGNOFF PASS` with 29 checks, and `runs/signoff.csv` holds its record. Run r19 built it
+again from a clean checkout on a new, slower machine, and every stage gave run r18's figures
+(`SIGNOFF PASS` with 29 checks, setup +12.1 ps and hold +9.8 ps, the own checks passing but
+the power map). The kit-update ECO of this database has not been signed off. Its first attempt
+reached the route fix stage and was lost with the previous machine, and the second could not run
+within the time, since one whole `make signoff` takes about nine hours on this machine. The ECO
+column below and the views handed off are therefore still those of release 1.0 (runs r14 and r15),
+on the previous RTL.
 
 The project's own checks pass on the frozen design except the power per bump, which stands in
 `signoff/pending` with the ECO's, so the block is still **not signed off**. The busiest bump carries
@@ -40,7 +45,7 @@ Slack, power and IR-drop figures rest on the macros' typical-only views and are 
 is frozen from commit 441416c, the last RTL change: an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
 
-| target | specification | frozen design, stock kit (r18, commit 441416c) | ECO of release 1.0, updated kit (r14, rebuilt in r15) |
+| target | specification | frozen design, stock kit (r18, repeated in r19, commit 441416c) | ECO of release 1.0, updated kit (r14, rebuilt in r15) |
 |---|---|---|---|
 | test interval, two lanes | at most 15 cycles | 15.00 (window cycles over TESTS), bench `test=workload` | 15.00, release RTL |
 | acceptance to update, uncontended | at most 72 cycles | 64 at the worst of 45 arrival phases (50 to 64), bench `test=latency` | 61, release RTL |
@@ -63,7 +68,7 @@ review or a failing test, named in its commit.
 | banned by the kit update | 0 after the ECO | 5,078 (4,003 weak inverters and buffers, 1,075 four-input AOI and OAI) | 0 (`scripts/check_banned.tcl`) |
 | reciprocal and square root | faithful over every mantissa | max 0.88 ulp (rcp), 0.75 ulp (rsqrt), 0 failures (`model/recip_prove.sh`, 3338709) | same unit |
 | precision, segments 1 to 8192 radii long | hit or miss as in the exact geometry | 0 wrong of 1,680, worst error 0.0011 radii | 28 wrong of 1,680 from 2,048 radii on, all in the cone (release RTL) |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 27 of 30, 18 of 20 (release RTL) |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (r18); 28 of 30, 17 of 20 with the overflow cases near `a` (CI at b7fb119) | 27 of 30, 18 of 20 (release RTL) |
 | coverage | 90% of lines and branches | 99.84% of lines, 99.66% of branches | pass (release RTL) |
 | scan | 16 chains, shift through every chain | 16 chains of 397 or 398 flops, 9 lockup latches, all 16 shift (`scripts/scan_shift_sim.sh`) | chains unchanged (floorplan check) |
 
@@ -72,22 +77,28 @@ review or a failing test, named in its commit.
 `scripts/kit_update.py` derives the updated kit into the build folder: 93 banned cells in each
 corner (weak inverters and buffers and four-input AOI and OAI gates in every threshold voltage, and
 the 33 SLVT sequential cells) marked `dont_use`, and the capacitance of M1 to M7 raised by 10% in
-the layer RC and the extraction rules. On it, the frozen database of run r10 reads:
+the layer RC and the extraction rules. On it, the frozen database of the current RTL (built in run
+r19, the same as run r18's) reads:
 
 | mode | setup WNS SS / TT / FF | hold WNS SS / TT / FF |
 |---|---|---|
-| func | -12.6 ps (2 endpoints) / +242.6 ps / +326.7 ps | +35.9 / +22.4 / +8.4 ps |
-| shift | +4.70 / +4.79 / +4.83 ns | +35.9 / +22.4 / +8.4 ps |
+| func | -10.4 ps (13 endpoints) / +269.9 ps / +347.9 ps | +36.2 / +21.3 / +11.3 ps |
+| shift | +4.78 / +4.83 / +4.85 ns | +36.2 / +21.3 / +11.3 ps |
 
-and holds 4,840 banned instances (3,791 weak inverters and buffers, 1,049 four-input AOI and OAI,
-no SLVT register). `make eco` takes a copy of the frozen database through two stages (runs r12 to
+and holds 5,078 banned instances (4,003 weak inverters and buffers, 1,075 four-input AOI and OAI,
+no SLVT register). The release's ECO started from the frozen database of run r10, which read -12.6
+ps on 2 endpoints at SS in `func` and held 4,840 banned instances. `make eco` takes a copy of the frozen database through two stages (runs r12 to
 r14). The route repair stage replaces all 4,840, takes up every signal wire, routes the block again
 globally, repairs on those global routes with the global-route stage's margins and routes every net
 again in detail. Its clock-pin slew rule first moves a slow clock pin to a nearer leaf of its own
 gate and buffers only the pins left over. The route fix stage then swaps the two drivers still over
 the slew limit on the extraction to their SLVT twins, makes the two slew buffers in front of the
 latest registers faster (`BUFx6f` in SLVT), and routes again one clock net that the new global route
-had sent on a detour. The ECO column above comes from that database.
+had sent on a detour. The ECO column above comes from that database. On the current database the route
+repair left -5.0 ps at SS (run r19, first attempt), so the route fix stage now also swaps the
+slowest stage of the worst path to its SLVT twin until the path meets the flow's 5 ps margin, and
+gives a register over the slew limit the next drive of its own threshold voltage. Run by hand on
+that route repair database, it gave +5.6 ps. That ECO has not yet been taken to GDS.
 
 The integration lead receives, from `make views` on the ECO database: the GDS, the LEF, Liberty at
 SS and FF on the updated kit (each written in a session of its own), the netlist, the SPEF, the SDC
@@ -148,5 +159,6 @@ off the frozen design with the own checks (`scripts/xprop_reset.sh`, `model/chec
 `scripts/scan_shift_sim.sh`, `scripts/check_targets.tcl`, `scripts/check_floorplan.tcl`,
 `scripts/power_map.py`), and beside it times the frozen database on the updated kit, builds the ECO
 and its views, and signs them off with `scripts/check_banned.tcl`, the floorplan check, the target
-check and the power map on the updated kit. It takes
-about five and a half hours on 8 threads (run r15). The unit benches are in `tests/unit/*/run.sh`.
+check and the power map on the updated kit. It took
+about five and a half hours on 8 threads in run r15, and the frozen half alone took about six
+hours on the 2.0 GHz machine of run r19. The unit benches are in `tests/unit/*/run.sh`.
