@@ -68,6 +68,15 @@ AXI reset alone leaves the front end untouched. While both inputs are held, ``ax
 so the AXI registers take their reset on the first ``axi_clk`` edge after release, which comes while
 ``axi_reset`` is still asserted.
 
+The prim stage clears its registers from a registered copy of the reset, one cycle after the
+datapath control, which takes ``core_reset`` itself. In function mode the synchroniser holds every
+reset for at least two edges, so a transfer that was in flight at the reset issues while the
+datapath control is still in reset, and both interval counters restart together. In test mode a
+reset of one edge has already ended when that transfer issues. The datapath control then restarts
+its phase from the issue, one cycle ahead of the prim stage's counter, and every later test issues
+in slot 1. A lockstep simulation of the design showed this (it is not committed), so
+:doc:`interface` asks for test-mode resets of at least two edges.
+
 Clock gates
 -----------
 

@@ -70,7 +70,7 @@ The delays count from the mean clock arrival at the port registers. ``trv_upd_re
 Test
 ----
 
-``test_mode`` and ``scan_en`` are both 1 in scan shift. Scan is full, in 16 chains of 364 or 365
+``test_mode`` and ``scan_en`` are both 1 in scan shift. Scan is full, in 16 chains of 397 or 398
 flops from ``scan_in`` to ``scan_out``, and each ``scan_out`` is held at 0 while ``scan_en`` is 0.
 The five registers with an asynchronous clear (the two reset synchronisers and the clock
 divider's toggle) are not on a chain. Every scan flop is an ``SDFH``, whose only output is

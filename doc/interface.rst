@@ -60,7 +60,11 @@ follows every second rising edge of ``clk``, and the two clocks are synchronous.
      - scan chain outputs, held at 0 while ``scan_en`` is 0
 
 Each reset input is synchronised in its own domain. Assertion takes effect at once and release
-takes effect two edges of the domain's clock later. In test mode the synchronisers are bypassed.
+takes effect two edges of the domain's clock later. In test mode the synchronisers are bypassed,
+so a core reset in test mode must cover at least two rising edges of ``clk``. A reset of one edge
+that meets a primitive transfer in flight lets that test issue in the first cycle after the reset,
+and the prim stage's interval counter then runs one cycle behind the datapath's until the next
+reset, so every later test issues outside slot 0 and its result is not defined.
 
 A reset of one domain leaves the other domain running:
 
