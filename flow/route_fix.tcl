@@ -178,8 +178,50 @@ foreach inst [$block getInsts] {
         $clock_trim_faster $arrival]
 }
 
+# Far clock pins
+# The route repair stage moves a clock pin over its limit to a nearer leaf of the same clock gate,
+# judged on the distance to the leaf's driver alone. In run r21 it moved the clock pins of
+# u_prim_stage end_credit_q[0] and [2] to a leaf whose driver was 23.8 um away. After detailed
+# routing they read 74.4 ps of slew at SS and 66.9 ps at TT, against 60 ps at typical, while every
+# other register pin stayed under 55 ps at SS. The wire is the cause, since the leaf's BUFx8 drives
+# its output at 27 ps. A register whose clock pin is over the route repair stage's limit (55 ps at
+# SS, about 7% above typical) is therefore placed beside its leaf driver, on the side of its old
+# place, and legalised with every other cell locked. Its nets are routed again below. On the run r21
+# database the two registers had 319 ps of setup slack through their outputs and 35.5 ps of hold
+# at their inputs, which the move of about 20 um cannot use up; the timing after the fix is
+# reported at the end of this stage.
+set clock_pin_slew_limit 55.0
+set clock_pin_offset 3.0
+set moved_registers {}
+foreach pin [get_pins -hierarchical -filter "is_clock==1" *] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match *ICG* [$master getName]] || [lsearch -exact $moved_registers $inst] >= 0} continue
+    if {[get_property $pin slew_max] <= $clock_pin_slew_limit} continue
+    set driver {}
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq {}} {
+        utl::error FLW 80 "[get_full_name $pin] is over $clock_pin_slew_limit ps of slew and its clock net has no driver"
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [$inst getLocation] old_x old_y
+    set distance [expr {hypot($old_x - $driver_x, $old_y - $driver_y)}]
+    set offset [expr {min(1.0, [ord::microns_to_dbu $clock_pin_offset] / max($distance, 1.0))}]
+    set new_x [expr {round($driver_x + ($old_x - $driver_x) * $offset)}]
+    set new_y [expr {round($driver_y + ($old_y - $driver_y) * $offset)}]
+    $inst setLocation $new_x $new_y
+    lappend moved_registers $inst
+    utl::report [format "Route fix: %s moved from (%.2f, %.2f) to beside its clock driver %s at (%.2f, %.2f), its clock pin at %.1f ps" \
+        [$inst getName] [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] [$driver getName] \
+        [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y] [get_property $pin slew_max]]
+}
+
 set trim_nets {}
-set moved_cells [concat $resized_trims $resized_cells]
+set moved_cells [concat $resized_trims $resized_cells $moved_registers]
 if {[llength $moved_cells]} {
     set locked {}
     foreach inst [$block getInsts] {
@@ -281,7 +323,7 @@ if {[llength $detoured] || [llength $trim_nets]} {
     read_spef -corner fast $build/route_fix.spef
 }
 utl::teeFileBegin $build/reports/route_fix.txt
-utl::report "Route fix: [llength $swapped] drivers made faster ([llength $resized_cells] of them larger), [llength $setup_swapped] cells swapped to SLVT for setup, [llength $resized_trims] slew buffers resized, [llength $detoured] clock nets with a detour routed again, $markers DRC markers"
+utl::report "Route fix: [llength $swapped] drivers made faster ([llength $resized_cells] of them larger), [llength $setup_swapped] cells swapped to SLVT for setup, [llength $resized_trims] slew buffers resized, [llength $detoured] clock nets with a detour routed again, [llength $moved_registers] registers moved beside their clock driver, $markers DRC markers"
 report_tns
 report_wns
 report_worst_slack -max
@@ -289,4 +331,13 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout
+set far_clock_pins 0
+foreach pin [get_pins -hierarchical -filter "is_clock==1" *] {
+    if {[string match *ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    if {[get_property $pin slew_max] > $clock_pin_slew_limit} {
+        utl::report [format "Route fix: clock pin %s still at %.1f ps" [get_full_name $pin] [get_property $pin slew_max]]
+        incr far_clock_pins
+    }
+}
+utl::report "Route fix: $far_clock_pins register clock pins over $clock_pin_slew_limit ps at SS"
 utl::teeFileEnd
