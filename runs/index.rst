@@ -187,6 +187,14 @@ typical-only views are estimates.
      - 0 (no overflow)
      - 0 router violations; DRC and LVS not run
      - not recorded
+   * - :doc:`r21_eco_current_rtl`
+     - kit-update ECO of the run r19 database to GDS, views and sign-off on the updated kit (SIGNOFF FAIL: clock-pin slew 66.9 ps at TT on 2 of 6,378 pins, against 60); power map 7.53 mW
+     - +6.4 (extracted, func, SS, updated kit)
+     - 0
+     - +5.8 (func, FF)
+     - 0 (no overflow)
+     - 0 router markers; DRC and LVS clean
+     - 16,222 (10,359 cells and 5,863 macros)
 
 .. toctree::
    :maxdepth: 1
@@ -211,3 +219,4 @@ typical-only views are estimates.
    r18_frozen_cone_frame
    r19_clean_rebuild
    r20_macro_clock_gates
+   r21_eco_current_rtl

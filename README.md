@@ -27,14 +27,15 @@ Run r18 took the frozen design of that RTL from a clean checkout to GDS and sign
 stock kit: `SIGNOFF PASS` with 29 checks, and `runs/signoff.csv` holds its record. Run r19 built it
 again from a clean checkout on a new, slower machine, and every stage gave run r18's figures
 (`SIGNOFF PASS` with 29 checks, setup +12.1 ps and hold +9.8 ps, the own checks passing but
-the power map). The kit-update ECO of this database has not been signed off. Its first attempt
-reached the route fix stage and was lost with the previous machine, and the second could not run
-within the time, since one whole `make signoff` takes about nine hours on this machine. The ECO
-column below and the views handed off are therefore still those of release 1.0 (runs r14 and r15),
-on the previous RTL.
+the power map). Run r21 took that database through the kit-update ECO to GDS, views and sign-off on
+the updated kit: `SIGNOFF FAIL` with 29 checks passed and one failed. Two clock pins read 66.9 ps of
+slew at TT against 60, two registers that the route repair stage had moved to a leaf whose driver is
+23.8 um away. The route fix stage now places such a register beside its leaf driver (commit
+a2e19bf); its run, r22, had not signed off when this was written, and the miss stands in
+`signoff/pending`.
 
-The project's own checks pass on the frozen design except the power per bump, which stands in
-`signoff/pending` with the ECO's, so the block is still **not signed off**. The busiest bump carries
+The project's own checks pass on the frozen design and on the ECO except the power per bump, which
+stands in `signoff/pending` for both, so the block is still **not signed off**. The busiest bump carries
 7.51 mW against about 2.7 mW. The 15 VDD bumps carry 3.6 mW each on average at 54.0 mW, and M9
 straps aligned with the bump lattice brought the busiest bump of the previous design from 7.35 to
 6.98 mW only (run r17), so the load and not the grid sets it. Seven macros draw 26.1 mW of the
@@ -45,32 +46,32 @@ Slack, power and IR-drop figures rest on the macros' typical-only views and are 
 is frozen from commit 441416c, the last RTL change: an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
 
-| target | specification | frozen design, stock kit (r18, repeated in r19, commit 441416c) | ECO of release 1.0, updated kit (r14, rebuilt in r15) |
-|---|---|---|---|
-| test interval, two lanes | at most 15 cycles | 15.00 (window cycles over TESTS), bench `test=workload` | 15.00, release RTL |
-| acceptance to update, uncontended | at most 72 cycles | 64 at the worst of 45 arrival phases (50 to 64), bench `test=latency` | 61, release RTL |
-| setup, func, SS / TT / FF | 0 ps or better | +12.1 / +282.1 / +355.9 ps | +17.5 / +251.0 / +329.3 ps |
-| hold, func and shift, SS / TT / FF | 0 ps or better | +36.1 / +21.2 / +9.8 ps | +26.2 / +11.1 / +2.7 ps |
-| setup, shift, SS | 0 ps or better | +4.79 ns, with `scan_en` timed as an input | +4.68 ns |
-| static IR drop | at most 2% per rail | VDD 1.767%, VSS 1.528% (at the tag macro) | VDD 1.649%, VSS 1.525% |
-| power per bump | about 2.7 mW | 7.51 mW at the busiest VDD bump (open) | 7.40 mW at the same bump (open) |
-| clock-pin slew at typical | at most 60 ps | 46.4 ps | 53.0 ps |
-| core_clk insertion, skew (SS) | 350 ps, 80 ps | 319.4 ps, 62.6 ps | 335.3 ps, 66.5 ps |
-| axi_clk insertion, skew (SS) | 420 ps, 80 ps | 286.6 ps, 9.4 ps | 314.9 ps, 10.8 ps |
-| port skew, core_clk | 5% of the period | 45.5 ps against 62.5 at SS | 35.8 ps against 62.5 at SS |
-| data slew and capacitance | Liberty's 320 ps | 286.8 ps worst, 0 pins over | 308.7 ps worst, 0 pins over |
-| DRC, LVS, routing | clean | clean: 258 deck rules, LVS 7 of 7, 0 router violations | clean: 258 deck rules, LVS 7 of 7, 0 router violations |
-| cells | about 76,000 placed (two lanes), ceiling 100,000 | 73,663 synthesised, 80,172 routed standard cells | 79,433 routed standard cells |
-| outline | 3:2, die at most 28,800 um2 | core 203.31 x 135.54 um, die 206.55 x 137.70 um (28,442 um2) | core 201.69 x 134.46 um, die 204.93 x 136.62 um (27,998 um2) |
-| starting utilisation | 54% | 54.52% (taps included), 58.54% routed | 58.68% routed |
-| SLVT share | at most 35% of cells | 14.57% | 15.38% |
-| power | | 54.0 mW on the workload | 49.9 mW on the workload |
-| banned by the kit update | 0 after the ECO | 5,078 (4,003 weak inverters and buffers, 1,075 four-input AOI and OAI) | 0 (`scripts/check_banned.tcl`) |
-| reciprocal and square root | faithful over every mantissa | max 0.88 ulp (rcp), 0.75 ulp (rsqrt), 0 failures (`model/recip_prove.sh`, 3338709) | same unit |
-| precision, segments 1 to 8192 radii long | hit or miss as in the exact geometry | 0 wrong of 1,680, worst error 0.0011 radii | 28 wrong of 1,680 from 2,048 radii on, all in the cone (release RTL) |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (r18); 28 of 30, 17 of 20 with the overflow cases near `a` (CI at b7fb119) | 27 of 30, 18 of 20 (release RTL) |
-| coverage | 90% of lines and branches | 99.84% of lines, 99.66% of branches | pass (release RTL) |
-| scan | 16 chains, shift through every chain | 16 chains of 397 or 398 flops, 9 lockup latches, all 16 shift (`scripts/scan_shift_sim.sh`) | chains unchanged (floorplan check) |
+| target | specification | frozen design, stock kit (r18, repeated in r19, commit 441416c) | ECO of the current RTL, updated kit (r21, not signed off) | ECO of release 1.0, updated kit (r14, rebuilt in r15) |
+|---|---|---|---|---|
+| test interval, two lanes | at most 15 cycles | 15.00 (window cycles over TESTS), bench `test=workload` | 15.00 | 15.00, release RTL |
+| acceptance to update, uncontended | at most 72 cycles | 64 at the worst of 45 arrival phases (50 to 64), bench `test=latency` | 64 | 61, release RTL |
+| setup, func, SS / TT / FF | 0 ps or better | +12.1 / +282.1 / +355.9 ps | +6.4 / +262.4 / +325.2 ps | +17.5 / +251.0 / +329.3 ps |
+| hold, func and shift, SS / TT / FF | 0 ps or better | +36.1 / +21.2 / +9.8 ps | +35.2 / +20.2 / +5.8 ps | +26.2 / +11.1 / +2.7 ps |
+| setup, shift, SS | 0 ps or better | +4.79 ns, with `scan_en` timed as an input | +4.76 ns | +4.68 ns |
+| static IR drop | at most 2% per rail | VDD 1.767%, VSS 1.528% (at the tag macro) | VDD 1.770%, VSS 1.531% (at the tag macro) | VDD 1.649%, VSS 1.525% |
+| power per bump | about 2.7 mW | 7.51 mW at the busiest VDD bump (open) | 7.53 mW at the busiest VDD bump (open) | 7.40 mW at the same bump (open) |
+| clock-pin slew at typical | at most 60 ps | 46.4 ps | 66.9 ps on 2 of 6,378 pins (open, route fix of commit a2e19bf) | 53.0 ps |
+| core_clk insertion, skew (SS) | 350 ps, 80 ps | 319.4 ps, 62.6 ps | 335.9 ps, 70.0 ps | 335.3 ps, 66.5 ps |
+| axi_clk insertion, skew (SS) | 420 ps, 80 ps | 286.6 ps, 9.4 ps | 292.8 ps, 9.7 ps | 314.9 ps, 10.8 ps |
+| port skew, core_clk | 5% of the period | 45.5 ps against 62.5 at SS | 26.5 ps against 62.5 at SS | 35.8 ps against 62.5 at SS |
+| data slew and capacitance | Liberty's 320 ps | 286.8 ps worst, 0 pins over | 316.8 ps worst at SS, 0 pins over | 308.7 ps worst, 0 pins over |
+| DRC, LVS, routing | clean | clean: 258 deck rules, LVS 7 of 7, 0 router violations | clean: 258 deck rules, LVS 7 of 7, 0 router violations | clean: 258 deck rules, LVS 7 of 7, 0 router violations |
+| cells | about 76,000 placed (two lanes), ceiling 100,000 | 73,663 synthesised, 80,172 routed standard cells | 82,186 routed standard cells | 79,433 routed standard cells |
+| outline | 3:2, die at most 28,800 um2 | core 203.31 x 135.54 um, die 206.55 x 137.70 um (28,442 um2) | as the frozen design | core 201.69 x 134.46 um, die 204.93 x 136.62 um (27,998 um2) |
+| starting utilisation | 54% | 54.52% (taps included), 58.54% routed | 59.30% routed | 58.68% routed |
+| SLVT share | at most 35% of cells | 14.57% | 14.85% | 15.38% |
+| power | | 54.0 mW on the workload | 54.9 mW on the workload | 49.9 mW on the workload |
+| banned by the kit update | 0 after the ECO | 5,078 (4,003 weak inverters and buffers, 1,075 four-input AOI and OAI) | 0 (`scripts/check_banned.tcl`) | 0 (`scripts/check_banned.tcl`) |
+| reciprocal and square root | faithful over every mantissa | max 0.88 ulp (rcp), 0.75 ulp (rsqrt), 0 failures (`model/recip_prove.sh`, 3338709) | same unit | same unit |
+| precision, segments 1 to 8192 radii long | hit or miss as in the exact geometry | 0 wrong of 1,680, worst error 0.0011 radii | same RTL as the frozen design | 28 wrong of 1,680 from 2,048 radii on, all in the cone (release RTL) |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (r18); 28 of 30, 17 of 20 with the overflow cases near `a` (CI at b7fb119) | passed in its sign-off (r21) | 27 of 30, 18 of 20 (release RTL) |
+| coverage | 90% of lines and branches | 99.84% of lines, 99.66% of branches | passed in its sign-off (r21) | pass (release RTL) |
+| scan | 16 chains, shift through every chain | 16 chains of 397 or 398 flops, 9 lockup latches, all 16 shift (`scripts/scan_shift_sim.sh`) | 16 chains (floorplan check) | chains unchanged (floorplan check) |
 
 ## Kit update
 
@@ -94,17 +95,21 @@ again in detail. Its clock-pin slew rule first moves a slow clock pin to a neare
 gate and buffers only the pins left over. The route fix stage then swaps the two drivers still over
 the slew limit on the extraction to their SLVT twins, makes the two slew buffers in front of the
 latest registers faster (`BUFx6f` in SLVT), and routes again one clock net that the new global route
-had sent on a detour. The ECO column above comes from that database. On the current database the route
-repair left -5.0 ps at SS (run r19, first attempt), so the route fix stage now also swaps the
-slowest stage of the worst path to its SLVT twin until the path meets the flow's 5 ps margin, and
-gives a register over the slew limit the next drive of its own threshold voltage. Run by hand on
-that route repair database, it gave +5.6 ps. That ECO has not yet been taken to GDS.
+had sent on a detour. The release 1.0 column above comes from that database. On the current
+database the route repair left -5.0 ps at SS (runs r19 and r21), so the route fix stage now also
+swaps the slowest stage of the worst path to its SLVT twin until the path meets the flow's 5 ps
+margin, and gives a register over the slew limit the next drive of its own threshold voltage. In
+run r21 that gave +6.4 ps at SS at sign-off, with hold at +5.8 ps at FF, and every check passed but
+the clock-pin slew of two registers that the route repair had moved to a leaf 23.8 um from its
+driver (66.9 ps at TT against 60). The route fix stage now also places a register whose clock pin
+is over 55 ps at SS beside its leaf driver (commit a2e19bf, run r22, not yet signed off).
 
 The integration lead receives, from `make views` on the ECO database: the GDS, the LEF, Liberty at
 SS and FF on the updated kit (each written in a session of its own), the netlist, the SPEF, the SDC
 of each mode and the scan chain list, as listed in [doc/integration.rst](doc/integration.rst).
-The views handed off were written by the clean-checkout run r15 from the database that the ECO
-column describes.
+Run r21 wrote these views from its ECO database, which missed sign-off on the clock-pin slew of two
+registers, so the views handed off are still those that the clean-checkout run r15 wrote from the
+release 1.0 database.
 
 ## Release 1.0
 
@@ -160,5 +165,6 @@ off the frozen design with the own checks (`scripts/xprop_reset.sh`, `model/chec
 `scripts/power_map.py`), and beside it times the frozen database on the updated kit, builds the ECO
 and its views, and signs them off with `scripts/check_banned.tcl`, the floorplan check, the target
 check and the power map on the updated kit. It took
-about five and a half hours on 8 threads in run r15, and the frozen half alone took about six
-hours on the 2.0 GHz machine of run r19. The unit benches are in `tests/unit/*/run.sh`.
+about five and a half hours on 8 threads in run r15. On the 2.0 GHz machine of runs r19 and r21
+the frozen half took about six hours, and the ECO about five more (route repair and route fix
+about four, sign-off one), so the whole target takes about eleven hours there. The unit benches are in `tests/unit/*/run.sh`.
