@@ -18,9 +18,9 @@ and the SM are balanced to the mean clock arrival at the block's port registers.
 design of run r10 that mean is 286.0 ps at SS, 215.2 ps at TT and 176.7 ps at FF after the edge at
 ``clk``, and the AXI registers' mean is 299.9 ps at SS. On the ECO database of run r14 the
 core mean is 299.6 ps at SS, 225.6 ps at TT and 185.2 ps at FF, and the AXI mean 313.4 ps at SS.
-Those two databases are release 1.0's. On the ECO database of the current RTL (run r21, which
-missed sign-off on the clock-pin slew of two registers) the sign-off's port-skew check gives a core
-mean of 305.0 ps at SS, 228.6 ps at TT and 186.9 ps at FF, and an AXI mean of 291.9 ps at SS.
+Those two databases are release 1.0's. On the ECO database of the current RTL (run r22, signed
+off) the sign-off's port-skew check gives a core mean of 304.8 ps at SS, 228.5 ps at TT and 186.8
+ps at FF, and an AXI mean of 291.9 ps at SS.
 These rest on the memories' typical views and are estimates.
 
 ``core_rst_n`` and ``axi_rst_n`` are asynchronous and may be asserted and released in any order.
@@ -122,7 +122,7 @@ Every view is rebuilt by make from the committed files: ``make eco`` reruns the 
 inputs changed, then the ECO, and ``make views`` writes the files above. The views of the release
 were written this way by ``make signoff`` in a clean checkout (run r15). They are release 1.0's
 and predate the two-lane cone frame of commit 441416c, whose frozen design has a larger outline
-(206.55 by 137.70 um, run r18). Run r21 took that design through the ECO and wrote its views, but
-its sign-off failed on the clock-pin slew of two registers, so those views are not handed off. The memories have a
+(206.55 by 137.70 um, run r18). Run r22 took that design through the ECO, wrote its views and
+signed it off, and those are the views handed off now, in place of release 1.0's. The memories have a
 typical timing view only, which stands in at every corner, so the timing models and every slack
 figure that rests on them are estimates until the memories have slow and fast views.

@@ -195,6 +195,14 @@ typical-only views are estimates.
      - 0 (no overflow)
      - 0 router markers; DRC and LVS clean
      - 16,222 (10,359 cells and 5,863 macros)
+   * - :doc:`r22_eco_clock_pin_move`
+     - run r21's ECO from the route fix on, with far registers moved beside their clock driver, to GDS, views and sign-off on the updated kit (SIGNOFF PASS, 30 checks); power map 7.53 mW
+     - +6.5 (extracted, func, SS, updated kit)
+     - 0
+     - +5.7 (func, FF)
+     - 0 (no overflow)
+     - 0 router markers; DRC and LVS clean
+     - 16,222 (10,359 cells and 5,863 macros)
 
 .. toctree::
    :maxdepth: 1
@@ -220,3 +228,4 @@ typical-only views are estimates.
    r19_clean_rebuild
    r20_macro_clock_gates
    r21_eco_current_rtl
+   r22_eco_clock_pin_move

@@ -28,11 +28,11 @@ stock kit: `SIGNOFF PASS` with 29 checks, and `runs/signoff.csv` holds its recor
 again from a clean checkout on a new, slower machine, and every stage gave run r18's figures
 (`SIGNOFF PASS` with 29 checks, setup +12.1 ps and hold +9.8 ps, the own checks passing but
 the power map). Run r21 took that database through the kit-update ECO to GDS, views and sign-off on
-the updated kit: `SIGNOFF FAIL` with 29 checks passed and one failed. Two clock pins read 66.9 ps of
-slew at TT against 60, two registers that the route repair stage had moved to a leaf whose driver is
-23.8 um away. The route fix stage now places such a register beside its leaf driver (commit
-a2e19bf); its run, r22, had not signed off when this was written, and the miss stands in
-`signoff/pending`.
+the updated kit, and missed on one check: two clock pins read 66.9 ps of slew at TT against 60, two
+registers that the route repair stage had moved to a leaf whose driver is 23.8 um away. The route
+fix stage now places such a register beside its leaf driver (commit a2e19bf), and run r22, the ECO
+again from the route fix on, signed off: `SIGNOFF PASS` with 30 checks, and `runs/signoff.csv`
+holds its record.
 
 The project's own checks pass on the frozen design and on the ECO except the power per bump, which
 stands in `signoff/pending` for both, so the block is still **not signed off**. The busiest bump carries
@@ -46,20 +46,20 @@ Slack, power and IR-drop figures rest on the macros' typical-only views and are 
 is frozen from commit 441416c, the last RTL change: an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
 
-| target | specification | frozen design, stock kit (r18, repeated in r19, commit 441416c) | ECO of the current RTL, updated kit (r21, not signed off) | ECO of release 1.0, updated kit (r14, rebuilt in r15) |
+| target | specification | frozen design, stock kit (r18, repeated in r19, commit 441416c) | ECO of the current RTL, updated kit (r22, commit a2e19bf) | ECO of release 1.0, updated kit (r14, rebuilt in r15) |
 |---|---|---|---|---|
 | test interval, two lanes | at most 15 cycles | 15.00 (window cycles over TESTS), bench `test=workload` | 15.00 | 15.00, release RTL |
 | acceptance to update, uncontended | at most 72 cycles | 64 at the worst of 45 arrival phases (50 to 64), bench `test=latency` | 64 | 61, release RTL |
-| setup, func, SS / TT / FF | 0 ps or better | +12.1 / +282.1 / +355.9 ps | +6.4 / +262.4 / +325.2 ps | +17.5 / +251.0 / +329.3 ps |
-| hold, func and shift, SS / TT / FF | 0 ps or better | +36.1 / +21.2 / +9.8 ps | +35.2 / +20.2 / +5.8 ps | +26.2 / +11.1 / +2.7 ps |
+| setup, func, SS / TT / FF | 0 ps or better | +12.1 / +282.1 / +355.9 ps | +6.5 / +262.7 / +325.0 ps | +17.5 / +251.0 / +329.3 ps |
+| hold, func and shift, SS / TT / FF | 0 ps or better | +36.1 / +21.2 / +9.8 ps | +35.2 / +20.1 / +5.7 ps | +26.2 / +11.1 / +2.7 ps |
 | setup, shift, SS | 0 ps or better | +4.79 ns, with `scan_en` timed as an input | +4.76 ns | +4.68 ns |
 | static IR drop | at most 2% per rail | VDD 1.767%, VSS 1.528% (at the tag macro) | VDD 1.770%, VSS 1.531% (at the tag macro) | VDD 1.649%, VSS 1.525% |
 | power per bump | about 2.7 mW | 7.51 mW at the busiest VDD bump (open) | 7.53 mW at the busiest VDD bump (open) | 7.40 mW at the same bump (open) |
-| clock-pin slew at typical | at most 60 ps | 46.4 ps | 66.9 ps on 2 of 6,378 pins (open, route fix of commit a2e19bf) | 53.0 ps |
-| core_clk insertion, skew (SS) | 350 ps, 80 ps | 319.4 ps, 62.6 ps | 335.9 ps, 70.0 ps | 335.3 ps, 66.5 ps |
+| clock-pin slew at typical | at most 60 ps | 46.4 ps | 45.6 ps (66.9 ps on 2 pins in run r21) | 53.0 ps |
+| core_clk insertion, skew (SS) | 350 ps, 80 ps | 319.4 ps, 62.6 ps | 335.6 ps, 69.8 ps | 335.3 ps, 66.5 ps |
 | axi_clk insertion, skew (SS) | 420 ps, 80 ps | 286.6 ps, 9.4 ps | 292.8 ps, 9.7 ps | 314.9 ps, 10.8 ps |
-| port skew, core_clk | 5% of the period | 45.5 ps against 62.5 at SS | 26.5 ps against 62.5 at SS | 35.8 ps against 62.5 at SS |
-| data slew and capacitance | Liberty's 320 ps | 286.8 ps worst, 0 pins over | 316.8 ps worst at SS, 0 pins over | 308.7 ps worst, 0 pins over |
+| port skew, core_clk | 5% of the period | 45.5 ps against 62.5 at SS | 26.4 ps against 62.5 at SS | 35.8 ps against 62.5 at SS |
+| data slew and capacitance | Liberty's 320 ps | 286.8 ps worst, 0 pins over | 317.3 ps worst at SS, 0 pins over | 308.7 ps worst, 0 pins over |
 | DRC, LVS, routing | clean | clean: 258 deck rules, LVS 7 of 7, 0 router violations | clean: 258 deck rules, LVS 7 of 7, 0 router violations | clean: 258 deck rules, LVS 7 of 7, 0 router violations |
 | cells | about 76,000 placed (two lanes), ceiling 100,000 | 73,663 synthesised, 80,172 routed standard cells | 82,186 routed standard cells | 79,433 routed standard cells |
 | outline | 3:2, die at most 28,800 um2 | core 203.31 x 135.54 um, die 206.55 x 137.70 um (28,442 um2) | as the frozen design | core 201.69 x 134.46 um, die 204.93 x 136.62 um (27,998 um2) |
@@ -69,8 +69,8 @@ review or a failing test, named in its commit.
 | banned by the kit update | 0 after the ECO | 5,078 (4,003 weak inverters and buffers, 1,075 four-input AOI and OAI) | 0 (`scripts/check_banned.tcl`) | 0 (`scripts/check_banned.tcl`) |
 | reciprocal and square root | faithful over every mantissa | max 0.88 ulp (rcp), 0.75 ulp (rsqrt), 0 failures (`model/recip_prove.sh`, 3338709) | same unit | same unit |
 | precision, segments 1 to 8192 radii long | hit or miss as in the exact geometry | 0 wrong of 1,680, worst error 0.0011 radii | same RTL as the frozen design | 28 wrong of 1,680 from 2,048 radii on, all in the cone (release RTL) |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (r18); 28 of 30, 17 of 20 with the overflow cases near `a` (CI at b7fb119) | passed in its sign-off (r21) | 27 of 30, 18 of 20 (release RTL) |
-| coverage | 90% of lines and branches | 99.84% of lines, 99.66% of branches | passed in its sign-off (r21) | pass (release RTL) |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (r18); 28 of 30, 17 of 20 with the overflow cases near `a` (CI at b7fb119) | passed in its sign-off (r22) | 27 of 30, 18 of 20 (release RTL) |
+| coverage | 90% of lines and branches | 99.84% of lines, 99.66% of branches | passed in its sign-off (r22) | pass (release RTL) |
 | scan | 16 chains, shift through every chain | 16 chains of 397 or 398 flops, 9 lockup latches, all 16 shift (`scripts/scan_shift_sim.sh`) | 16 chains (floorplan check) | chains unchanged (floorplan check) |
 
 ## Kit update
@@ -99,17 +99,17 @@ had sent on a detour. The release 1.0 column above comes from that database. On 
 database the route repair left -5.0 ps at SS (runs r19 and r21), so the route fix stage now also
 swaps the slowest stage of the worst path to its SLVT twin until the path meets the flow's 5 ps
 margin, and gives a register over the slew limit the next drive of its own threshold voltage. In
-run r21 that gave +6.4 ps at SS at sign-off, with hold at +5.8 ps at FF, and every check passed but
-the clock-pin slew of two registers that the route repair had moved to a leaf 23.8 um from its
-driver (66.9 ps at TT against 60). The route fix stage now also places a register whose clock pin
-is over 55 ps at SS beside its leaf driver (commit a2e19bf, run r22, not yet signed off).
+run r21 that gave +6.4 ps at SS at sign-off, and every check passed but the clock-pin slew of two
+registers that the route repair had moved to a leaf 23.8 um from its driver (66.9 ps at TT against
+60). The route fix stage now also places a register whose clock pin is over 55 ps at SS beside its
+leaf driver (commit a2e19bf). In run r22 that brought the worst clock pin to 45.6 ps at TT, and the
+ECO column above comes from that database.
 
 The integration lead receives, from `make views` on the ECO database: the GDS, the LEF, Liberty at
 SS and FF on the updated kit (each written in a session of its own), the netlist, the SPEF, the SDC
 of each mode and the scan chain list, as listed in [doc/integration.rst](doc/integration.rst).
-Run r21 wrote these views from its ECO database, which missed sign-off on the clock-pin slew of two
-registers, so the views handed off are still those that the clean-checkout run r15 wrote from the
-release 1.0 database.
+The views handed off are those that run r22 wrote from the ECO database that the ECO column of
+the current RTL describes.
 
 ## Release 1.0
 
