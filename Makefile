@@ -27,7 +27,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 SDC_FILES := constraints/whistler_lss_flow.sdc constraints/whistler_lss_func_base.sdc
 
 .PHONY: synth floorplan pdn scan_replace place flow-place scan_stitch cts global_route route route_repair finish gds views flow \
-	ci check-floorplan early check-targets scan-shift xprop precision signoff power-sources power-map power-map-eco clean-flow FORCE
+	ci check-floorplan early check-targets scan-shift xprop precision signoff power-sources power-map power-map-eco power-map-selftest clean-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -180,12 +180,18 @@ xprop:
 	@mkdir -p $(BUILD)/logs
 	scripts/xprop_reset.sh 2>&1 | tee $(BUILD)/logs/xprop.log
 
-# Power by bump, from the IR-drop currents of the last whole sign-off run
+# Power by bump, from the IR-drop currents of the last whole sign-off run. The map is the block's
+# data for the chip's bump and package checks, and fails only when the currents cannot be read.
+POWER_MAP_RUN ?= commit $(shell git rev-parse --short HEAD 2>/dev/null)
+
 power-map:
-	python3 scripts/power_map.py --ir build/signoff/whistler_lss/ir 2>&1 | tee $(BUILD)/logs/power_map.log
+	python3 scripts/power_map.py --ir build/signoff/whistler_lss/ir --out $(BUILD)/power_map.csv --run "$(POWER_MAP_RUN)" 2>&1 | tee $(BUILD)/logs/power_map.log
 
 power-map-eco:
-	python3 scripts/power_map.py --ir build/signoff/whistler_lss_eco/ir 2>&1 | tee $(ECO_BUILD)/logs/power_map.log
+	python3 scripts/power_map.py --ir build/signoff/whistler_lss_eco/ir --out $(ECO_BUILD)/power_map.csv --run "$(POWER_MAP_RUN)" 2>&1 | tee $(ECO_BUILD)/logs/power_map.log
+
+power-map-selftest:
+	tests/power_map_selftest.sh
 
 # Model precision: the strand classes against the exact entry, then the length-to-radius sweep
 precision:
@@ -224,7 +230,7 @@ check-targets-eco: $(ECO_BUILD)/final.odb
 
 # CI places without timing-driven mode to stay near 20 minutes. The goals check takes the die area
 # from the placement check, here on the stitched database.
-ci:
+ci: power-map-selftest
 	$(MAKE) TIMING_DRIVEN=0 flow-place scan_stitch early check-floorplan
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage,placement,goals -D layout=stitched
 

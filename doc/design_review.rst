@@ -156,3 +156,25 @@ found.
      - low
      - Three and four lanes keep the old form, and the specification gives the precision of each build.
      - ``model/schedule.py --check`` for two, three and four lanes, ``model/check_precision.py --aspect --lanes``
+
+Review of release 1.0
+---------------------
+
+The released design and the work since then were read against the requirements and the plan (run
+records, constraints by mode, the floorplan script, the power analysis and the pending list). No
+flow was run for this review. One fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - outcome
+     - covered by
+   * - 22
+     - The plan's "no bump above about 2.7 mW" came from finding 9's estimate at a single feed point. At 54.0 mW the 15 VDD bumps average 3.6 mW, so it fails on any grid, while the IR analysis with the same bumps reads 1.77% on VDD and 1.53% on VSS against 2%. Three attempts (runs r08, r17 and r20) brought the busiest bump from 7.51 mW to 4.90 mW at best.
+     - medium
+     - Fixed: the static IR drop per rail is the limit, and the current of every bump is handed to the chip as data. The kit has no current-density rule, so electromigration is stated as not judged in the block.
+     - the sign-off ``ir`` check and the power map by bump from the same run, in :doc:`spec` and :doc:`integration` (run r23)

@@ -367,6 +367,14 @@ arrive no later. Only the pins left over get a buffer. In run r12 a buffer in fr
 discriminant register had made it the latest register of the block, while a leaf of the same gate
 had its driver 5 um away. The frozen design keeps the buffer rule that it was signed off with.
 
+The move is judged on distance, since the route repair places before any wire of the new routing
+exists, so a pin's slew at that point is an estimate from the placement. The route fix times the
+extraction of the detailed routing, which is the slew that the sign-off reads, so a register whose
+clock pin is still over 55 ps at SS there is placed beside its leaf driver and its nets are routed
+again. In run r21 the repair had moved two prim-stage registers to a leaf whose driver was 23.8 um
+away (74.4 ps at SS, 66.9 ps at TT against 60), and in run r22 the route fix placed them about 3 um
+from it (45.6 ps at TT at the worst pin of the block).
+
 ``flow/route_fix.tcl`` then mends what the extraction of that routing still shows. It reads the
 SPEF again after setting the 10 fF output load, so that the port nets carry it, and swaps each
 driver over the slew or capacitance limit to its SLVT twin, which the kit draws on the same

@@ -90,7 +90,15 @@ pitch with one at the die centre, and VSS bumps on the same pitch offset by half
 y, each with a 16 um pad. Every copy of the block must be placed so that it sees this lattice, that
 is with its centre on a VDD bump. At another offset the drop near the west-edge memories can exceed
 the block's share of the limit. A bump whose pad crosses the die edge feeds the straps under its
-inside part. The bump count by rail and the power map by bump are in :doc:`spec`.
+inside part. The bump count by rail is in :doc:`spec`.
+
+The power map gives the current and power of every bump of each rail, from the sign-off's
+IR-drop currents with the sign-off workload. It is data for the chip's bump and package checks.
+The block judges only the static IR drop per rail. The kit states no current-density rule, so
+electromigration of the block's grid and of its bumps is not judged in the block, and the chip must
+judge it from this map. ``make power-map`` and ``make power-map-eco`` write it to
+``power_map.csv`` in each build folder, and the maps of the release run are committed beside this
+document (:doc:`spec` gives the busiest bumps).
 
 Hand-off views
 --------------
