@@ -27,7 +27,7 @@ FLOW_COMMON := flow/settings.tcl flow/common.tcl
 SDC_FILES := constraints/whistler_lss_flow.sdc constraints/whistler_lss_func_base.sdc
 
 .PHONY: synth floorplan pdn scan_replace place flow-place scan_stitch cts global_route route route_repair finish gds views flow \
-	ci check-floorplan early check-targets scan-shift xprop precision signoff power-sources power-map power-map-eco power-map-selftest clean-flow FORCE
+	ci check-floorplan early check-targets scan-shift xprop precision signoff power-sources power-map power-map-eco power-map-selftest lockstep clean-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -192,6 +192,11 @@ power-map-eco:
 
 power-map-selftest:
 	tests/power_map_selftest.sh
+
+# Lockstep runs of the surviving mutants against the RTL, outside CI (about 20 minutes)
+lockstep:
+	mkdir -p build/lockstep
+	LOCKSTEP_OUT=build/lockstep tests/lockstep/run_survivors.sh 2>&1 | tee build/lockstep/lockstep.log
 
 # Model precision: the strand classes against the exact entry, then the length-to-radius sweep
 precision:

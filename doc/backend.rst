@@ -94,7 +94,7 @@ smaller ID whatever their order, so the final record does not depend on the orde
 
 The compare is the one loop that must close in a single cycle. The macro's clock-to-output is
 218 ps, 240 ps with the 10% derate for its typical-only view, and its write inputs need 50 ps of
-setup. We compare the 31-bit magnitudes as integers and pick the result from the two sign bits,
+setup. The unit compares the 31-bit magnitudes as integers and picks the result from the two sign bits,
 so no subtraction or key conversion sits in front of the comparator. The equal-magnitude term,
 the zero and NaN tests of the entry and the 24-bit ID compare run beside it. The candidate's own
 zero and NaN flags are computed when the access starts.

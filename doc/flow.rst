@@ -1,7 +1,7 @@
 Physical flow
 =============
 
-Whistler-LSS is built by our own Yosys and OpenROAD scripts in ``flow/``, one script per stage,
+Whistler-LSS is built by the project's Yosys and OpenROAD scripts in ``flow/``, one script per stage,
 driven by the ``Makefile`` at the root. Each stage reads the database that the previous one wrote
 and writes its own, so any stage can be rerun alone. A stage reruns when the md5 of its inputs
 changes (scripts, settings, constraints and the previous database), whatever the file dates say.
@@ -131,8 +131,8 @@ them facing west.
      - south-east corner
      - R0
 
-The members of a pair face the same way, so the second one's pins face the first one's back. We
-leave a channel of 10.8 um between them: 2 um of halo on each macro and 6.8 um of tapped rows.
+The members of a pair face the same way, so the second one's pins face the first one's back. A
+channel of 10.8 um is left between them: 2 um of halo on each macro and 6.8 um of tapped rows.
 That holds the registers at the pins of the second macro (about 270 scan flops of 0.36 um2 for a
 ray macro, about 100 um2, in 570 um2 of rows). Between the tag and data macros only the two halos
 are left, because both face east. Every macro has a 2 um halo on each side, with no row inside it.

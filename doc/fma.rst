@@ -24,7 +24,7 @@ Python twin in ``model/fp32.py``, computed with unbounded integers.
 Datapath
 --------
 
-We place the 48-bit significand product in bits 47:0 of a 76-bit window. The significand of
+The 48-bit significand product is placed in bits 47:0 of a 76-bit window. The significand of
 ``z`` starts with its leading bit at bit 72 and moves right by ``ex + ey - ez - 101``. A negative
 distance means the product is below a quarter of an ulp of ``z``, so ``z`` is the result and
 stage 1 returns it directly, like the other special cases. Bits of ``z`` that fall below bit 0
@@ -44,7 +44,7 @@ sum plus the carry-in otherwise. In parallel a leading-one anticipator works on 
 indicator at bits 74:0 is off by at most one place for any carry-save pair whose sum has two sign
 bits, even when the pair itself wraps, as long as the indicator at bit 75 is ignored. With the
 carry-in the leading one of the magnitude can also sit one place higher, so after the shift by the
-anticipated count it lands at bit 75, 74 or 73 of the shifted field. We round in the two lower
+anticipated count it lands at bit 75, 74 or 73 of the shifted field. Rounding is done in the two lower
 windows in parallel, and a leading one at bit 75 can only belong to a power of two, which needs no
 rounding. The sticky bit below the window comes from per-bit run flags of the carry-save pair and
 a prefix OR of the indicator, so it never waits for the adder. The exponent candidates for -1, 0
@@ -56,7 +56,7 @@ Pipeline and timing
 The stage 1 registers hold the carry-save pair (152 bits) and 47 bits of exponent, sign, sticky
 and special result. Synthesis keeps 227 registers, including the 32 result bits.
 
-We time the unit with the project's synthesis script, ``flow/synth.tcl``, which flattens the
+The unit is timed with the project's synthesis script, ``flow/synth.tcl``, which flattens the
 design and maps it with the flow's ABC script to the LVT, RVT and SLVT SS libraries. OpenSTA then
 checks the netlist at 1250 ps with ideal clocks, no wire load and no clock uncertainty, with the
 constraints of ``tests/unit/fma/timing.sh``: inputs at 0 ps behind a BUFx2 and 3.9 fF on every

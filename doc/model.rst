@@ -280,7 +280,7 @@ differs from what the generator writes now.
 Precision
 ---------
 
-The datapath works in FP32 with the origin moved to the point of the ray nearest ``a``. We hold it
+The datapath works in FP32 with the origin moved to the point of the ray nearest ``a``. It is held
 to a bound against the exact entry, stated as a change of both radii plus a slack along the ray.
 For a test inside the domain below, let ``t+`` be the exact entry into the hull with both radii
 grown by ``delta`` and ``t-`` the entry with both radii shrunk by ``delta``. The model must miss
@@ -430,34 +430,62 @@ two-lane cone solved around ``a`` gave 54 to 65 (:doc:`../runs/r16_cone_closest_
 Surviving mutants
 -----------------
 
-The sign-off's mutant draw leaves five survivors on the current cases. We believe each of them is
-equivalent at the ports while ``test_mode`` and ``scan_en`` are low. The arguments below were
-checked by reading the RTL and by a lockstep simulation of the design against each mutant (all
-ports compared on every cycle, 0.9 to 2.4 million cycles each with about 150 core resets in every
-300,000 cycles). That simulation is evidence and not a proof, and it is not part of the
-repository.
+The sign-off's mutant draw leaves five survivors on the current cases, two in the draw over all
+modules and three in the control draw. The sign-off tries to prove each one equivalent, and every
+one of these five was still undecided when its proof stopped, so none of them is proved
+equivalent. The hit record's ``op_t_nan`` survivor in particular is undecided; the release 1.0 run
+had proved a draw of it equivalent, and run r18 did not.
+
+The table gives the argument from the RTL for why no port sequence that follows :doc:`interface`
+shows each survivor while ``test_mode`` and ``scan_en`` are low. None of them can then be caught by
+a test of the bench, since the bench keeps to those rules. Each argument is backed by a lockstep
+simulation, which is evidence and not a proof.
 
 .. list-table::
    :header-rows: 1
 
-   * - survivor
+   * - survivor (sign-off number, patch in ``tests/lockstep/mutants/``)
      - why no port sequence shows it
    * - ``res_id`` and ``res_opaque`` of root selection loaded on every slot but the last
-       (``lss_root_select.sv``, two draws)
+       (``lss_root_select.sv``, 18 and 98, ``res_id_condition`` and ``res_opaque_condition``)
      - The tag chain shifts only at slot 0, so the tag loaded at slot 12 equals the one loaded at
        slot 13. The hit record reads these fields only when ``res_valid`` pushes them into its
        queue.
-   * - the root clock gate's reset term stuck at 0 (``whistler_lss.sv``)
+   * - the root clock gate's reset term stuck at 0 (``whistler_lss.sv``, 27,
+       ``root_gate_reset_term``)
      - The root request is low only when no test is in flight. Root selection then differs from a
        freshly reset one only in bits of a token that has left, and the next root edge is an
        issue at slot 0, which shifts them out. A request that is high at reset keeps the gate
        open through it.
-   * - a bit of the reset value of lane 0's next slot inverted (``lss_datapath_control.sv``)
+   * - bit 2 of the reset value of lane 0's next slot inverted (``lss_datapath_control.sv``, 90,
+       ``lane0_next_slot_reset``)
      - The select is loaded from the true next slot on every edge after the reset, and the first
        issue comes 16 edges after the release, so no test uses a select loaded in reset.
-   * - the mantissa term of ``op_t_nan`` stuck at 0 (``lss_hit_record.sv``)
+   * - the mantissa term of ``op_t_nan`` for a test stuck at 0 (``lss_hit_record.sv``, 94,
+       ``hit_head_nan_mantissa``)
      - A test reaches the compare only with its hit bit set, which root selection sets only when
-       ``t`` is a number. The end-of-ray markers do not use the compare.
+       ``t`` is a number. The end-of-ray markers do not use the compare. A verdict's ``t`` has a
+       detection of its own, and an SM that follows the interface echoes a candidate's ``t``,
+       which is never a NaN.
+
+``tests/lockstep/run_survivors.sh`` builds the RTL and a copy with each patch applied, in
+Verilator, and runs both on the same traffic from ``tests/lockstep/lockstep_tb.sv``. The bench
+loads rays into random free slots, sends primitives placed near each ray (half of them opaque,
+with NaN, infinite, zero and denormal radii and centres in 1.5% of them), ends rays, answers
+every candidate with a verdict that echoes it in random order, sends verdicts for empty slots now
+and then, reads and writes the registers, and holds each output's ``ready`` low for long stretches.
+It asserts a core reset of 2 to 7 cycles about every 2,000 cycles and an AXI reset about every
+20,000, and keeps to the interface's rules throughout. Every output port (236 bits) is folded into
+a digest on every cycle, and the digests are compared every 10,000 cycles. Since the traffic
+follows the outputs, the two runs see the same inputs until the first cycle in which an output
+differs. A control mutant (``control_verdict_nan_exponent``, the exponent term of the verdict's
+``op_t_nan`` stuck at 1) must differ, and does within the first 10,000 cycles.
+
+``make lockstep`` ran seed 1 for 1,000,000 cycles on each patch. The traffic had 481 core resets
+and 59 AXI resets, 75,684 primitive requests, 16,095 updates, 11,202 candidates, 10,790 verdicts
+and 9,429 final hits. Every one of the five survivors gave the same outputs as the RTL in every
+cycle, and the control mutant differed before cycle 10,000. These runs do not cover
+``test_mode`` or ``scan_en`` high, and traffic that breaks the interface's rules is not tried.
 
 The overflow cases near ``a`` in the corner file were added for a sixth survivor (an exponent bit
 of the second discriminant multiply-add's infinity detection stuck at 0), which ``test=corners``

@@ -13,8 +13,8 @@ Method
 Write a normal operand as ``x = 2^e * M`` with ``M`` in [1, 2). The unit computes a significand
 ``y`` in (1, 2) and sets the exponent separately.
 
-* For ``rcp`` we use ``y = 2/M``, so ``1/x = 2^(-e-1) * y``.
-* For ``rsqrt`` we fold the exponent parity into the operand. With ``e`` even, ``z = M``, and with
+* For ``rcp`` the unit uses ``y = 2/M``, so ``1/x = 2^(-e-1) * y``.
+* For ``rsqrt`` the exponent parity is folded into the operand. With ``e`` even, ``z = M``, and with
   ``e`` odd, ``z = 2M``, so ``z`` lies in [1, 4) and ``y = 2/sqrt(z)``.
 
 ``M = 1`` is the only operand with an exact result (``y = 2``), for ``rcp`` and for ``rsqrt`` with
@@ -22,8 +22,8 @@ an even ``e``. That case bypasses the table and returns a zero fraction with the
 by one.
 
 The 23 fraction bits are split into an index of m = 7 bits (``fraction[22:16]``) and a remainder
-``X2 = fraction[15:0]``. Each of the 128 segments per function and parity has its own quadratic. We
-expand every segment about its upper end, so the polynomial runs in ``X = ~X2``, the remainder
+``X2 = fraction[15:0]``. Each of the 128 segments per function and parity has its own quadratic. Every
+segment is expanded about its upper end, so the polynomial runs in ``X = ~X2``, the remainder
 counted down from the top of the segment. Both functions fall as ``M`` grows, so all three
 coefficients are then positive and the sum needs no negation or sign handling:
 

@@ -48,7 +48,7 @@ or sends it to the SM as a candidate when the primitive is not opaque.
 
 The interval is ``ceil(30 / LANES)``. No lane count reaches the first estimate of 50,000 cells,
 since each of the seven multiply-adds is about 7,000 cells (:doc:`../runs/r01_first_synthesis`).
-The lane count is set after trial synthesis to come nearest the planned size, so we build two
+The lane count is set after trial synthesis to come nearest the planned size, so the block has two
 lanes, with a goal of at most 15 cycles per test. The planned size is then the two-lane build's
 placed count, about 76,000 standard cells: 71,464 at synthesis before the two-lane cone frame
 and 73,670 with it, and the clock tree, the hold buffers and repair add about 7% in the layout. The table below splits the two-lane synthesis by
@@ -89,7 +89,7 @@ Negating an operand flips its sign bit and is free. The ray direction ``d`` must
 
 Hair is thin and usually far from the camera. Solved directly, the discriminants subtract terms
 that scale with the squared distance to leave a remainder that scales with the squared radius, and
-FP32 loses it. We therefore first move the ray origin to the point of the ray nearest ``a``
+FP32 loses it. The engine therefore first moves the ray origin to the point of the ray nearest ``a``
 (``m3 = d.oa``, then ``os = oa - m3*d``). The shifted origin is the point of the ray at parameter
 ``-m3``, so its own ``m3`` is zero, and a root found in the shifted frame returns to the ray origin
 by subtracting ``m3`` at the end. The bound that this achieves is given in :doc:`model`.
@@ -259,7 +259,7 @@ so the factor is forced to +0 when ``x`` is zero (``zh``, ``zh1``, ``zh2``).
      - same
 
 The two forms of R1 and R2 are the two expressions of one root of ``k2 t^2 + 2 k1 t + k0 = 0``.
-We use the one without cancellation, so a ray parallel to the side of the cone (``k2 = 0``) still
+The block uses the one without cancellation, so a ray parallel to the side of the cone (``k2 = 0``) still
 finds its root through ``k0 / (s - k1)``. A compare with NaN is false, so a NaN rejects only the
 root that it belongs to:
 

@@ -10,7 +10,7 @@ the fastest cells everywhere. Placed without timing-driven mode, that netlist mi
     u_datapath.u_coef_engine.g_lane[2].u_fma.s1_sum[19]$_DFF_P_/D  1182.74 1345.10 -162.36 (VIOLATED)
     tns max -12588.71
 
-We changed synthesis to keep the hierarchy only for the generic count of each unit and to map the
+Synthesis was changed to keep the hierarchy only for the generic count of each unit and to map the
 flattened design in one ABC run. That gave 79,907 cells, 9,722 um2 and 22% SLVT.
 
 .. list-table:: Cells by unit at the first synthesis
@@ -58,5 +58,5 @@ Lanes
 The planned size is about 50,000 cells at three lanes. No lane count reaches it: the whole block
 is about 65,000, 74,000 and 82,000 cells at two, three and four lanes by the datapath's own
 synthesis. Two lanes come nearest, but their 15-cycle interval breaks the specification's goal of
-at most 10 cycles per test. We therefore build three lanes, the smallest build that meets both
+at most 10 cycles per test. The block therefore has three lanes, the smallest build that meets both
 the throughput goal and the latency bound. The locked cell ceiling of 100,000 holds.

@@ -42,7 +42,7 @@ Route fix
 ---------
 
 The route repair stage sets the shift mode's 10 fF on every output after the constraints, which
-time the design to place their port budgets. We found that the timer then keeps the new load out
+time the design to place their port budgets. The timer then keeps the new load out
 of the extracted nets: ``output848`` drives ``trv_upd_t[14]`` over 128 um, and read 288 ps in the
 stage against 322 ps at sign-off in run r11, where the load was set before any timing. Reading
 the SPEF again after the load is set gives the sign-off figure. The frozen design's route repair

@@ -15,7 +15,7 @@ The form
 The frame moves along the axis to ``P = a + s*ba``, the point nearest the ray, with
 ``s = m1 / (m0 - m2^2)`` clamped to [0, 1] (a NaN reads as 0). The origin moves to the ray point
 nearest ``P``, so every cone coefficient scales with the length times the ray's distance from the
-axis instead of the length squared. We keep the two-lane cap at ``b`` and share its vector:
+axis instead of the length squared. The two-lane cap at ``b`` stays, and shares its vector:
 
 * ``n = ba - m2*d``, ``den = m0 - m2^2``, ``s = m1 * rcp(den)`` on a fifth reciprocal evaluation
 * ``m1' = m1 - s*den`` (zero unless ``s`` was clamped), ``rp = ra - s*rr``, ``os' = os - s*n``,
@@ -94,7 +94,7 @@ verdicts lie within the bound, but the corner's expected result will change.
 Schedule and latency
 --------------------
 
-We gave the operation list to the binding search of ``model/schedule.py`` in a scratch copy (the
+The operation list was given to the binding search of ``model/schedule.py`` in a scratch copy (the
 committed bindings and package are the built form's). The engine keeps 30 operations, with ``ra^2``
 dropped and ``den`` added. The discriminant unit takes 26 operations of its 30 slots, root
 selection 21 of 30 (``k0``, the cap at ``b`` and the two offsets move there), and the reciprocal
@@ -122,7 +122,7 @@ unit 5 of 15. The search found a binding at the lower bound that unlimited resou
      - 120
      - 179
 
-The bench measured 61 cycles where the schedule gives 64, so we expect about 64, and 67 at most,
+The bench measured 61 cycles where the schedule gives 64, so about 64 is expected, and 67 at most,
 against 72. The engine's ``m0`` and ``m2`` move ahead of ``m1`` so that ``rcp(den)`` is ready when
 ``m1`` is.
 

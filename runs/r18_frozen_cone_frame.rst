@@ -92,7 +92,16 @@ the one beside the any-hit pair in the south-east. The record wrote the new figu
 ``runs/signoff.csv``.
 
 Before the check of the floorplan, make printed ``inputs of floorplan changed`` and ran
-``flow/floorplan.tcl`` again, which wrote the same outline. The cause was not traced.
+``flow/floorplan.tcl`` again, which wrote the same outline. The likely cause is the checkout that
+moved during the run. The own checks run as sub-makes, and each one computes the floorplan's
+content stamp again from the files in the checkout at that moment (``flow/floorplan.tcl``,
+``flow/common.tcl``, the two flow SDC files and the settings above the power grid section). The
+stamp changes when any of them differs from the content that the stage was built from, even for
+the moment while the checkout is being moved. None of them differs between 441416c and 2d39f23,
+so the checkout must have held another version of one of them while the sub-make ran. The stamp
+was not kept, so which file it was is not known. The rewritten ``floorplan.odb`` had the same
+content, so no later stage ran again. The release run (:doc:`r23_release_1_1`) runs in a clone
+that nothing else uses.
 
 The mutants' control draw left 3 survivors: the two it left before (the constant of
 ``interval_next_slot`` and the result token's select of ``res_opaque``) and the hit record's

@@ -17,7 +17,7 @@ every banned instance and routed every signal net again:
 
 On the extraction of that routing the worst setup path missed by 5.01 ps at SS (a carry of the
 second discriminant multiply-add's first stage), with hold at +5.65 ps. The route fix stage of
-that time swapped only drivers over the slew limit, so we added two steps (commit 77bb050). A
+that time swapped only drivers over the slew limit, so two steps were added (commit 77bb050). A
 register over the slew limit now gets the next drive of its own threshold voltage, because its
 SLVT twin is banned, and while the worst path is short of the flow's 5 ps margin its slowest stage
 is swapped to its SLVT twin. Run by hand on the route repair database, the stage upsized 3
@@ -68,8 +68,8 @@ It started at 00:03. Every stage of the frozen flow repeated run r18:
 The flow reached GDS at 04:37, in 4 hours 34 minutes. This machine's processors run at 2.0 GHz,
 and detailed routing took 1.6 times as long as in run r18. At that rate the ECO needs about three
 and a half hours more after the frozen flow, and its sign-off about one, so one ``make signoff``
-from a clean checkout takes about nine hours here. That did not fit in the time left, so we
-stopped the ECO's route repair when make started it at 04:37, to leave the machine to the frozen
+from a clean checkout takes about nine hours here. That did not fit in the time left, so the
+ECO's route repair was stopped when make started it at 04:37, to leave the machine to the frozen
 sign-off, and the ECO was not built in this attempt.
 
 ``make eco-before`` timed the frozen database on the updated kit in six sessions beside the
