@@ -481,11 +481,39 @@ follows the outputs, the two runs see the same inputs until the first cycle in w
 differs. A control mutant (``control_verdict_nan_exponent``, the exponent term of the verdict's
 ``op_t_nan`` stuck at 1) must differ, and does within the first 10,000 cycles.
 
-``make lockstep`` ran seed 1 for 1,000,000 cycles on each patch. The traffic had 481 core resets
-and 59 AXI resets, 75,684 primitive requests, 16,095 updates, 11,202 candidates, 10,790 verdicts
-and 9,429 final hits. Every one of the five survivors gave the same outputs as the RTL in every
-cycle, and the control mutant differed before cycle 10,000. These runs do not cover
-``test_mode`` or ``scan_en`` high, and traffic that breaks the interface's rules is not tried.
+``make lockstep`` ran seed 1 for 1,000,000 cycles on each patch, and ``SEED=2
+tests/lockstep/run_survivors.sh`` did the same with seed 2.
+
+.. list-table:: Lockstep runs, 1,000,000 cycles each
+   :header-rows: 1
+
+   * - seed
+     - core / AXI resets
+     - primitives
+     - updates
+     - candidates / verdicts
+     - final hits
+     - survivors equal to the RTL
+     - control mutant
+   * - 1
+     - 481 / 59
+     - 75,684
+     - 16,095
+     - 11,202 / 10,790
+     - 9,429
+     - 5 of 5
+     - differs before cycle 10,000
+   * - 2
+     - 448 / 48
+     - 75,726
+     - 16,651
+     - 11,837 / 11,310
+     - 9,376
+     - 5 of 5
+     - differs before cycle 10,000
+
+These runs do not cover ``test_mode`` or ``scan_en`` high, and traffic that breaks the
+interface's rules is not tried.
 
 The overflow cases near ``a`` in the corner file were added for a sixth survivor (an exponent bit
 of the second discriminant multiply-add's infinity detection stuck at 0), which ``test=corners``

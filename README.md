@@ -131,6 +131,8 @@ so the block is **not signed off** by this release, as the status above says.
 | `tests/cases/` | test cases written by `model/make_cases.py` |
 | `tests/unit/` | unit benches of the multiply-add, reciprocal, datapath, hit record and top |
 | `tests/kit/` | fault tests of the kit-update derivation and the banned-cell check |
+| `tests/lockstep/` | lockstep runs of the surviving mutants against the RTL, with the mutants as patches |
+| `tests/cases/power_map/` | small current tables for the power map's own test (`tests/power_map_selftest.sh`) |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with the route repair and the kit-update swaps that the ECO uses |
 | `scripts/` | own checks (floorplan and scan, targets on the routed design, scan shift simulation, four-state reset simulation, power by bump, banned cells), the bump feed points for IR drop, the derivation of the updated kit and the frozen database's timing on it |
@@ -149,7 +151,8 @@ signed off.
 
     make ci
 
-This runs the flow through placement (without timing-driven mode) and scan stitching,
+This runs the power map's own test on small tables, then the flow through placement (without
+timing-driven mode) and scan stitching,
 `signoff run --early` and `scripts/check_floorplan.tcl` on the stitched database, and then
 `signoff run signoff/whistler_lss.toml --only lock,design,bench,mutants,coverage,placement,goals
 -D layout=stitched`, whose placement check measures the die area for its goal on the stitched
@@ -159,7 +162,8 @@ Other targets: `make place`, `make cts`, `make route`, `make route_repair`, `mak
 gds` (one stage at a time, each after the ones before it), `make redo-STAGE`, `make kit-update`,
 `make eco` (the kit-update ECO into `build/whistler_lss_eco/`), `make views` (GDS, LEF, Liberty at
 both corners, netlist, SPEF, SDC of each mode and the scan chain list of the ECO database, in
-`build/whistler_lss_eco/views/`), and `make -j3 -k signoff`. That builds everything to GDS, signs
+`build/whistler_lss_eco/views/`), `make lockstep` (the surviving mutants against the RTL, about 20
+minutes), and `make -j3 -k signoff`. That builds everything to GDS, signs
 off the frozen design with the own checks (`scripts/xprop_reset.sh`, `model/check_precision.py`,
 `scripts/scan_shift_sim.sh`, `scripts/check_targets.tcl`, `scripts/check_floorplan.tcl`,
 `scripts/power_map.py`), and beside it times the frozen database on the updated kit, builds the ECO
