@@ -432,13 +432,14 @@ across the east and west edges (``scripts/power_sources.tcl`` writes them into t
 configuration). Over each macro the M5 straps are two and a half times denser than over the cells,
 because the drop built up in the few via stacks over the tag macro.
 
-In the sign-off run of the frozen design (run r18) the workload drew 54.0 mW, and the drop was
-1.767% on VDD and 1.528% on VSS, both at the tag macro on the west edge. The table gives the five
-busiest bumps of each rail from that run's currents. Every
+In the sign-off run of the frozen design (run r23, as in run r18) the workload drew 54.0 mW, and
+the drop was 1.767% on VDD and 1.528% on VSS, both at the tag macro on the west edge. The table
+gives the five busiest bumps of each rail from that run's currents, and ``power_map_frozen.csv``
+beside this document holds every bump (77.11 mA in all on each rail). Every
 figure here is an estimate, since each macro draws its typical view's own power plus the 2 mW
 above, which ``signoff`` adds to it.
 
-.. list-table:: Busiest bumps, run r18
+.. list-table:: Busiest bumps of the frozen design, run r23
    :header-rows: 1
 
    * - rail
