@@ -18,9 +18,9 @@ and the SM are balanced to the mean clock arrival at the block's port registers.
 design of run r10 that mean is 286.0 ps at SS, 215.2 ps at TT and 176.7 ps at FF after the edge at
 ``clk``, and the AXI registers' mean is 299.9 ps at SS. On the ECO database of run r14 the
 core mean is 299.6 ps at SS, 225.6 ps at TT and 185.2 ps at FF, and the AXI mean 313.4 ps at SS.
-Those two databases are release 1.0's. On the ECO database of the current RTL (run r22, signed
-off) the sign-off's port-skew check gives a core mean of 304.8 ps at SS, 228.5 ps at TT and 186.8
-ps at FF, and an AXI mean of 291.9 ps at SS.
+Those two databases are release 1.0's. On the ECO database of release 1.1 (run r23, the same as
+run r22's) the sign-off's port-skew check gives a core mean of 304.8 ps at SS, 228.5 ps at TT and 186.8 ps at FF,
+and an AXI mean of 291.9 ps at SS.
 These rest on the memories' typical views and are estimates.
 
 ``core_rst_n`` and ``axi_rst_n`` are asynchronous and may be asserted and released in any order.
@@ -97,8 +97,11 @@ IR-drop currents with the sign-off workload. It is data for the chip's bump and 
 The block judges only the static IR drop per rail. The kit states no current-density rule, so
 electromigration of the block's grid and of its bumps is not judged in the block, and the chip must
 judge it from this map. ``make power-map`` and ``make power-map-eco`` write it to
-``power_map.csv`` in each build folder, and the maps of the release run are committed beside this
-document (:doc:`spec` gives the busiest bumps).
+``power_map.csv`` in each build folder. The maps of release 1.1 (run r23) are committed beside this
+document as ``power_map_frozen.csv`` and ``power_map_eco.csv``, each with a header line that names
+its run and generator. The ECO's map goes with the views handed off. Its busiest VDD bump is at 185.2, 28.9 um (over
+the any-hit pair) with 10.75 mA, or 7.53 mW, and its busiest VSS bump at 4.6, 48.9 um with
+6.38 mA, or 4.46 mW, out of 78.36 mA on each rail with the sign-off workload.
 
 Hand-off views
 --------------
@@ -128,9 +131,8 @@ ECO from the frozen database and writes them into ``build/whistler_lss_eco/views
 
 Every view is rebuilt by make from the committed files: ``make eco`` reruns the flow where its
 inputs changed, then the ECO, and ``make views`` writes the files above. The views of the release
-were written this way by ``make signoff`` in a clean checkout (run r15). They are release 1.0's
-and predate the two-lane cone frame of commit 441416c, whose frozen design has a larger outline
-(206.55 by 137.70 um, run r18). Run r22 took that design through the ECO, wrote its views and
-signed it off, and those are the views handed off now, in place of release 1.0's. The memories have a
+were written this way by ``make signoff`` in a clean checkout of release 1.1 (commit cf89385,
+run r23), and those are the views handed off. Release 1.0's views (run r15) predate the two-lane
+cone frame of commit 441416c, whose frozen design has a larger outline (206.55 by 137.70 um). The memories have a
 typical timing view only, which stands in at every corner, so the timing models and every slack
 figure that rests on them are estimates until the memories have slow and fast views.

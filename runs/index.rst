@@ -203,6 +203,22 @@ typical-only views are estimates.
      - 0 (no overflow)
      - 0 router markers; DRC and LVS clean
      - 16,222 (10,359 cells and 5,863 macros)
+   * - :doc:`r23_release_1_1`, frozen design
+     - release 1.1 (commit cf89385), one clean checkout to GDS and the frozen sign-off on the stock kit (SIGNOFF PASS, 29 checks; 30 with the release bars), figures as run r18
+     - +12.1 (extracted, func, SS)
+     - 0
+     - +9.8 (func, FF)
+     - 0 (no overflow)
+     - 0 router markers; DRC and LVS clean
+     - 16,012 (10,149 cells and 5,863 macros)
+   * - :doc:`r23_release_1_1`, ECO
+     - release 1.1, the kit-update ECO in the same checkout and build folder, to GDS, views and the sign-off on the updated kit (SIGNOFF PASS, 30 checks; 31 with the release bars), figures as run r22
+     - +6.5 (extracted, func, SS, updated kit)
+     - 0
+     - +5.7 (func, FF)
+     - 0 (no overflow)
+     - 0 router markers; DRC and LVS clean
+     - 16,222 (10,359 cells and 5,863 macros)
 
 .. toctree::
    :maxdepth: 1
@@ -229,3 +245,4 @@ typical-only views are estimates.
    r20_macro_clock_gates
    r21_eco_current_rtl
    r22_eco_clock_pin_move
+   r23_release_1_1

@@ -9,44 +9,33 @@ and AXI4-Lite registers.
 
 ![Routed block](doc/images/routed.png)
 
-The picture is the routed frozen design of run r18: the primitive FIFO macros in the south-west
-corner, the ray pair, the hit record and the any-hit pair along the south edge, traversal
-pins on the west edge, SM pins on the east edge and AXI, clock, resets and scan at the north centre.
-It is written by `flow/finish.tcl` and reduced to 800 pixels
+The picture is the routed frozen design of release 1.1 (run r23): the primitive FIFO macros in the
+south-west corner, the ray pair, the hit record and the any-hit pair along the south edge,
+traversal pins on the west edge, SM pins on the east edge and AXI, clock, resets and scan at the
+north centre. It is written by `flow/finish.tcl` and reduced to 800 pixels
 (`convert final.png -resize 800x -colors 64`).
 
 ## Status
 
-The RTL changed after release 1.0 (commit 7e5c568). With two lanes the cone is now solved around
-the axis point nearest the ray (commit 441416c, the form of run r16), so the long-primitive
-precision check passes: no wrong verdict of 1,680 in the length sweep, where the release gave 28.
-The bench's worst-phase latency rose from 61 to 64 cycles, and synthesis from 71,464 to 73,670
-cells, which moved the outline to 28,442 um2.
+Release 1.1 is commit cf89385: the current RTL (frozen from commit 441416c, where two lanes solve
+the cone around the axis point nearest the ray), its frozen design on the stock kit and its
+kit-update ECO on the updated kit. Run r23 built both from one clean checkout of that commit, into
+an empty build folder and with an empty home, and signed both off (see Release 1.1 below).
+Both gave `SIGNOFF PASS` in `make signoff` and again with the release bars, and every own
+check passed on both databases, so release 1.1 is **signed off**. `signoff/pending` is empty.
 
-Run r18 took the frozen design of that RTL from a clean checkout to GDS and signed it off on the
-stock kit: `SIGNOFF PASS` with 29 checks, and `runs/signoff.csv` holds its record. Run r19 built it
-again from a clean checkout on a new, slower machine, and every stage gave run r18's figures
-(`SIGNOFF PASS` with 29 checks, setup +12.1 ps and hold +9.8 ps, the own checks passing but
-the power map). Run r21 took that database through the kit-update ECO to GDS, views and sign-off on
-the updated kit, and missed on one check: two clock pins read 66.9 ps of slew at TT against 60, two
-registers that the route repair stage had moved to a leaf whose driver is 23.8 um away. The route
-fix stage now places such a register beside its leaf driver (commit a2e19bf), and run r22, the ECO
-again from the route fix on, signed off: `SIGNOFF PASS` with 30 checks, and `runs/signoff.csv`
-holds its record.
-
-The project's own checks pass on the frozen design and on the ECO except the power per bump, which
-stands in `signoff/pending` for both, so the block is still **not signed off**. The busiest bump carries
-7.51 mW against about 2.7 mW. The 15 VDD bumps carry 3.6 mW each on average at 54.0 mW, and M9
-straps aligned with the bump lattice brought the busiest bump of the previous design from 7.35 to
-6.98 mW only (run r17), so the load and not the grid sets it. Seven macros draw 26.1 mW of the
-54.0 mW in the analysis, because each is charged its typical view's own power, clock edges
-included, as well as the 2 mW that the specification gives it.
+The specification's limit on power delivery is the static IR drop of each rail. The power of each
+bump is handed to the chip as data (`doc/power_map_frozen.csv`, `doc/power_map_eco.csv`), since
+the plan's figure of about 2.7 mW a bump came from an estimate at a single feed point and cannot be
+met at 54 mW over 15 VDD bumps, while the IR analysis with the same bumps reads 1.77% and 1.53%
+against 2% (review finding 22). The kit states no current-density rule, so electromigration of the
+grid and the bumps is not judged in the block.
 
 Slack, power and IR-drop figures rest on the macros' typical-only views and are estimates. The RTL
 is frozen from commit 441416c, the last RTL change: an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
 
-| target | specification | frozen design, stock kit (r18, repeated in r19, commit 441416c) | ECO of the current RTL, updated kit (r22, commit a2e19bf) | ECO of release 1.0, updated kit (r14, rebuilt in r15) |
+| target | specification | release 1.1 frozen design, stock kit (r23, commit cf89385; as r18 and r19) | release 1.1 ECO, updated kit (r23, commit cf89385; as r22) | ECO of release 1.0, updated kit (r14, rebuilt in r15) |
 |---|---|---|---|---|
 | test interval, two lanes | at most 15 cycles | 15.00 (window cycles over TESTS), bench `test=workload` | 15.00 | 15.00, release RTL |
 | acceptance to update, uncontended | at most 72 cycles | 64 at the worst of 45 arrival phases (50 to 64), bench `test=latency` | 64 | 61, release RTL |
@@ -54,7 +43,7 @@ review or a failing test, named in its commit.
 | hold, func and shift, SS / TT / FF | 0 ps or better | +36.1 / +21.2 / +9.8 ps | +35.2 / +20.1 / +5.7 ps | +26.2 / +11.1 / +2.7 ps |
 | setup, shift, SS | 0 ps or better | +4.79 ns, with `scan_en` timed as an input | +4.76 ns | +4.68 ns |
 | static IR drop | at most 2% per rail | VDD 1.767%, VSS 1.528% (at the tag macro) | VDD 1.770%, VSS 1.531% (at the tag macro) | VDD 1.649%, VSS 1.525% |
-| power per bump | about 2.7 mW | 7.51 mW at the busiest VDD bump (open) | 7.53 mW at the busiest VDD bump (open) | 7.40 mW at the same bump (open) |
+| power map by bump | data for the chip (the limit is the IR drop) | 39 bumps, busiest VDD 7.51 mW (10.74 mA) at 185.2, 28.9 um, busiest VSS 4.45 mW (6.35 mA) | 39 bumps, busiest VDD 7.53 mW (10.75 mA) at the same bump, busiest VSS 4.46 mW (6.38 mA) | 7.40 mW at the busiest VDD bump |
 | clock-pin slew at typical | at most 60 ps | 46.4 ps | 45.6 ps (66.9 ps on 2 pins in run r21) | 53.0 ps |
 | core_clk insertion, skew (SS) | 350 ps, 80 ps | 319.4 ps, 62.6 ps | 335.6 ps, 69.8 ps | 335.3 ps, 66.5 ps |
 | axi_clk insertion, skew (SS) | 420 ps, 80 ps | 286.6 ps, 9.4 ps | 292.8 ps, 9.7 ps | 314.9 ps, 10.8 ps |
@@ -69,8 +58,8 @@ review or a failing test, named in its commit.
 | banned by the kit update | 0 after the ECO | 5,078 (4,003 weak inverters and buffers, 1,075 four-input AOI and OAI) | 0 (`scripts/check_banned.tcl`) | 0 (`scripts/check_banned.tcl`) |
 | reciprocal and square root | faithful over every mantissa | max 0.88 ulp (rcp), 0.75 ulp (rsqrt), 0 failures (`model/recip_prove.sh`, 3338709) | same unit | same unit |
 | precision, segments 1 to 8192 radii long | hit or miss as in the exact geometry | 0 wrong of 1,680, worst error 0.0011 radii | same RTL as the frozen design | 28 wrong of 1,680 from 2,048 radii on, all in the cone (release RTL) |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 (r18); 28 of 30, 17 of 20 with the overflow cases near `a` (CI at b7fb119) | passed in its sign-off (r22) | 27 of 30, 18 of 20 (release RTL) |
-| coverage | 90% of lines and branches | 99.84% of lines, 99.66% of branches | passed in its sign-off (r22) | pass (release RTL) |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20; the 5 survivors undecided by the proof and equal to the RTL in lockstep runs of 1,000,000 cycles (`tests/lockstep`) | 28 of 30, 17 of 20, the same survivors | 27 of 30, 18 of 20 (release RTL) |
+| coverage | 90% of lines and branches | 99.84% of lines, 99.66% of branches | 99.84% of lines, 99.66% of branches | pass (release RTL) |
 | scan | 16 chains, shift through every chain | 16 chains of 397 or 398 flops, 9 lockup latches, all 16 shift (`scripts/scan_shift_sim.sh`) | 16 chains (floorplan check) | chains unchanged (floorplan check) |
 
 ## Kit update
@@ -102,14 +91,35 @@ margin, and gives a register over the slew limit the next drive of its own thres
 run r21 that gave +6.4 ps at SS at sign-off, and every check passed but the clock-pin slew of two
 registers that the route repair had moved to a leaf 23.8 um from its driver (66.9 ps at TT against
 60). The route fix stage now also places a register whose clock pin is over 55 ps at SS beside its
-leaf driver (commit a2e19bf). In run r22 that brought the worst clock pin to 45.6 ps at TT, and the
-ECO column above comes from that database.
+leaf driver (commit a2e19bf). In run r22 that brought the worst clock pin to 45.6 ps at TT. Run
+r23 rebuilt that ECO from a clean checkout of release 1.1 with the same figures, and the ECO column
+above comes from its database.
 
 The integration lead receives, from `make views` on the ECO database: the GDS, the LEF, Liberty at
 SS and FF on the updated kit (each written in a session of its own), the netlist, the SPEF, the SDC
 of each mode and the scan chain list, as listed in [doc/integration.rst](doc/integration.rst).
-The views handed off are those that run r22 wrote from the ECO database that the ECO column of
-the current RTL describes.
+The views handed off are those that run r23 wrote from the ECO database of release 1.1, which the
+release 1.1 ECO column describes.
+
+## Release 1.1
+
+Release 1.1 is commit cf89385. Run r23 ran `make -j3 -k signoff THREADS=8 "SIGNOFF_ARGS=-j 4
+--record"` in one clean checkout of it, into an empty build folder and with an empty home, from
+03:43 to 08:22 (4 hours 39 minutes, make returned 0), and the release runs in the same checkout:
+
+| sign-off | `make signoff` | `signoff run ... --release` |
+|---|---|---|
+| frozen design, stock kit (`signoff/whistler_lss.toml`) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| ECO, updated kit (`signoff/whistler_lss_eco.toml`) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+
+Own checks of the frozen design: `scripts/xprop_reset.sh` (540 cycles), `model/check_precision.py`
+(0 violations, 0 wrong verdicts of 1,680), `scripts/scan_shift_sim.sh` (16 of 16 chains),
+`scripts/check_targets.tcl`, `scripts/check_floorplan.tcl` and `scripts/power_map.py` passed. Own
+checks of the ECO: `scripts/check_banned.tcl` (0 banned instances), the floorplan check, the
+target check and the power map passed. The release carries the figures of the two release 1.1 columns
+above, and the views handed off are run r23's. The commits after the release commit add
+documents, run records, the power maps of this run, the lockstep runs and their `make lockstep`
+target. None of them changes the RTL, the bench, a stage of the flow or a sign-off configuration.
 
 ## Release 1.0
 
@@ -119,7 +129,7 @@ clean checkout of run r15, `signoff run signoff/whistler_lss.toml --release` gav
 with 30 checks, and `signoff run signoff/whistler_lss_eco.toml --release` gave `SIGNOFF PASS` with
 31 checks, the record included. The release carries the figures of the table above. It is released
 with the project's own misses in `signoff/pending` (long-primitive precision and power per bump),
-so the block is **not signed off** by this release, as the status above says.
+so the block is **not signed off** by this release.
 
 ## Layout of the repository
 
@@ -171,4 +181,5 @@ and its views, and signs them off with `scripts/check_banned.tcl`, the floorplan
 check and the power map on the updated kit. It took
 about five and a half hours on 8 threads in run r15. On the 2.0 GHz machine of runs r19 and r21
 the frozen half took about six hours, and the ECO about five more (route repair and route fix
-about four, sign-off one), so the whole target takes about eleven hours there. The unit benches are in `tests/unit/*/run.sh`.
+about four, sign-off one), so the whole target takes about eleven hours there. In run r23, on a
+15-core machine, it took 4 hours 39 minutes. The unit benches are in `tests/unit/*/run.sh`.
