@@ -141,20 +141,21 @@ $(BUILD)/gds.md5: $(BUILD)/final.odb flow/gds.tcl flow/settings.tcl FORCE
 $(BUILD)/final.gds: $(BUILD)/gds.md5
 	$(OPENROAD) flow/gds.tcl 2>&1 | tee $(BUILD)/logs/gds.log
 
-# Hand-off views of the ECO database: GDS, netlist and SPEF from the flow, and Liberty, LEF and SDC
-# written here, one session for each corner and one for the shift SDC.
+# Hand-off views of the power ECO database: GDS, netlist and SPEF from the flow, and Liberty, LEF and
+# SDC written here, one session for each corner and one for the shift SDC.
 ECO_BUILD := build/whistler_lss_eco
-VIEWS := $(ECO_BUILD)/views
-views: $(ECO_BUILD)/final.gds
+POWER_BUILD := build/whistler_lss_power
+VIEWS := $(POWER_BUILD)/views
+views: $(POWER_BUILD)/final.gds
 	mkdir -p $(VIEWS)
-	cp $(ECO_BUILD)/final.gds $(VIEWS)/$(TOP).gds
-	cp $(ECO_BUILD)/final.v $(VIEWS)/$(TOP).v
-	cp $(ECO_BUILD)/final.spef $(VIEWS)/$(TOP).spef
+	cp $(POWER_BUILD)/final.gds $(VIEWS)/$(TOP).gds
+	cp $(POWER_BUILD)/final.v $(VIEWS)/$(TOP).v
+	cp $(POWER_BUILD)/final.spef $(VIEWS)/$(TOP).spef
 	cp $(BUILD)/scan_chains.txt $(VIEWS)/scan_chains.txt
 	for corner in slow fast; do \
-		$(ECO_ENV) VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_BUILD)/logs/views_$$corner.log || exit 1; \
+		$(POWER_ENV) VIEWS_CORNER=$$corner VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(POWER_BUILD)/logs/views_$$corner.log || exit 1; \
 	done
-	$(ECO_ENV) VIEWS_CORNER=slow VIEWS_MODE=shift VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_BUILD)/logs/views_shift.log
+	$(POWER_ENV) VIEWS_CORNER=slow VIEWS_MODE=shift VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(POWER_BUILD)/logs/views_shift.log
 
 # Bump feed points for the IR-drop check, from the power grid. The committed copy is
 # signoff/whistler_lss.power.toml, which sign-off compares with this one.
@@ -163,7 +164,7 @@ power-sources: $(BUILD)/pdn.odb
 
 # Floorplan and scan targets, on the stitched design so that the chains are checked too
 check-floorplan: $(BUILD)/stitched.odb
-	PLACED_DB=$${PLACED_DB:-$(BUILD)/stitched.odb} $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+	PLACED_DB=$${PLACED_DB:-$(BUILD)/stitched.odb} $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $${CHECK_LOG:-$(BUILD)/logs/check_floorplan.log}
 
 # On the stitched design, since the scan ports have loads only once the chains exist
 early: $(BUILD)/stitched.odb
@@ -204,10 +205,11 @@ precision:
 	python3 model/check_precision.py 2>&1 | tee $(BUILD)/logs/precision.log
 	python3 model/check_precision.py --aspect 2>&1 | tee $(BUILD)/logs/precision_aspect.log
 
-# Whole sign-off: the frozen design on the stock kit, with the own checks, and the kit-update ECO on
-# the updated kit, which make -j3 runs side by side with the frozen database's timing on that kit. Each check runs even when one before it failed,
+# Whole sign-off: the frozen design on the stock kit, with the own checks, the kit-update ECO on the
+# updated kit, which make -j3 runs side by side with the frozen database's timing on that kit, and
+# the power ECO on the kit-update ECO's database. Each check runs even when one before it failed,
 # and the target fails if any did.
-signoff: signoff-frozen signoff-eco
+signoff: signoff-frozen signoff-eco signoff-power
 
 signoff-frozen: $(BUILD)/final.gds power-sources
 	@status=0; \
@@ -220,7 +222,7 @@ signoff-frozen: $(BUILD)/final.gds power-sources
 	$(MAKE) --no-print-directory power-map || status=1; \
 	exit $$status
 
-signoff-eco: views eco-before
+signoff-eco: $(ECO_BUILD)/final.gds eco-before
 	@status=0; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	CHECK_DB=$(ECO_BUILD)/final.odb $(MAKE) --no-print-directory check-banned || status=1; \
@@ -261,7 +263,7 @@ $(KIT_UPDATE)/setRC.tcl: $(BUILD)/kit_update.md5
 	python3 scripts/kit_update.py --out $(KIT_UPDATE) 2>&1 | tee $(BUILD)/logs/kit_update.log
 
 check-banned: $(KIT_UPDATE)/setRC.tcl
-	KIT_UPDATE=$(KIT_UPDATE) $(OPENROAD) scripts/check_banned.tcl 2>&1 | tee $(BUILD)/logs/check_banned.log
+	KIT_UPDATE=$(KIT_UPDATE) $(OPENROAD) scripts/check_banned.tcl 2>&1 | tee $${CHECK_LOG:-$(BUILD)/logs/check_banned.log}
 
 # One session for each mode and corner
 eco-before: $(KIT_UPDATE)/setRC.tcl $(BUILD)/final.odb
@@ -313,3 +315,88 @@ $(ECO_BUILD)/gds.md5: $(ECO_BUILD)/final.odb flow/gds.tcl flow/settings.tcl FORC
 	$(stamp)
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.md5
 	$(ECO_ENV) $(OPENROAD) flow/gds.tcl 2>&1 | tee $(ECO_BUILD)/logs/gds.log
+
+# Power ECO
+# Clock gates in front of the macro clock pins, as a functional ECO on the kit-update ECO's final
+# database. The RTL change is eco/power/macro_clock_gates.patch, applied to a copy of rtl/ in the
+# build folder, so that rtl/ stays the frozen design's. The copy's synthesis is the netlist that the
+# ECO's sign-off compares with its final one.
+POWER_RTL := $(POWER_BUILD)/rtl
+POWER_PATCH := eco/power/macro_clock_gates.patch
+POWER_DESIGN := $(POWER_BUILD)/design.json
+POWER_RTL_FILES := $(patsubst rtl/%,$(POWER_RTL)/%,$(RTL_FILES)) $(POWER_RTL)/lss_gate_check.sv
+POWER_ENV = FLOW_BUILD=$(POWER_BUILD) FLOW_KIT=$(KIT_UPDATE)
+POWER_CONFIG ?= signoff/whistler_lss_power_eco.toml
+
+.PHONY: power-rtl power-synth power-eco signoff-power check-targets-power check-macro-gates power-map-power xprop-power scan-shift-power
+
+power-rtl: $(POWER_DESIGN)
+power-synth: $(POWER_BUILD)/synth.v
+power-eco: $(POWER_BUILD)/final.gds
+
+$(POWER_BUILD)/rtl.md5: STAMP_VARIABLES =
+$(POWER_BUILD)/rtl.md5: $(RTL_FILES) $(wildcard rtl/memory_models/*.v) $(POWER_PATCH) design.json scripts/patched_design.py FORCE
+	@mkdir -p $(POWER_BUILD)/logs $(POWER_BUILD)/reports
+	$(stamp)
+$(POWER_DESIGN): $(POWER_BUILD)/rtl.md5
+	rm -rf $(POWER_RTL)
+	cp -r rtl $(POWER_RTL)
+	patch -d $(POWER_BUILD) -p1 -s --no-backup-if-mismatch < $(POWER_PATCH)
+	python3 scripts/patched_design.py --rtl $(POWER_RTL) --out $@
+$(POWER_RTL_FILES): $(POWER_DESIGN) ;
+
+$(POWER_BUILD)/synth.md5: STAMP_VARIABLES = $(TOP) $(POWER_RTL_FILES) $(shell sed '/^\# Floorplan/,$$d' flow/settings.tcl | md5sum)
+$(POWER_BUILD)/synth.md5: $(POWER_RTL_FILES) flow/synth.tcl FORCE
+	$(stamp)
+$(POWER_BUILD)/synth.v: $(POWER_BUILD)/synth.md5
+	FLOW_BUILD=$(POWER_BUILD) RTL_FILES="$(POWER_RTL_FILES)" yosys -q -l $(POWER_BUILD)/logs/synth.log -c flow/synth.tcl
+
+# The stage adds the gates, places only them, routes what they touch and reports the timing on the
+# updated kit's extraction.
+$(POWER_BUILD)/power_eco.md5: STAMP_VARIABLES = $(THREADS) $(call settings_before,Finishing)
+$(POWER_BUILD)/power_eco.md5: $(ECO_BUILD)/final.odb $(KIT_UPDATE)/setRC.tcl flow/power_eco.tcl flow/common.tcl $(SDC_FILES) FORCE
+	@mkdir -p $(POWER_BUILD)/logs $(POWER_BUILD)/reports
+	$(stamp)
+$(POWER_BUILD)/power_eco.odb: $(POWER_BUILD)/power_eco.md5
+	$(POWER_ENV) POWER_ECO_DB=$(ECO_BUILD)/final.odb $(OPENROAD) flow/power_eco.tcl 2>&1 | tee $(POWER_BUILD)/logs/power_eco.log
+
+# Macro clock gates on the power ECO database: gate, enable and test enable of each macro clock pin
+check-macro-gates:
+	CHECK_DB=$${CHECK_DB:-build/whistler_lss_power/final.odb} openroad -no_init -exit scripts/check_macro_gates.tcl 2>&1 | tee $${CHECK_LOG:-/dev/null}
+
+$(POWER_BUILD)/finish.md5: STAMP_VARIABLES = $(THREADS) $(call settings_before,Finishing)
+$(POWER_BUILD)/finish.md5: $(POWER_BUILD)/power_eco.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	$(stamp)
+$(POWER_BUILD)/final.odb: $(POWER_BUILD)/finish.md5
+	$(POWER_ENV) FINISH_DB=$(POWER_BUILD)/power_eco.odb $(OPENROAD) flow/finish.tcl 2>&1 | tee $(POWER_BUILD)/logs/finish.log
+
+$(POWER_BUILD)/gds.md5: STAMP_VARIABLES =
+$(POWER_BUILD)/gds.md5: $(POWER_BUILD)/final.odb flow/gds.tcl flow/settings.tcl FORCE
+	$(stamp)
+$(POWER_BUILD)/final.gds: $(POWER_BUILD)/gds.md5
+	$(POWER_ENV) $(OPENROAD) flow/gds.tcl 2>&1 | tee $(POWER_BUILD)/logs/gds.log
+
+# Sign-off of the power ECO with the own checks on its database and on the patched RTL
+signoff-power: views $(POWER_BUILD)/synth.v
+	@status=0; \
+	signoff run $(POWER_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	CHECK_DB=$(POWER_BUILD)/final.odb CHECK_LOG=$(POWER_BUILD)/logs/check_banned.log $(MAKE) --no-print-directory check-banned || status=1; \
+	PLACED_DB=$(POWER_BUILD)/final.odb CHECK_LOG=$(POWER_BUILD)/logs/check_floorplan.log $(MAKE) --no-print-directory check-floorplan || status=1; \
+	CHECK_LOG=$(POWER_BUILD)/logs/check_macro_gates.log $(MAKE) --no-print-directory check-macro-gates || status=1; \
+	$(MAKE) --no-print-directory check-targets-power || status=1; \
+	$(MAKE) --no-print-directory xprop-power || status=1; \
+	$(MAKE) --no-print-directory scan-shift-power || status=1; \
+	$(MAKE) --no-print-directory power-map-power || status=1; \
+	exit $$status
+
+check-targets-power: $(POWER_BUILD)/final.odb
+	$(POWER_ENV) TARGETS_FLOORPLAN_DB=$(BUILD)/floorplan.odb $(OPENROAD) scripts/check_targets.tcl 2>&1 | tee $(POWER_BUILD)/logs/check_targets.log
+
+xprop-power: $(POWER_DESIGN)
+	XPROP_DESIGN=$(POWER_DESIGN) XPROP_OUT=$(POWER_BUILD)/xprop scripts/xprop_reset.sh 2>&1 | tee $(POWER_BUILD)/logs/xprop.log
+
+scan-shift-power: $(POWER_BUILD)/final.odb
+	scripts/scan_shift_sim.sh $(POWER_BUILD)/final.v $(BUILD)/scan_chains.txt 2>&1 | tee $(POWER_BUILD)/logs/scan_shift.log
+
+power-map-power:
+	python3 scripts/power_map.py --ir build/signoff/whistler_lss_power_eco/ir --out $(POWER_BUILD)/power_map.csv --run "$(POWER_MAP_RUN)" 2>&1 | tee $(POWER_BUILD)/logs/power_map.log

@@ -356,6 +356,23 @@ dict for {clock limit} $clock_limits {
         note [format "%s at %s: %d sinks, earliest %.1f ps at %s, latest %.1f ps at %s" $clock $corner \
             [llength $ranked] $earliest [get_full_name $earliest_pin] $latest [get_full_name $latest_pin]]
     }
+    # Registers alone, and each macro clock pin, at slow
+    if {[dict exists $latencies [list $clock slow]]} {
+        set registers {}
+        foreach entry [dict get $latencies [list $clock slow]] {
+            lassign $entry latency pin
+            if {[[[$pin instance] cell] name] in $macros_used} {
+                note [format "%s at slow: macro clock pin %s at %.1f ps" $clock [get_full_name $pin] $latency]
+            } else {
+                lappend registers $entry
+            }
+        }
+        if {[llength $registers]} {
+            set ranked [lsort -real -index 0 $registers]
+            note [format "%s at slow, registers alone: %d sinks, latest %.1f ps, skew %.1f ps" $clock [llength $ranked] \
+                [lindex $ranked end 0] [expr {[lindex $ranked end 0] - [lindex $ranked 0 0]}]]
+        }
+    }
     if {![dict exists $figures slow]} {
         verdict 0 "$clock insertion delay" "not measured, no sinks found at slow" "at most $limit ps at slow"
         verdict 0 "$clock skew" "not measured, no sinks found at slow" "within $skew_limit ps at slow"

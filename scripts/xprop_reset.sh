@@ -2,10 +2,12 @@
 # Four-state reset simulation of the whole top in Icarus
 set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
-out="$root/build/xprop"
+# XPROP_DESIGN names another design description, such as a patched copy of the RTL.
+design=${XPROP_DESIGN:-design.json}
+out="$root/${XPROP_OUT:-build/xprop}"
 mkdir -p "$out"
 
-sources=$(python3 -c "import json; d = json.load(open('$root/design.json')); print(' '.join(d['files']))")
+sources=$(cd "$root" && python3 -c "import json; d = json.load(open('$design')); print(' '.join(d['files']))")
 models=$(ls "$root"/rtl/memory_models/*.v)
 
 cd "$root"
@@ -17,4 +19,8 @@ iverilog -g2012 -s xprop_tb -o "$out/xprop.vvp" $sources $models \
 }
 timeout 600 vvp -n "$out/xprop.vvp" > "$out/run.log" 2>&1 || true
 tail -n 12 "$out/run.log"
+if grep -q '^ERROR' "$out/run.log"; then
+  echo "XPROP FAIL: an assertion failed"
+  exit 1
+fi
 grep -q '^XPROP PASS' "$out/run.log"

@@ -1,5 +1,4 @@
-# Sign-off settings shared by the frozen design and its kit-update ECO
-design = "design.json"
+# Sign-off settings shared by the frozen design, its kit-update ECO and the power ECO
 patience = 4
 
 # Modes

@@ -1,4 +1,5 @@
 include = ["signoff/whistler_lss.limits.toml", "signoff/whistler_lss.power.toml", "signoff/whistler_lss.common.toml"]
+design = "design.json"
 
 # CI measures the outline on the stitched database with -D layout=stitched.
 [vars]

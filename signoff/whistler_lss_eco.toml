@@ -1,6 +1,7 @@
 # Kit-update ECO on the frozen database, timed and extracted on the updated kit
 include = ["signoff/whistler_lss.limits.toml", "signoff/whistler_lss.power.toml", "signoff/whistler_lss.common.toml"]
 name = "whistler_lss_eco"
+design = "design.json"
 
 [files]
 synth = "build/whistler_lss/synth.v"
