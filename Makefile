@@ -324,7 +324,7 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.md5
 POWER_RTL := $(POWER_BUILD)/rtl
 POWER_PATCH := eco/power/macro_clock_gates.patch
 POWER_DESIGN := $(POWER_BUILD)/design.json
-POWER_RTL_FILES := $(patsubst rtl/%,$(POWER_RTL)/%,$(RTL_FILES)) $(POWER_RTL)/lss_gate_check.sv
+POWER_RTL_FILES := $(patsubst rtl/%,$(POWER_RTL)/%,$(RTL_FILES)) $(POWER_RTL)/lss_macro_clock_gate.sv
 POWER_ENV = FLOW_BUILD=$(POWER_BUILD) FLOW_KIT=$(KIT_UPDATE)
 POWER_CONFIG ?= signoff/whistler_lss_power_eco.toml
 

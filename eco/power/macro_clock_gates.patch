@@ -32,44 +32,6 @@ index c39ebba..e431be4 100644
    );
  
    // Read ahead while the buffer, counting the read in flight, has a free word. A word is read at
-diff --git b/rtl/lss_gate_check.sv b/rtl/lss_gate_check.sv
-new file mode 100644
-index 0000000..b0b2c26
---- /dev/null
-+++ b/rtl/lss_gate_check.sv
-@@ -0,0 +1,32 @@
-+// Opening check of a macro clock gate, in simulation. Each edge of the gated clock flips a
-+// register, and the next clock edge compares the flip with the macro's enable and scan_en as they
-+// were at the edge before. A gate that opens with both low (one whose enable is stuck high, say),
-+// or stays closed with either high, fails an assertion. The check drives nothing, so synthesis
-+// drops it with the assertions.
-+module lss_gate_check (
-+  input  logic clk,
-+  input  logic gated_clk,
-+  input  logic enable,
-+  input  logic scan_en
-+);
-+
-+  // The initial values give the check a defined start, and the case compares keep it quiet on
-+  // unknown enables before reset.
-+  logic open_toggle = 1'b0;
-+  logic open_seen = 1'b0;
-+  logic open_expected = 1'b0;
-+
-+  always_ff @(posedge gated_clk) begin
-+    open_toggle <= (open_toggle !== 1'b1);
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    open_seen <= open_toggle;
-+    open_expected <= enable | scan_en;
-+    assert (open_expected !== 1'b0 || open_toggle === open_seen)
-+      else $error("%m: gated clock opened with the enable and scan_en low");
-+    assert (open_expected !== 1'b1 || open_toggle !== open_seen)
-+      else $error("%m: gated clock stayed closed with the enable or scan_en high");
-+  end
-+
-+endmodule
 diff --git a/rtl/lss_hit_record.sv b/rtl/lss_hit_record.sv
 index 5d96b4c..45235c1 100644
 --- a/rtl/lss_hit_record.sv
@@ -98,6 +60,54 @@ index 5d96b4c..45235c1 100644
      .rst        (reset_q),
      .push       (send_candidate),
      .push_slot  (op_slot),
+diff --git b/rtl/lss_macro_clock_gate.sv b/rtl/lss_macro_clock_gate.sv
+new file mode 100644
+index 0000000..88c19ee
+--- /dev/null
++++ b/rtl/lss_macro_clock_gate.sv
+@@ -0,0 +1,42 @@
++// Clock gate in front of a macro clock pin, with a check of its opening cycles in simulation.
++// Each edge of the gated clock flips a register, and the next clock edge compares the flip with
++// the macro's enable and scan_en as they were at the edge before. A gate that opens with both low
++// (one whose enable is stuck high, say), or stays closed with either high, fails an assertion.
++// The check drives nothing, so synthesis drops it with the assertions.
++module lss_macro_clock_gate (
++  input  logic clk,
++  input  logic enable,
++  input  logic scan_en,
++  input  logic macro_enable,
++  output logic gated_clk
++);
++
++  ICGx4_ASAP7_75t_L u_icg (
++    .CLK  (clk),
++    .ENA  (enable),
++    .SE   (scan_en),
++    .GCLK (gated_clk)
++  );
++
++  // Opening check
++  // The check watches the enable at the macro's pin, wired apart from the gate's, so that a
++  // wrong gate enable cannot hide itself. The initial values give the check a defined start, and
++  // the case compares keep it quiet on unknown enables before reset.
++  logic open_toggle = 1'b0;
++  logic open_seen = 1'b0;
++  logic open_expected = 1'b0;
++
++  always_ff @(posedge gated_clk) begin
++    open_toggle <= (open_toggle !== 1'b1);
++  end
++
++  always_ff @(posedge clk) begin
++    open_seen <= open_toggle;
++    open_expected <= macro_enable | scan_en;
++    assert (open_expected !== 1'b0 || open_toggle === open_seen)
++      else $error("%m: gated clock opened with the macro enable and scan_en low");
++    assert (open_expected !== 1'b1 || open_toggle !== open_seen)
++      else $error("%m: gated clock stayed closed with the macro enable or scan_en high");
++  end
++
++endmodule
 diff --git a/rtl/lss_prim_stage.sv b/rtl/lss_prim_stage.sv
 index e65309c..2fac73d 100644
 --- a/rtl/lss_prim_stage.sv
@@ -138,7 +148,7 @@ index e65309c..2fac73d 100644
      .we_in   (data_write),
      .addr_in (cut_q ? next_index_q : write_index[INDEX_BITS-1:0]),
 diff --git a/rtl/lss_ram_hit.sv b/rtl/lss_ram_hit.sv
-index 4c1e7bb..a30e859 100644
+index 4c1e7bb..503160d 100644
 --- a/rtl/lss_ram_hit.sv
 +++ b/rtl/lss_ram_hit.sv
 @@ -1,6 +1,7 @@
@@ -149,7 +159,7 @@ index 4c1e7bb..a30e859 100644
    input  logic           ce_in,
    input  logic           we_in,
    input  logic [7:0]     addr_in,
-@@ -8,8 +9,27 @@ module lss_ram_hit (
+@@ -8,8 +9,21 @@ module lss_ram_hit (
    output logic [63:0]    rd_out
  );
  
@@ -158,18 +168,12 @@ index 4c1e7bb..a30e859 100644
 +  // not the macro is enabled.
 +  logic macro_clk;
 +
-+  lss_clock_gate u_gate (
-+    .clk       (clk),
-+    .enable    (ce_in),
-+    .scan_en   (scan_en),
-+    .gated_clk (macro_clk)
-+  );
-+
-+  lss_gate_check u_check (
-+    .clk       (clk),
-+    .gated_clk (macro_clk),
-+    .enable    (ce_in),
-+    .scan_en   (scan_en)
++  lss_macro_clock_gate u_gate (
++    .clk          (clk),
++    .enable       (ce_in),
++    .scan_en      (scan_en),
++    .macro_enable (ce_in),
++    .gated_clk    (macro_clk)
 +  );
 +
    fakeram_256x64 u_macro (
@@ -179,7 +183,7 @@ index 4c1e7bb..a30e859 100644
      .we_in   (we_in),
      .addr_in (addr_in),
 diff --git a/rtl/lss_ram_prim.sv b/rtl/lss_ram_prim.sv
-index cecf708..1a10f67 100644
+index cecf708..4a70fde 100644
 --- a/rtl/lss_ram_prim.sv
 +++ b/rtl/lss_ram_prim.sv
 @@ -1,6 +1,7 @@
@@ -190,7 +194,7 @@ index cecf708..1a10f67 100644
    input  logic           ce_in,
    input  logic           we_in,
    input  logic [5:0]     addr_in,
-@@ -8,8 +9,27 @@ module lss_ram_prim (
+@@ -8,8 +9,21 @@ module lss_ram_prim (
    output logic [255:0]   rd_out
  );
  
@@ -199,18 +203,12 @@ index cecf708..1a10f67 100644
 +  // not the macro is enabled.
 +  logic macro_clk;
 +
-+  lss_clock_gate u_gate (
-+    .clk       (clk),
-+    .enable    (ce_in),
-+    .scan_en   (scan_en),
-+    .gated_clk (macro_clk)
-+  );
-+
-+  lss_gate_check u_check (
-+    .clk       (clk),
-+    .gated_clk (macro_clk),
-+    .enable    (ce_in),
-+    .scan_en   (scan_en)
++  lss_macro_clock_gate u_gate (
++    .clk          (clk),
++    .enable       (ce_in),
++    .scan_en      (scan_en),
++    .macro_enable (ce_in),
++    .gated_clk    (macro_clk)
 +  );
 +
    fakeram7_64x256 u_macro (
@@ -220,7 +218,7 @@ index cecf708..1a10f67 100644
      .we_in   (we_in),
      .addr_in (addr_in),
 diff --git a/rtl/lss_ram_ray.sv b/rtl/lss_ram_ray.sv
-index d228717..7387508 100644
+index d228717..e5f0a3f 100644
 --- a/rtl/lss_ram_ray.sv
 +++ b/rtl/lss_ram_ray.sv
 @@ -1,6 +1,7 @@
@@ -231,7 +229,7 @@ index d228717..7387508 100644
    input  logic           ce_in,
    input  logic           we_in,
    input  logic [7:0]     addr_in,
-@@ -8,8 +9,27 @@ module lss_ram_ray (
+@@ -8,8 +9,21 @@ module lss_ram_ray (
    output logic [127:0]   rd_out
  );
  
@@ -240,18 +238,12 @@ index d228717..7387508 100644
 +  // not the macro is enabled.
 +  logic macro_clk;
 +
-+  lss_clock_gate u_gate (
-+    .clk       (clk),
-+    .enable    (ce_in),
-+    .scan_en   (scan_en),
-+    .gated_clk (macro_clk)
-+  );
-+
-+  lss_gate_check u_check (
-+    .clk       (clk),
-+    .gated_clk (macro_clk),
-+    .enable    (ce_in),
-+    .scan_en   (scan_en)
++  lss_macro_clock_gate u_gate (
++    .clk          (clk),
++    .enable       (ce_in),
++    .scan_en      (scan_en),
++    .macro_enable (ce_in),
++    .gated_clk    (macro_clk)
 +  );
 +
    fakeram_256x128 u_macro (
@@ -289,7 +281,7 @@ index 20764dd..3c432d6 100644
      .we_in   (accept),
      .addr_in (ram_addr),
 diff --git a/rtl/lss_rf_anyhit.sv b/rtl/lss_rf_anyhit.sv
-index 3a481e4..c9eca60 100644
+index 3a481e4..dbc71d1 100644
 --- a/rtl/lss_rf_anyhit.sv
 +++ b/rtl/lss_rf_anyhit.sv
 @@ -1,6 +1,7 @@
@@ -300,7 +292,7 @@ index 3a481e4..c9eca60 100644
    input  logic        ren,
    input  logic [6:0]  raddr,
    output logic [65:0] rdata,
-@@ -15,13 +16,47 @@ module lss_rf_anyhit (
+@@ -15,13 +16,35 @@ module lss_rf_anyhit (
    logic [63:0] high_rdata;
    /* verilator lint_on UNUSEDSIGNAL */
  
@@ -310,32 +302,20 @@ index 3a481e4..c9eca60 100644
 +  logic read_clk;
 +  logic write_clk;
 +
-+  lss_clock_gate u_read_gate (
-+    .clk       (clk),
-+    .enable    (ren),
-+    .scan_en   (scan_en),
-+    .gated_clk (read_clk)
++  lss_macro_clock_gate u_read_gate (
++    .clk          (clk),
++    .enable       (ren),
++    .scan_en      (scan_en),
++    .macro_enable (ren),
++    .gated_clk    (read_clk)
 +  );
 +
-+  lss_gate_check u_read_check (
-+    .clk       (clk),
-+    .gated_clk (read_clk),
-+    .enable    (ren),
-+    .scan_en   (scan_en)
-+  );
-+
-+  lss_clock_gate u_write_gate (
-+    .clk       (clk),
-+    .enable    (wen),
-+    .scan_en   (scan_en),
-+    .gated_clk (write_clk)
-+  );
-+
-+  lss_gate_check u_write_check (
-+    .clk       (clk),
-+    .gated_clk (write_clk),
-+    .enable    (wen),
-+    .scan_en   (scan_en)
++  lss_macro_clock_gate u_write_gate (
++    .clk          (clk),
++    .enable       (wen),
++    .scan_en      (scan_en),
++    .macro_enable (wen),
++    .gated_clk    (write_clk)
 +  );
 +
    // Word {kind, id, t, slot}: slot, t and id in the first macro, kind in the second
@@ -350,7 +330,7 @@ index 3a481e4..c9eca60 100644
      .wen_in    (wen),
      .waddr_in  (waddr),
      .wdata_in  (wdata[63:0]),
-@@ -29,11 +64,11 @@ module lss_rf_anyhit (
+@@ -29,11 +52,11 @@ module lss_rf_anyhit (
    );
  
    fakeregfile_128x64 u_anyhit_rf1 (
@@ -365,7 +345,7 @@ index 3a481e4..c9eca60 100644
      .waddr_in  (waddr),
      .wdata_in  ({62'd0, wdata[65:64]}),
 diff --git a/rtl/lss_rf_tag.sv b/rtl/lss_rf_tag.sv
-index 519796c..9415ff1 100644
+index 519796c..149953c 100644
 --- a/rtl/lss_rf_tag.sv
 +++ b/rtl/lss_rf_tag.sv
 @@ -1,6 +1,7 @@
@@ -376,7 +356,7 @@ index 519796c..9415ff1 100644
    input  logic        ren,
    input  logic [5:0]  raddr,
    output logic [33:0] rdata,
-@@ -14,13 +15,46 @@ module lss_rf_tag (
+@@ -14,13 +15,34 @@ module lss_rf_tag (
    logic [63:0] macro_rdata;
    /* verilator lint_on UNUSEDSIGNAL */
  
@@ -387,32 +367,20 @@ index 519796c..9415ff1 100644
 +  logic read_clk;
 +  logic write_clk;
 +
-+  lss_clock_gate u_read_gate (
-+    .clk       (clk),
-+    .enable    (ren),
-+    .scan_en   (scan_en),
-+    .gated_clk (read_clk)
++  lss_macro_clock_gate u_read_gate (
++    .clk          (clk),
++    .enable       (ren),
++    .scan_en      (scan_en),
++    .macro_enable (ren),
++    .gated_clk    (read_clk)
 +  );
 +
-+  lss_gate_check u_read_check (
-+    .clk       (clk),
-+    .gated_clk (read_clk),
-+    .enable    (ren),
-+    .scan_en   (scan_en)
-+  );
-+
-+  lss_clock_gate u_write_gate (
-+    .clk       (clk),
-+    .enable    (wen),
-+    .scan_en   (scan_en),
-+    .gated_clk (write_clk)
-+  );
-+
-+  lss_gate_check u_write_check (
-+    .clk       (clk),
-+    .gated_clk (write_clk),
-+    .enable    (wen),
-+    .scan_en   (scan_en)
++  lss_macro_clock_gate u_write_gate (
++    .clk          (clk),
++    .enable       (wen),
++    .scan_en      (scan_en),
++    .macro_enable (wen),
++    .gated_clk    (write_clk)
 +  );
 +
    fakeregfile_64x64 u_macro (
