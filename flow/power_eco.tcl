@@ -174,7 +174,12 @@ proc nearest_scan_enable {x y} {
 # slack of the macros' inputs at FF (10 to 18 ps in the kit-update ECO). Each gate is therefore
 # tried on every net of its unit's tree above the buffer, up to the unit's own gate, either in
 # front of the buffer or, for a single pin, in the buffer's place, and it takes the feed that moves
-# its macro pins least. A pair's gate is tried only on the nets above both buffers.
+# its macro pins least. A pair's gate is tried only on the nets above both buffers. A later pin
+# counts twice, since it takes from the hold slack of the macro's inputs, while an earlier one takes
+# from their setup slack, which is 130 ps or more in the kit-update ECO. A feed that moves other
+# registers of the unit (its new wire loads their branch) counts by that move too, since it takes
+# from their skew.
+set late_weight 2.0
 proc try_feed {gate_inst feed form gate_net buffers} {
     [$gate_inst findITerm CLK] connect $feed
     if {$form eq "replace"} {
@@ -286,16 +291,18 @@ dict for {gate pins} $gates {
                 set iterm [lindex $pair 0]
                 set move [expr {[pin_arrival $iterm] - [dict get $macro_arrival_before $iterm]}]
                 lappend moves [format %+.1f $move]
-                set shift [expr {max($shift, abs($move))}]
+                set shift [expr {max($shift, $move > 0 ? $late_weight * $move : -$move)}]
                 set latest_move [expr {max($latest_move, $move)}]
             }
             set spread [arrival_spread $registers_now [register_arrivals]]
+            set shift [expr {max($shift, $spread)}]
             utl::report [format "Power ECO: %s fed from %s, %s, moves its macro pins by %s ps and the registers by up to %.1f ps (%d s)" \
                 $gate [$feed getName] [dict get {front "in front of the buffer" replace "in the buffer's place"} $form] \
                 [join $moves " and "] $spread [expr {[clock seconds] - $start_time}]]
             if {$shift < $best_shift} {
                 set best [list $feed $form]
                 set best_shift $shift
+                set best_move [join $moves " and "]
             }
             undo_feed $gate_inst $form $gate_net $buffers $old_nets
         }
@@ -310,10 +317,10 @@ dict for {gate pins} $gates {
         odb::dbInst_destroy [lindex $buffers 0]
         odb::dbNet_destroy $gate_net
     }
-    lappend feed_report [format "%s on %s, fed from %s (%s) %s, macro pins moved by up to %.1f ps on estimates" $gate \
+    lappend feed_report [format "%s on %s, fed from %s (%s) %s, macro pins moved by %s ps on estimates" $gate \
         [join [lmap pair $pins {string cat [[[lindex $pair 0] getInst] getName] / [[[lindex $pair 0] getMTerm] getName]}] ", "] \
         [$feed getName] [[[driver_of $feed] getInst] getName] \
-        [dict get {front "in front of its buffer" replace "in its buffer's place"} $form] $best_shift]
+        [dict get {front "in front of its buffer" replace "in its buffer's place"} $form] $best_move]
 }
 
 # Legalisation of the gates alone
