@@ -178,3 +178,42 @@ flow was run for this review. One fault was found.
      - medium
      - Fixed: the static IR drop per rail is the limit, and the current of every bump is handed to the chip as data. The kit has no current-density rule, so electromigration is stated as not judged in the block.
      - the sign-off ``ir`` check and the power map by bump from the same run, in :doc:`spec` and :doc:`integration` (run r23)
+
+Review of the macro clock-gate ECO
+----------------------------------
+
+The plan for release 1.2, clock gates in front of the macro clock pins added by a functional ECO on
+release 1.1's kit-update ECO database, was read against the requirements. The compare loop kept
+off the hit record's gate, enable timing against the gate's clock, the opening and closing cycles,
+resets, scan shift, banned cells, IR drop and rebuilding release 1.1 from committed files held.
+Four faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - outcome
+     - covered by
+   * - 23
+     - As first written, the hit record gate's enable was a result token entering the compare stage or a read issue. A new ray is loaded into a slot, the initialising write of its ``tmax`` is not in that enable and is lost, and the slot's next candidate compares against the old ray's nearest ``t``.
+     - medium
+     - Fixed: the gate's enable is the macro's existing chip enable. Its compare term is already the compare stage's registered valid bit, and the initialising write, the verdicts and the end-of-ray reads keep their own terms (:doc:`spec`, macro clock gates).
+     - the bench's ``core_reset``, ``overtake`` and ``workload`` runs on the patched RTL, and the opening check, which fails when a gate stays closed with its enable high (run r24, 14 of 14 runs)
+   * - 24
+     - A mutant that ties a gate's enable high changes no port, so the bench passes and the power stays where it was.
+     - medium
+     - Fixed: each wrapper's opening check fails when its gate opens with the macro's enable and ``scan_en`` low. The power is reported by macro, and ``scripts/check_macro_gates.tcl`` finds each gate's enable and test enable on the final database.
+     - the sign-off's planted faults: ``tests/faults/gate_enable_high.patch`` fails the bench, and ``tests/faults/tie_gate_enable.tcl`` fails the structural check with "enable tied" (both caught in run r24), and the power by macro in :doc:`../runs/r24_power_eco_trial`
+   * - 25
+     - The views' share of the power was given as 12.3 mW and each ray macro's gain as 0.43 mW, but the views take 12.1 mW and the ray macros are clocked in about 20% of cycles, so a ray gate gains about 0.28 mW.
+     - low
+     - Fixed: figures corrected, and a ray gate stays only where its arrival leaves 30 ps under the insertion limit.
+     - the power by macro before and after, and the macro pins' arrivals from ``scripts/check_targets.tcl``, in :doc:`../runs/r24_power_eco_trial` (each ray gate gains 0.15 mW, its pins at 319.3 and 316.4 ps)
+   * - 26
+     - The rule to feed a gate from an earlier point of its unit's tree fired on setup and insertion but not on skew. A gate that adds 25 ps to a macro already late in a 69.8 ps skew passes 80 ps.
+     - low
+     - Fixed: the ECO stage tries each gate on every net of its unit's tree above the macro's buffer and takes the feed that moves the macro pins least, so that no gate adds its delay to a pin. Skew is measured with the macros and for the registers alone.
+     - the stage's report of every feed it tried, and ``scripts/check_targets.tcl`` on the power ECO database, registers and macros by clock (run r24: 335.4 ps and 69.8 ps with the macros and for the registers alone)

@@ -46,7 +46,10 @@ there (4, or ``THREADS`` on make's command line) so that a run repeats exactly.
      - ``final.gds``
    * - ``make views``
      - ``flow/views.tcl``, once for each corner
-     - ``views/``: GDS, LEF, Liberty (slow and fast), netlist, SPEF and SDC
+     - ``build/whistler_lss_power/views/``: GDS, LEF, Liberty (slow and fast), netlist, SPEF and SDC of the power ECO database
+   * - ``make power-eco``
+     - ``flow/power_eco.tcl`` on the kit-update ECO's final database, then ``finish.tcl`` and ``gds.tcl``
+     - ``build/whistler_lss_power/``: ``power_eco.odb``, ``final.odb``, ``final.gds`` and the report of every feed tried
    * - ``make signoff``
      - every stage, then ``signoff run`` and the own checks
      - ``build/signoff/whistler_lss/``, ``logs/``
@@ -401,6 +404,49 @@ so the stage takes up their wires too before the detailed router runs. Then ``fi
 and the macros are not touched. ``scripts/check_banned.tcl`` counts banned instances on a database
 and fails on any, and ``scripts/eco_before.tcl`` times a routed database on either kit, one mode and
 corner to a session.
+
+Power ECO
+---------
+
+Release 1.2 adds clock gates in front of the macro clock pins of the kit-update ECO's final
+database (:doc:`spec`, macro clock gates). The block is not implemented again, and outline, pins,
+pin order, macro placement and every cell of that database stay where they are.
+
+``make power-rtl`` copies ``rtl/`` to ``build/whistler_lss_power/rtl`` and applies
+``eco/power/macro_clock_gates.patch`` to the copy, and ``scripts/patched_design.py`` writes the
+copy's design description, which the power ECO's sign-off configuration names as its design.
+``make power-synth`` synthesises the copy with ``flow/synth.tcl``, and that netlist is the one
+against which the sign-off compares the ECO's final netlist. The stage itself does not read it.
+
+``flow/power_eco.tcl`` reads the kit-update ECO's final database on the updated kit, takes the
+fillers out and loads the global routes from the guides that the database keeps. It finds every
+macro clock pin by query and names each gate as the patched RTL's synthesis does, from the macro's
+wrapper (``u_hit_record.u_hit_ram.u_gate.u_icg`` for ``u_hit_record.u_hit_ram.u_macro``, say). The
+two members of the any-hit pair share their wrapper's read gate and write gate. A gate's enable
+joins the net that already drives the macro's enable pin, and its test enable joins the
+scan-enable net whose driver stands nearest.
+
+Every macro clock pin has a buffer of its own, which the tree step placed beside the pin. A gate
+placed there and fed from the buffer's net would add its whole delay to the pin, about 25 ps at
+SS, and that is more than the 10 to 18 ps of hold slack of the macros' inputs at FF. The stage
+therefore tries each gate on every net of its unit's tree above the buffer, up to the unit's own
+gate, both in front of the buffer and (for a single pin) in the buffer's place. For each try it
+estimates every wire from the placement and reads the macro pins' arrivals against those before the
+gates, and the arrivals of every register clock pin against those before this gate. It keeps the
+try with the least move, a later pin counting twice and a register move counting as it stands,
+and stops climbing once a try makes the pins earlier, since a higher feed only comes earlier still.
+The report lists every try. Only the gates are then legalised, with every other cell locked, the
+nets whose pins changed lose their wires and are routed again, globally from the kept guides and
+then in detail, and the database is written before the extraction, which rewrites the wires.
+``finish.tcl``, ``gds.tcl`` and ``views.tcl`` then write the final database, the GDS and the
+hand-off views into ``build/whistler_lss_power``.
+
+``scripts/check_macro_gates.tcl`` finds on the final database each macro clock pin, the gate in
+front of it through its buffer, the gate's enable traced to the same driver as the macro's enable
+pin and its test enable traced to ``scan_en``. It fails on a pin without a gate, on a net between
+gate and pin that clocks anything else, and on an enable that is tied or comes from another
+driver. The sign-off plants ``tests/faults/tie_gate_enable.tcl`` (the hit record gate's enable on
+a tie cell) and expects the check to fail with "enable tied".
 
 Constraints
 -----------

@@ -17,4 +17,5 @@ The linear swept-sphere intersector of one GPU ray-tracing core, in ASAP7 at 800
    backend
    model
    flow
+   releases
    ../runs/index

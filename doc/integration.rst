@@ -21,7 +21,9 @@ core mean is 299.6 ps at SS, 225.6 ps at TT and 185.2 ps at FF, and the AXI mean
 Those two databases are release 1.0's. On the ECO database of release 1.1 (run r23, the same as
 run r22's) the sign-off's port-skew check gives a core mean of 304.8 ps at SS, 228.5 ps at TT and 186.8 ps at FF,
 and an AXI mean of 291.9 ps at SS.
-These rest on the memories' typical views and are estimates.
+On the power ECO database of trial run r24 the core mean is 306.0 ps at SS, 229.4 ps at TT and
+187.6 ps at FF, and the AXI mean 291.6 ps at SS, within 1.2 ps of release 1.1's. These rest on the
+memories' typical views and are estimates.
 
 ``core_rst_n`` and ``axi_rst_n`` are asynchronous and may be asserted and released in any order.
 Each is synchronised inside, so release takes effect two clock edges of its domain later. A core
@@ -96,18 +98,35 @@ The power map gives the current and power of every bump of each rail, from the s
 IR-drop currents with the sign-off workload. It is data for the chip's bump and package checks.
 The block judges only the static IR drop per rail. The kit states no current-density rule, so
 electromigration of the block's grid and of its bumps is not judged in the block, and the chip must
-judge it from this map. ``make power-map`` and ``make power-map-eco`` write it to
+judge it from this map. ``make power-map``, ``make power-map-eco`` and ``make power-map-power`` write it to
 ``power_map.csv`` in each build folder. The maps of release 1.1 (run r23) are committed beside this
 document as ``power_map_frozen.csv`` and ``power_map_eco.csv``, each with a header line that names
-its run and generator. The ECO's map goes with the views handed off. Its busiest VDD bump is at 185.2, 28.9 um (over
+its run and generator. The map of the power ECO of trial run r24 is ``power_map_power_eco.csv``:
+its busiest VDD bump is the same one, at 185.2, 28.9 um, with 6.65 mA (4.66 mW), and its busiest
+VSS bump is at 42.4, 48.9 um with 4.59 mA (3.21 mW). The map of the released database goes with
+the views handed off. Its busiest VDD bump is at 185.2, 28.9 um (over
 the any-hit pair) with 10.75 mA, or 7.53 mW, and its busiest VSS bump at 4.6, 48.9 um with
 6.38 mA, or 4.46 mW, out of 78.36 mA on each rail with the sign-off workload.
+
+Release 1.2
+-----------
+
+Release 1.2 changes nothing that the chip connects to. The power ECO keeps the outline, every pin
+and the pin order of release 1.1's kit-update ECO, which the sign-off's frozen check compares, and
+the macros stay where they were. Inside, every macro clock pin now runs behind a clock gate of its
+own that opens only in cycles where that macro port is enabled, with its test enable on
+``scan_en``, so in shift mode every macro clock runs as before. The function at the ports is the
+same, and the testbench of release 1.1 passes on it unchanged. The power on the workload falls
+from 54.85 mW to 44.54 mW (trial run r24), and the busiest VDD bump from 7.53 mW to 4.66 mW. The
+scan chains are those of release 1.1.
 
 Hand-off views
 --------------
 
-The views handed off are those of the kit-update ECO, on the updated kit. ``make views`` builds the
-ECO from the frozen database and writes them into ``build/whistler_lss_eco/views/``:
+From release 1.2 the views handed off are those of the power ECO, on the updated kit. ``make views``
+builds the power ECO from the kit-update ECO's database and writes them into
+``build/whistler_lss_power/views/``. Until release 1.2 is signed off, the views handed off remain
+release 1.1's, those of its kit-update ECO (run r23). The files are:
 
 .. list-table::
    :header-rows: 1
@@ -129,8 +148,10 @@ ECO from the frozen database and writes them into ``build/whistler_lss_eco/views
    * - ``scan_chains.txt``
      - the scan chains: length, order of flops and lockup latches, and polarity
 
-Every view is rebuilt by make from the committed files: ``make eco`` reruns the flow where its
-inputs changed, then the ECO, and ``make views`` writes the files above. The views of the release
+Every view is rebuilt by make from the committed files: ``make views`` reruns the flow where its
+inputs changed, then the kit-update ECO and the power ECO, and writes the files above. Trial run r24
+wrote them from its power ECO database, and the release run of release 1.2 writes the ones to be
+handed off. The views of the release
 were written this way by ``make signoff`` in a clean checkout of release 1.1 (commit cf89385,
 run r23), and those are the views handed off. Release 1.0's views (run r15) predate the two-lane
 cone frame of commit 441416c, whose frozen design has a larger outline (206.55 by 137.70 um). The memories have a

@@ -411,6 +411,80 @@ The divider's gate hangs on the trunk early enough that the AXI registers arrive
 registers, and ``axi_clk_out`` leaves with them. The AXI branch therefore has the same budget as
 the core registers, well inside 420 ps. :doc:`flow` describes how the tree is built.
 
+Macro clock gates
+-----------------
+
+The macros' timing views charge 1.345 pJ on every rising edge of a clock pin, whether or not the
+macro is enabled, which is 2.15 mW for a pin that is clocked in every cycle. In release 1.1 every
+macro clock pin sits on its unit's gated clock, so the tag register file and the operand RAM are
+clocked in every cycle of the workload, the hit record in about 45% of cycles, the any-hit pair in
+about 42% and each ray macro in about 20%. Release 1.2 puts a clock gate of its own (``ICGx4`` in
+LVT, the cell of ``lss_clock_gate``) in front of every macro clock pin, as a functional ECO on the
+kit-update ECO's database. The gate opens in a cycle where the macro's own enable for that port is
+high, and its test enable is ``scan_en``, as for every other gate of the block.
+
+.. list-table:: Macro clock gates of the power ECO
+   :header-rows: 1
+
+   * - macro pin
+     - gate (in the wrapper)
+     - enable
+   * - tag register file ``rclk``
+     - ``u_prim_stage.u_tag_rf.u_read_gate``
+     - ``tag_read``, the read enable
+   * - tag register file ``wclk``
+     - ``u_prim_stage.u_tag_rf.u_write_gate``
+     - ``accept``, the write enable
+   * - operand RAM ``clk``
+     - ``u_prim_stage.u_prim_ram.u_gate``
+     - ``data_write | cut_q``, the chip enable
+   * - any-hit pair ``rclk`` (both macros)
+     - ``u_hit_record.u_anyhit_queue.u_anyhit_rf.u_read_gate``
+     - ``read_issue``, the read enable
+   * - any-hit pair ``wclk`` (both macros)
+     - ``u_hit_record.u_anyhit_queue.u_anyhit_rf.u_write_gate``
+     - ``stage_valid``, the write enable
+   * - hit record ``clk``
+     - ``u_hit_record.u_hit_ram.u_gate``
+     - ``ram_ce``, the chip enable
+   * - each ray macro ``clk``
+     - ``u_ray_stage.u_ray_ram0.u_gate``, ``u_ray_stage.u_ray_ram1.u_gate``
+     - ``accept | ray_read_valid``, the chip enable
+
+Every macro model and view acts on a rising clock edge only where its enable is high, and holds its
+output and contents otherwise. A gate passes exactly the edges at which that enable is high, so each
+macro sees the same enables, addresses and data at every edge where its clock rises, and does
+nothing at the edges that the gate removes. The function at the ports is therefore unchanged, and
+so are the port timing rules of :doc:`interface`. The testbench and its case files are the
+released ones.
+
+The hit record's chip enable needs care, because the compare of a candidate with the registered
+entry and the write it drives form the slowest path at SS. That loop drives only the write data.
+Its term in the chip enable is ``compare_cycle``, the compare stage's registered valid bit, and the
+write in a compare cycle always happens, with the entry as the compare leaves it. The
+other terms are the grants of the ray stage's initialising write, of a verdict, of a test read and
+of an end-of-ray read. The gate's enable is therefore the existing chip enable, with no term from
+the compare's outcome, and the initialising write keeps its own term.
+
+Each wrapper also holds an opening check (``lss_gate_check``) on the macro's clock pin and the
+macro's own enable. Each edge of the gated clock flips a register, and at the next clock edge the
+flip is compared with the enable and ``scan_en`` as they were at the edge before. An assertion
+fails when the gate opens with both low (a gate that never closes) or stays closed with either
+high (a dropped access). The check drives nothing, and synthesis drops it with the assertions.
+
+The gates change only when the macro clock pins rise, so they change the macros' view power and
+nothing else. The specification's 2 mW for each active macro stays in the power and IR-drop
+analysis for every macro, gated or not. The RTL change is ``eco/power/macro_clock_gates.patch``,
+which make applies to a copy of ``rtl/`` for the power ECO, so ``rtl/`` stays the frozen design of
+release 1.1. How the ECO stage inserts the gates, and how their place in the clock tree is chosen,
+is in :doc:`flow`.
+
+In trial run r24 the macros' views fell from 12.14 mW to 1.90 mW on the workload and the block from
+54.85 mW to 44.54 mW at TT, against the power ECO's goal of at most 46 mW. The tag register file
+went from 4.43 mW to 0.44 mW, the operand RAM from 2.28 mW to 0.42 mW, each any-hit macro from
+1.80 mW to 0.14 mW, the hit record from 0.97 mW to 0.20 mW and each ray macro from 0.43 mW to
+0.28 mW. These rest on the macros' typical views and are estimates.
+
 Floorplan and power
 -------------------
 

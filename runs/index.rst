@@ -220,6 +220,15 @@ typical-only views are estimates.
      - 0 router markers; DRC and LVS clean
      - 16,222 (10,359 cells and 5,863 macros)
 
+   * - :doc:`r24_power_eco_trial`
+     - power ECO on a copy of run r23's kit-update ECO database: 8 macro clock gates, 2 buffers removed, 0 cells moved, to GDS, views and the sign-off on the updated kit (every check passed but the record, run without ``--record``), 44.54 mW on the workload
+     - +6.4 (extracted, func, SS, updated kit)
+     - 0
+     - +2.4 (func, FF)
+     - 0 (no overflow)
+     - 0 router markers; DRC and LVS clean
+     - 16,224 (10,361 cells and 5,863 macros)
+
 .. toctree::
    :maxdepth: 1
 
@@ -246,3 +255,4 @@ typical-only views are estimates.
    r21_eco_current_rtl
    r22_eco_clock_pin_move
    r23_release_1_1
+   r24_power_eco_trial
