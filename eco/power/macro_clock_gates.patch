@@ -395,10 +395,10 @@ index 519796c..149953c 100644
      .waddr_in  (waddr),
      .wdata_in  ({30'd0, wdata}),
 diff --git a/rtl/whistler_lss.sv b/rtl/whistler_lss.sv
-index 1854aa5..180e8d7 100644
+index 0136eb8..be4fc16 100644
 --- a/rtl/whistler_lss.sv
 +++ b/rtl/whistler_lss.sv
-@@ -257,6 +257,7 @@ module whistler_lss
+@@ -262,6 +262,7 @@ module whistler_lss
    ) u_prim_stage (
      .clk             (prim_clk),
      .core_clk        (core_clk),
@@ -406,7 +406,7 @@ index 1854aa5..180e8d7 100644
      .rst             (core_reset_gates),
      .trv_prim_valid  (trv_prim_valid),
      .trv_prim_ready  (trv_prim_ready),
-@@ -299,6 +300,7 @@ module whistler_lss
+@@ -304,6 +305,7 @@ module whistler_lss
  
    lss_ray_stage u_ray_stage (
      .clk            (ray_clk),
@@ -414,7 +414,7 @@ index 1854aa5..180e8d7 100644
      .rst            (core_reset_gates),
      .sm_ray_valid   (sm_ray_valid),
      .sm_ray_ready   (sm_ray_ready),
-@@ -374,6 +376,7 @@ module whistler_lss
+@@ -379,6 +381,7 @@ module whistler_lss
      .END_TAG_BITS    (END_TAG_BITS)
    ) u_hit_record (
      .clk                 (hit_clk),
