@@ -11,8 +11,9 @@ read_constraints $flow_sdc
 check_constraints
 
 # Outline
-# The core holds the synthesised cells and the macros at the starting utilisation, three wide
-# to two high. An even row count keeps the width on the site grid.
+# The chip holds the released block's outline, so the core keeps its row count. The row count
+# that the synthesised cells and macros give at the starting utilisation, three wide to two high,
+# is reported beside it. An even row count keeps the width on the site grid.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -25,15 +26,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-set rows [expr {2 * round(sqrt($core_area / $aspect) / $row_height / 2)}]
+set derived_rows [expr {2 * round(sqrt($core_area / $aspect) / $row_height / 2)}]
+set rows $core_rows
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$core_height * $aspect}]
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%d rows)" \
-    $cell_area $macro_area $core_width $core_height $rows]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%d rows, %d at %.0f%%), utilisation %.2f%%" \
+    $cell_area $macro_area $core_width $core_height $rows $derived_rows [expr {100 * $utilisation}] \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 [expr {$core_x1 + $core_margin_x}] [expr {$core_y1 + $core_margin_y}]] \

@@ -43,8 +43,8 @@ proc cell_libs {corner} {
 
 # Kit update
 # FLOW_KIT names the kit that scripts/kit_update.py derives from the installed one for the late kit
-# release. Its Liberty, layer RC and extraction rules then stand in for the platform's, which only
-# the ECO does.
+# release. Its Liberty, layer RC and extraction rules then stand in for the platform's, and the
+# Makefile sets it for every stage.
 set kit_dir [expr {[info exists ::env(FLOW_KIT)] ? $::env(FLOW_KIT) : ""}]
 set rc_script [expr {$kit_dir eq "" ? "$platform/setRC.tcl" : "$kit_dir/setRC.tcl"}]
 set rcx_rules [expr {$kit_dir eq "" ? "$platform/rcx_patterns.rules" : "$kit_dir/rcx_patterns.rules"}]
@@ -70,6 +70,8 @@ set slvt_cell_limit 0.35
 # Floorplan
 set utilisation 0.54
 set aspect 1.5
+# Rows of the released outline, 206.55 by 137.70 um
+set core_rows 502
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
