@@ -248,8 +248,9 @@ kit-update: $(KIT_UPDATE)/setRC.tcl
 $(BUILD)/kit_update.md5: STAMP_VARIABLES = $(FLOW_HOME) $(call settings_before,Cells kept out of synthesis and repair)
 $(BUILD)/kit_update.md5: scripts/kit_update.py FORCE
 	$(stamp)
+# The derivation reads the installed kit, so FLOW_KIT is cleared for it.
 $(KIT_UPDATE)/setRC.tcl: $(BUILD)/kit_update.md5
-	python3 scripts/kit_update.py --out $(KIT_UPDATE) 2>&1 | tee $(BUILD)/logs/kit_update.log
+	env -u FLOW_KIT python3 scripts/kit_update.py --out $(KIT_UPDATE) 2>&1 | tee $(BUILD)/logs/kit_update.log
 $(KIT_UPDATE)/banned.txt: $(KIT_UPDATE)/setRC.tcl ;
 
 check-banned: $(KIT_UPDATE)/setRC.tcl
