@@ -139,7 +139,7 @@ found.
    * - 18
      - The cone's far end worked around ``b`` as well as cap ``b`` needs about 32 of the discriminant unit's 30 slots, and moves ``h`` from cycle 26 to about 33 and the worst latency to 71 to 73 cycles.
      - medium
-     - Cap ``b`` was first worked around ``b`` alone (18 of 30 slots, latency unchanged at 61), which left 28 wrong verdicts in the cone. The cone is now solved around the axis point nearest the ray rather than around ``b``, which removes the squared length from every term. It takes 29 discriminant slots and 11 of root selection's, and moves ``h`` to cycle 29 and the worst latency to 64 cycles in the bench (67 by the schedule).
+     - Cap ``b`` was first worked around ``b`` alone (18 of 30 slots, latency unchanged at 61), which left 28 wrong verdicts in the cone. The cone is now solved around the axis point nearest the ray rather than around ``b``, which removes the squared length from every term. It takes 29 discriminant slots and 11 of root selection's, and moves ``h`` to cycle 29 and the worst latency to 64 cycles, in the bench and by the schedule.
      - ``model/check_precision.py --aspect`` (61 wrong verdicts around ``a``, 28 with cap ``b`` around ``b``, 0 with the cone around the nearest axis point), ``model/schedule.py --check``, the bench's latency run
    * - 19
      - The registers alone arrived from 259.9 to about 349 ps in the first pass, so no placement of the macros brings the skew within 80 ps.

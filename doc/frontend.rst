@@ -22,7 +22,8 @@ The toggle register is the only register with an asynchronous clear outside the 
 is cleared while both raw reset inputs are low and is not on a scan chain. A reset of one domain
 alone therefore never stops ``axi_clk`` or shifts its phase, and ``axi_clk`` stops only while both
 resets are held. The clear is released asynchronously when the first reset input rises. That
-release is harmless, because both synchronisers still hold their domains in reset at that moment.
+release is harmless in function mode, because both synchronisers still hold their domains in reset
+at that moment.
 
 In ``shift`` mode the gate's test enable (``scan_en``) holds it open, so ``axi_clk`` equals
 ``clk`` and every register shifts on ``scan_clk``.
@@ -259,8 +260,8 @@ loses a result.
 Front-end latency
 -----------------
 
-A request accepted in the cycle before the decide slot with nothing waiting is issued four cycles
-later. Counting from the acceptance cycle ``n``:
+A request accepted in the cycle before the decide slot with nothing waiting is issued in cycle
+``n + 4``, where ``n`` is its acceptance cycle:
 
 .. list-table:: Best-phase path
    :header-rows: 1
@@ -285,9 +286,10 @@ later. Counting from the acceptance cycle ``n``:
      - 0
      - ``issue_valid`` is high and the engine starts.
 
-A request that misses the decide slot waits for the next one. The front end therefore takes
-``4 + w`` cycles, where ``w`` runs from 0 to ``INTERVAL - 1``. At three lanes it takes 4 to 13
-cycles, and the worst case is a request accepted in the decide slot (slot 7), which reaches the
+A request that misses the decide slot waits for the next one. Counted as every latency figure is
+(:doc:`schedule`, latency budget), from the accepting edge to the edge that raises ``issue_valid``,
+the front end therefore takes ``3 + w`` cycles, where ``w`` runs from 0 to ``INTERVAL - 1``. At
+three lanes it takes 3 to 12 cycles, and the worst case is a request accepted in the decide slot (slot 7), which reaches the
 token one cycle too late for that slot's decision.
 
 .. list-table:: Acceptance to issue at three lanes
@@ -305,16 +307,16 @@ token one cycle too late for that slot's decision.
      - 8
      - 9
    * - cycles to slot 0
-     - 10
      - 9
      - 8
      - 7
      - 6
      - 5
      - 4
-     - 13
+     - 3
      - 12
      - 11
+     - 10
 
 With the FIFO backed up, one token leaves every interval. The test at the FIFO head joins the next
 token on the same edge as the transfer, and end markers in between leave on their own path, so the

@@ -61,7 +61,9 @@ follows every second rising edge of ``clk``, and the two clocks are synchronous.
 
 Each reset input is synchronised in its own domain. Assertion takes effect at once and release
 takes effect two edges of the domain's clock later. In test mode the synchronisers are bypassed,
-so a core reset in test mode must cover at least two rising edges of ``clk``. A reset of one edge
+so a core reset in test mode must cover at least two rising edges of ``clk``. An AXI reset in
+test mode must likewise cover two rising edges of ``axi_clk``, which stops while both resets are
+held, so after a reset of both domains ``axi_rst_n`` is released last. A reset of one edge
 that meets a primitive transfer in flight lets that test issue in the first cycle after the reset,
 and the prim stage's interval counter then runs one cycle behind the datapath's until the next
 reset, so every later test issues outside slot 0 and its result is not defined.
@@ -70,7 +72,9 @@ A reset of one domain leaves the other domain running:
 
 * While the core domain is in reset, ``trv_prim_ready``, ``sm_ray_ready`` and
   ``sm_verdict_ready`` are 0 and every core-domain ``valid`` output is 0. The primitive FIFO, the
-  pipeline, the any-hit queue and every held output are emptied. The contents of the ray and
+  pipeline, the any-hit queue and every held output are emptied on the second ``clk`` edge of the
+  reset, so a ``STATUS`` read accepted on the first two edges can still show the earlier FIFO and
+  queue counts. The contents of the ray and
   hit-record memories are not cleared, so every slot must be loaded again (``sm_ray``) before
   any request for it is sent, ``last`` requests included. The SM must discard the candidates that it holds, because their
   verdicts would land on a slot that has been reinitialised. The event counters are cleared.
@@ -332,6 +336,7 @@ answers OKAY. ``s_axi_awprot`` and ``s_axi_arprot`` are ignored.
      - 0
      - cycles in which a winning candidate waited at the pending limit
 
-``CONFIG`` reads 0x0FF4_00F2 with two lanes and 0x0FF4_00A3 with three. The counters are 32 bits
+Bits that the table does not name read 0, and writes to them are ignored. ``CONFIG`` reads
+0x0FF4_00F2 with two lanes and 0x0FF4_00A3 with three. The counters are 32 bits
 wide, wrap, count in the core domain and are cleared by a core reset. A read returns the value that
 the counter had when the read was taken.

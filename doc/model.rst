@@ -418,8 +418,8 @@ precision file, and hair is off by 8.9 radii at the median.
 
 Long thin segments are not covered by this bound. ``check_precision.py --aspect`` sweeps lengths
 from 1 to 8192 radii, with 40 rays for each cap and the cone, passing 0.5 to 3 radii outside the
-surface or at least 0.5 radii inside, and compares each verdict with the exact one. Up to 512 radii
-the worst error is 0.27 radii in every build. With three and four lanes (``--lanes 3``), ``m5`` and
+surface or at least 0.5 radii inside, and compares each verdict with the exact one. With three and four
+lanes (``--lanes 3``) the worst error up to 512 radii is 0.27 radii, and ``m5`` and
 ``g`` lose the squared radius against the squared length from 1024 radii on, and the sweep gives 61
 wrong hit or miss verdicts of 1,680, with a worst error of 8.1 radii at 8192 radii on cap ``b``.
 With two lanes the cap at ``b`` is solved around ``b`` and the cone around the axis point nearest

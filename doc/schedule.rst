@@ -139,11 +139,16 @@ Latency budget
 --------------
 
 The bound is 72 cycles from the acceptance of a request at ``trv_prim`` to the ``trv_upd_valid``
-of its update, without contention. The front end takes 5 cycles from acceptance to the issue
-registers (FIFO bypass, ray read and operand registers), and a request that has just missed a slot
-0 waits ``INTERVAL - 1`` more. That is the worst issue phase. The result token is registered in
-the cycle after the last root-selection result, and the hit record and the output take 4 cycles
-after it.
+of its update, without contention. Every latency figure of the design counts the clock edges from
+the edge that accepts the request (``trv_prim_valid`` and ``trv_prim_ready`` both high) to the edge
+that raises ``trv_upd_valid``. For a request accepted in cycle ``n`` whose update is first offered
+in cycle ``m``, that is ``m - n - 1``.
+
+The front end takes 3 cycles from the accepting edge to the edge that raises ``issue_valid`` in
+slot 0 (the arrival register, the FIFO bypass, the macro reads and the issue registers), and a
+request that has just missed a decide slot waits ``INTERVAL - 1`` more. That is the worst issue
+phase. The result token is registered in the cycle after the last root-selection result, and the
+hit record raises the update 3 cycles after the token.
 
 The critical chain runs through the origin shift, ``m1``, ``k0``, ``h``, ``rsqrt(h)``, R1, the
 reciprocal, ``t`` and ``y``. With two lanes it runs from ``m1`` through ``frame``, ``of`` and
@@ -178,21 +183,18 @@ R6       tf_cone  41, 43   38, 40   40, 42
 ===============================  =======  =======  =======
 part                             LANES 2  LANES 3  LANES 4
 ===============================  =======  =======  =======
-acceptance to slot 0, front end  5        5        5
+acceptance to slot 0, front end  3        3        3
 wait for slot 0, worst phase     14       9        7
 slot 0 to the result token       44       41       43
-hit record and output            4        4        4
-total                            67       59       59
-margin to 72                     5        13       13
+result token to the update       3        3        3
+total                            64       56       56
+margin to 72                     8        16       16
 ===============================  =======  =======  =======
 
-A request that arrives in slot 0 itself waits 0 cycles, so the latency runs from 53 cycles with two
-lanes (50 with three, 52 with four) to the totals above, depending on the phase.
-
-The budget above allows 5 cycles for the front end. The front end as built takes 4, because the
-``trv_prim`` request is registered at the boundary before it enters the FIFO (:doc:`frontend`). The
-testbench's latency run therefore measures 47 to 56 cycles over 30 arrival phases at three lanes,
-and 50 to 64 over 45 at two lanes, 3 cycles under the budget at every phase.
+A request accepted in the cycle before a decide slot waits 0 cycles, so the latency runs from 50
+cycles with two lanes (47 with three, 49 with four) to the totals above, depending on the phase.
+The testbench's latency run measures 50 to 64 cycles over 45 arrival phases at two lanes, and 47 to
+56 over 30 at three lanes.
 
 Copies and selects
 ------------------

@@ -179,8 +179,8 @@ The cone is solved around ``f = a + frame*ba``, the axis point nearest the ray, 
 ``os``, ``m1`` and ``ra``. Every term now scales with the length times the ray's distance from the
 axis, so a long segment keeps its far end. ``m1f`` is 0 up to rounding unless ``frame`` was
 limited. The limit keeps ``f`` on the segment when the ray is nearly parallel to the axis
-(``cross2`` near 0): ``frame`` reads +0 when ``m1`` is not above 0 or is NaN, and 1.0 when
-``m1 > cross2``. The flags are formed from the stored ``m1`` and ``cross2`` and applied where
+(``cross2`` near 0): ``frame`` reads +0 when ``m1`` is not above 0 or is NaN, and otherwise 1.0
+when ``m1 > cross2``. The flags are formed from the stored ``m1`` and ``cross2`` and applied where
 ``frame`` is stored, so no operation waits for them. ``h = k1^2 - k0*k2`` is regrouped as
 ``rf*(d2*cross2*rf - 2*rr*d2*m1f) + d2*m1f^2 - (k2*d2)*m5f``, so that only its last operation waits
 for ``m5f``. The cone root counts from ``of``, so R3 takes ``yf = frame*m0 + m1f - q`` in place of

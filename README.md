@@ -24,7 +24,7 @@ kit-update ECO database (commit b56cc2e), not yet in a release run.
 | target | specification | frozen design, stock kit (run r23) | kit-update ECO, updated kit (run r23) | power ECO, updated kit (trial run r24) |
 |---|---|---|---|---|
 | test interval, two lanes | at most 15 cycles | 15.00 (window cycles over TESTS, bench `test=workload`) | 15.00 | 15.00 (patched RTL, locked bench) |
-| acceptance to update, uncontended | at most 72 cycles | 64 at the worst of 45 arrival phases (50 to 64, bench `test=latency`) | 64 | 64 |
+| acceptance to update, uncontended | at most 72 cycles | 64 at the worst of 45 arrival phases (50 to 64, bench `test=latency`, edges from acceptance to `trv_upd_valid` as doc/schedule.rst counts them) | 64 | 64 |
 | setup, func, SS / TT / FF | 0 ps or better | +12.1 / +282.1 / +355.9 ps | +6.5 / +262.7 / +325.0 ps | +6.4 / +233.9 / +324.9 ps |
 | hold, func and shift, SS / TT / FF | 0 ps or better | +36.1 / +21.2 / +9.8 ps | +35.2 / +20.1 / +5.7 ps | +35.2 / +20.1 / +2.4 ps |
 | setup, shift, SS | 0 ps or better | +4.79 ns (`scan_en` timed as an input) | +4.76 ns | +4.76 ns |
