@@ -83,7 +83,8 @@
       "+test=axi_reset",
       "+test=registers",
       "+test=corners",
-      "+test=all_hits"
+      "+test=all_hits",
+      "+test=end_markers"
     ]
   },
   "spec": "doc/spec.rst",
