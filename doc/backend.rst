@@ -114,7 +114,7 @@ End markers
 
 An end marker arrives with ``end_valid`` and carries its slot and a tag, the number of tests that
 joined a token in ``lss_prim_stage`` before it, modulo 32 (see :doc:`frontend`). Markers wait in a
-4-entry queue without a ready. ``lss_prim_stage`` holds one credit per entry, and ``end_credit``
+queue of ``END_QUEUE_DEPTH`` entries (10 at two lanes, sized in :doc:`frontend`) without a ready. ``lss_prim_stage`` holds one credit per entry, and ``end_credit``
 pulses for one cycle after a marker leaves. The queue shifts down when its head leaves, so the
 head is always entry 0 and the port arbitration starts from flops.
 

@@ -139,7 +139,8 @@ the cycle in which a test's operands are read (the operand RAM has one port).
 Requests leave the FIFO head in arrival order, one per cycle at most. A test moves into the next
 token, which holds exactly one test, as soon as the token is free. An end marker leaves the head in
 any cycle in which an end-queue credit is free and goes to the hit record on the end-marker path.
-It takes no token, so it never costs an issue interval. For example, with all five waiting,
+It takes no token, so it costs no issue interval as long as end markers average at most two per
+test (see End-marker path below). For example, with all five waiting,
 the requests test 5, test 7, last 5, last 7, test 9 become the tokens {test 5}, {test 7} and
 {test 9} in three consecutive intervals, and the two end markers leave in the cycles after test 7
 has joined its token.
@@ -172,11 +173,24 @@ joined before it (``end_tag``, modulo 32). Requests of a ray come in order, so e
 tests has a number up to the tag. The hit record counts the tokens that leave its result queue and
 processes the marker only once that count has reached the tag (see :doc:`backend`). A marker may
 therefore wait for a few tests of other rays that arrived before it, which delays its hit by a few
-cycles and costs no throughput.
+cycles.
 
-The prim stage holds one credit for each of the four entries of the hit record's end-marker queue,
-sends a marker only with a credit in hand, and gets the credit back with ``end_credit``. While no
-credit is free, the marker stays at the FIFO head and the requests behind it wait.
+The prim stage holds one credit for each entry of the hit record's end-marker queue, sends a marker
+only with a credit in hand, and gets the credit back with ``end_credit``. While no credit is free,
+the marker stays at the FIFO head and the requests behind it wait, so a test behind it can miss its
+decide slot. A marker holds its entry until the last test ahead of it has left the datapath, about
+``DATAPATH_LATENCY + 8`` cycles (52 at two lanes) after that test joined its token. The queue holds
+two markers for every test issued in that time and two more:
+
+``END_QUEUE_DEPTH = 2 * (ceil((DATAPATH_LATENCY + 8) / INTERVAL) + 1)``
+
+which gives 10 entries at two lanes, 12 at three and 16 at four. With the FIFO backed up and the
+outputs ready (run r25), one test per interval then holds while end markers average up to two per test at
+every lane count, and up to three at two lanes. With three markers after every test, three lanes
+issue one test every 12.4 cycles and four lanes one every 10.4, and with four markers two lanes
+issue one every 20. No queue depth carries more than ``floor(INTERVAL / 2) - 1`` markers per test
+(6, 4 and 3), because the hit record's single port starts one access every two cycles and each test
+takes one.
 
 .. list-table:: End-marker path
    :header-rows: 1
@@ -320,7 +334,8 @@ token one cycle too late for that slot's decision.
 
 With the FIFO backed up, one token leaves every interval. The test at the FIFO head joins the next
 token on the same edge as the transfer, and end markers in between leave on their own path, so the
-FIFO path never limits the rate. An end marker still holds a FIFO entry from its acceptance until it
+FIFO path does not limit the rate while the markers stay within the rate that the end-marker path
+carries (see above). An end marker still holds a FIFO entry from its acceptance until it
 leaves the head, though. While the FIFO is full, the port takes one request for each freed entry,
 so a marker accepted then takes the place of a test at the port, and that place is made up only
 when the marker reaches the head.

@@ -228,6 +228,14 @@ typical-only views are estimates.
      - 0 (no overflow)
      - 0 router markers; DRC and LVS clean
      - 16,224 (10,361 cells and 5,863 macros)
+   * - :doc:`r25_end_marker_queue`
+     - bench only: the end-marker queue resized from 4 to 10 entries, new run ``test=end_markers`` at 15.000 cycles per test (20.000 before), rate by lane count and marker count
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not routed
+     - not run
 
 .. toctree::
    :maxdepth: 1
@@ -256,3 +264,4 @@ typical-only views are estimates.
    r22_eco_clock_pin_move
    r23_release_1_1
    r24_power_eco_trial
+   r25_end_marker_queue
