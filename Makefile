@@ -18,9 +18,6 @@ TOP ?= whistler_lss
 
 export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS := $(THREADS)
-# Every stage runs on the updated kit, which scripts/kit_update.py derives from the installed one
-KIT_UPDATE := $(BUILD)/kit_update
-export FLOW_KIT := $(KIT_UPDATE)
 export FLOW_TIMING_DRIVEN := $(TIMING_DRIVEN)
 export RTL_FILES TOP
 export QT_QPA_PLATFORM := offscreen
@@ -29,8 +26,8 @@ OPENROAD := openroad -no_init -exit
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 SDC_FILES := constraints/whistler_lss_flow.sdc constraints/whistler_lss_func_base.sdc
 
-.PHONY: synth floorplan pdn scan_replace place flow-place scan_stitch cts global_route route route_repair route_fix finish gds views flow \
-	ci check-floorplan early check-targets scan-shift xprop precision signoff power-sources power-map power-map-selftest lockstep clean-flow FORCE
+.PHONY: synth floorplan pdn scan_replace place flow-place scan_stitch cts global_route route route_repair finish gds views flow \
+	ci check-floorplan early check-targets scan-shift xprop precision signoff power-sources power-map power-map-eco power-map-selftest lockstep clean-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -43,7 +40,6 @@ cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/grt.odb
 route: $(BUILD)/routed.odb
 route_repair: $(BUILD)/route_repair.odb
-route_fix: $(BUILD)/route_fix.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 flow: gds
@@ -66,7 +62,7 @@ endef
 settings_before = $(shell sed '/^\# $(1)$$/,$$d' flow/settings.tcl | md5sum | cut -c1-32)
 
 $(BUILD)/synth.md5: STAMP_VARIABLES = $(TOP) $(RTL_FILES) $(shell sed '/^\# Floorplan/,$$d' flow/settings.tcl | md5sum)
-$(BUILD)/synth.md5: $(RTL_FILES) flow/synth.tcl $(KIT_UPDATE)/setRC.tcl $(KIT_UPDATE)/banned.txt FORCE
+$(BUILD)/synth.md5: $(RTL_FILES) flow/synth.tcl FORCE
 	$(stamp)
 $(BUILD)/synth.v: $(BUILD)/synth.md5
 	yosys -q -l $(BUILD)/logs/synth.log -c flow/synth.tcl
@@ -131,21 +127,13 @@ $(BUILD)/route_repair.md5: $(BUILD)/routed.odb flow/route_repair.tcl flow/common
 $(BUILD)/route_repair.odb: $(BUILD)/route_repair.md5
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/logs/route_repair.log
 
-# The route fix repairs what the extraction of that routing still shows, on the sign-off's own
-# figures, and routes only what it changes.
-$(BUILD)/route_fix.md5: STAMP_VARIABLES = $(THREADS) $(call settings_before,Finishing)
-$(BUILD)/route_fix.md5: $(BUILD)/route_repair.odb flow/route_fix.tcl flow/common.tcl $(SDC_FILES) FORCE
-	$(stamp)
-$(BUILD)/route_fix.odb: $(BUILD)/route_fix.md5
-	$(OPENROAD) flow/route_fix.tcl 2>&1 | tee $(BUILD)/logs/route_fix.log
-
-# A target's variables pass to its prerequisites, so the power ECO's settings would reach these
-# stamps when make power-eco rebuilds them. Each stamp therefore sets its own.
+# A target's variables pass to its prerequisites, so the ECO's settings would reach these stamps
+# when make eco rebuilds them. Each stamp therefore sets its own.
 $(BUILD)/finish.md5: STAMP_VARIABLES = $(THREADS) $(call settings_before,Finishing)
-$(BUILD)/finish.md5: $(BUILD)/route_fix.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+$(BUILD)/finish.md5: $(BUILD)/route_repair.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
 	$(stamp)
 $(BUILD)/final.odb: $(BUILD)/finish.md5
-	FINISH_DB=$(BUILD)/route_fix.odb $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/finish.log
 
 $(BUILD)/gds.md5: STAMP_VARIABLES =
 $(BUILD)/gds.md5: $(BUILD)/final.odb flow/gds.tcl flow/settings.tcl FORCE
@@ -155,6 +143,7 @@ $(BUILD)/final.gds: $(BUILD)/gds.md5
 
 # Hand-off views of the power ECO database: GDS, netlist and SPEF from the flow, and Liberty, LEF and
 # SDC written here, one session for each corner and one for the shift SDC.
+ECO_BUILD := build/whistler_lss_eco
 POWER_BUILD := build/whistler_lss_power
 VIEWS := $(POWER_BUILD)/views
 views: $(POWER_BUILD)/final.gds
@@ -199,6 +188,9 @@ POWER_MAP_RUN ?= commit $(shell git rev-parse --short HEAD 2>/dev/null)
 power-map:
 	python3 scripts/power_map.py --ir build/signoff/whistler_lss/ir --out $(BUILD)/power_map.csv --run "$(POWER_MAP_RUN)" 2>&1 | tee $(BUILD)/logs/power_map.log
 
+power-map-eco:
+	python3 scripts/power_map.py --ir build/signoff/whistler_lss_eco/ir --out $(ECO_BUILD)/power_map.csv --run "$(POWER_MAP_RUN)" 2>&1 | tee $(ECO_BUILD)/logs/power_map.log
+
 power-map-selftest:
 	tests/power_map_selftest.sh
 
@@ -213,11 +205,13 @@ precision:
 	python3 model/check_precision.py 2>&1 | tee $(BUILD)/logs/precision.log
 	python3 model/check_precision.py --aspect 2>&1 | tee $(BUILD)/logs/precision_aspect.log
 
-# Whole sign-off: the block on the updated kit with the own checks, then the power ECO on the block's
-# final database. Each check runs even when one before it failed, and the target fails if any did.
-signoff: signoff-block signoff-power
+# Whole sign-off: the frozen design on the stock kit, with the own checks, the kit-update ECO on the
+# updated kit, which make -j3 runs side by side with the frozen database's timing on that kit, and
+# the power ECO on the kit-update ECO's database. Each check runs even when one before it failed,
+# and the target fails if any did.
+signoff: signoff-frozen signoff-eco signoff-power
 
-signoff-block: $(BUILD)/final.gds power-sources
+signoff-frozen: $(BUILD)/final.gds power-sources
 	@status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
@@ -225,9 +219,21 @@ signoff-block: $(BUILD)/final.gds power-sources
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory check-targets || status=1; \
 	PLACED_DB=$(BUILD)/final.odb $(MAKE) --no-print-directory check-floorplan || status=1; \
-	CHECK_DB=$(BUILD)/final.odb $(MAKE) --no-print-directory check-banned || status=1; \
 	$(MAKE) --no-print-directory power-map || status=1; \
 	exit $$status
+
+signoff-eco: $(ECO_BUILD)/final.gds eco-before
+	@status=0; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	CHECK_DB=$(ECO_BUILD)/final.odb $(MAKE) --no-print-directory check-banned || status=1; \
+	PLACED_DB=$(ECO_BUILD)/final.odb $(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-targets-eco || status=1; \
+	$(MAKE) --no-print-directory power-map-eco || status=1; \
+	exit $$status
+
+# Clock, cell and utilisation targets of the ECO database, timed on the updated kit
+check-targets-eco: $(ECO_BUILD)/final.odb
+	$(ECO_ENV) TARGETS_FLOORPLAN_DB=$(BUILD)/floorplan.odb $(OPENROAD) scripts/check_targets.tcl 2>&1 | tee $(ECO_BUILD)/logs/check_targets.log
 
 # CI places without timing-driven mode to stay near 20 minutes. The goals check takes the die area
 # from the placement check, here on the stitched database.
@@ -240,27 +246,81 @@ clean-flow:
 
 # Kit update
 # The late kit release as a derived kit in the build folder: banned cells marked dont_use in the
-# Liberty, and M1 to M7 capacitance raised in the layer RC and the extraction rules.
-.PHONY: kit-update check-banned signoff-block
+# Liberty, and M1 to M7 capacitance raised in the layer RC and the extraction rules. The checks
+# below read the database as it stands, so they never rerun the flow.
+KIT_UPDATE := $(BUILD)/kit_update
+ECO_BEFORE := $(BUILD)/eco_before
+ECO_KIT ?= updated
+
+.PHONY: kit-update check-banned eco-before
 
 kit-update: $(KIT_UPDATE)/setRC.tcl
 
 $(BUILD)/kit_update.md5: STAMP_VARIABLES = $(FLOW_HOME) $(call settings_before,Cells kept out of synthesis and repair)
 $(BUILD)/kit_update.md5: scripts/kit_update.py FORCE
 	$(stamp)
-# The derivation reads the installed kit, so FLOW_KIT is cleared for it.
 $(KIT_UPDATE)/setRC.tcl: $(BUILD)/kit_update.md5
-	env -u FLOW_KIT python3 scripts/kit_update.py --out $(KIT_UPDATE) 2>&1 | tee $(BUILD)/logs/kit_update.log
-$(KIT_UPDATE)/banned.txt: $(KIT_UPDATE)/setRC.tcl ;
+	python3 scripts/kit_update.py --out $(KIT_UPDATE) 2>&1 | tee $(BUILD)/logs/kit_update.log
 
 check-banned: $(KIT_UPDATE)/setRC.tcl
 	KIT_UPDATE=$(KIT_UPDATE) $(OPENROAD) scripts/check_banned.tcl 2>&1 | tee $${CHECK_LOG:-$(BUILD)/logs/check_banned.log}
 
+# One session for each mode and corner
+eco-before: $(KIT_UPDATE)/setRC.tcl $(BUILD)/final.odb
+	mkdir -p $(ECO_BEFORE)
+	rm -f $(ECO_BEFORE)/$(ECO_KIT)_*.row
+	for mode in func shift; do \
+		for corner in SS TT FF; do \
+			ECO_KIT=$(ECO_KIT) ECO_MODE=$$mode ECO_CORNER=$$corner KIT_UPDATE=$(KIT_UPDATE) ECO_DIR=$(ECO_BEFORE) \
+				$(OPENROAD) scripts/eco_before.tcl 2>&1 | tee $(BUILD)/logs/eco_before_$(ECO_KIT)_$${mode}_$$corner.log || exit 1; \
+		done; \
+	done
+	cat $(ECO_BEFORE)/$(ECO_KIT).txt
+
+# Kit-update ECO
+# A copy of the frozen final database goes through route_repair.tcl on the updated kit, which
+# replaces the banned cells and repairs, then through finish.tcl and gds.tcl, in a build folder of
+# its own. The frozen database itself is never written.
+ECO_ENV = FLOW_BUILD=$(ECO_BUILD) FLOW_KIT=$(KIT_UPDATE)
+ECO_CONFIG ?= signoff/whistler_lss_eco.toml
+
+.PHONY: eco signoff-frozen signoff-eco check-targets-eco
+
+eco: $(ECO_BUILD)/final.gds
+
+# The stage swaps the banned cells, repairs on global routes and routes every signal net again.
+$(ECO_BUILD)/route_repair.md5: STAMP_VARIABLES = $(THREADS) $(call settings_before,Finishing)
+$(ECO_BUILD)/route_repair.md5: $(BUILD)/final.odb $(KIT_UPDATE)/setRC.tcl flow/route_repair.tcl flow/kit_swaps.tcl flow/common.tcl $(SDC_FILES) FORCE
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	$(stamp)
+$(ECO_BUILD)/route_repair.odb: $(ECO_BUILD)/route_repair.md5
+	$(ECO_ENV) ROUTE_REPAIR_DB=$(BUILD)/final.odb $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(ECO_BUILD)/logs/route_repair.log
+
+# The route fix repairs what the extraction of that routing still shows, on the sign-off's own
+# figures, and routes only what it changes.
+$(ECO_BUILD)/route_fix.md5: STAMP_VARIABLES = $(THREADS) $(call settings_before,Finishing)
+$(ECO_BUILD)/route_fix.md5: $(ECO_BUILD)/route_repair.odb flow/route_fix.tcl flow/common.tcl $(SDC_FILES) FORCE
+	$(stamp)
+$(ECO_BUILD)/route_fix.odb: $(ECO_BUILD)/route_fix.md5
+	$(ECO_ENV) $(OPENROAD) flow/route_fix.tcl 2>&1 | tee $(ECO_BUILD)/logs/route_fix.log
+
+$(ECO_BUILD)/finish.md5: STAMP_VARIABLES = $(THREADS) $(call settings_before,Finishing)
+$(ECO_BUILD)/finish.md5: $(ECO_BUILD)/route_fix.odb flow/finish.tcl $(FLOW_COMMON) $(SDC_FILES) FORCE
+	$(stamp)
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/finish.md5
+	$(ECO_ENV) FINISH_DB=$(ECO_BUILD)/route_fix.odb $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_BUILD)/logs/finish.log
+
+$(ECO_BUILD)/gds.md5: STAMP_VARIABLES =
+$(ECO_BUILD)/gds.md5: $(ECO_BUILD)/final.odb flow/gds.tcl flow/settings.tcl FORCE
+	$(stamp)
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.md5
+	$(ECO_ENV) $(OPENROAD) flow/gds.tcl 2>&1 | tee $(ECO_BUILD)/logs/gds.log
+
 # Power ECO
-# Clock gates in front of the macro clock pins, as a functional ECO on the block's final database.
-# The RTL change is eco/power/macro_clock_gates.patch, applied to a copy of rtl/ in the build
-# folder, so that rtl/ stays the block's. The copy's synthesis is the netlist that the ECO's
-# sign-off compares with its final one.
+# Clock gates in front of the macro clock pins, as a functional ECO on the kit-update ECO's final
+# database. The RTL change is eco/power/macro_clock_gates.patch, applied to a copy of rtl/ in the
+# build folder, so that rtl/ stays the frozen design's. The copy's synthesis is the netlist that the
+# ECO's sign-off compares with its final one.
 POWER_RTL := $(POWER_BUILD)/rtl
 POWER_PATCH := eco/power/macro_clock_gates.patch
 POWER_DESIGN := $(POWER_BUILD)/design.json
@@ -294,11 +354,11 @@ $(POWER_BUILD)/synth.v: $(POWER_BUILD)/synth.md5
 # The stage adds the gates, places only them, routes what they touch and reports the timing on the
 # updated kit's extraction.
 $(POWER_BUILD)/power_eco.md5: STAMP_VARIABLES = $(THREADS) $(call settings_before,Finishing)
-$(POWER_BUILD)/power_eco.md5: $(BUILD)/final.odb $(KIT_UPDATE)/setRC.tcl flow/power_eco.tcl flow/common.tcl $(SDC_FILES) FORCE
+$(POWER_BUILD)/power_eco.md5: $(ECO_BUILD)/final.odb $(KIT_UPDATE)/setRC.tcl flow/power_eco.tcl flow/common.tcl $(SDC_FILES) FORCE
 	@mkdir -p $(POWER_BUILD)/logs $(POWER_BUILD)/reports
 	$(stamp)
 $(POWER_BUILD)/power_eco.odb: $(POWER_BUILD)/power_eco.md5
-	$(POWER_ENV) POWER_ECO_DB=$(BUILD)/final.odb $(OPENROAD) flow/power_eco.tcl 2>&1 | tee $(POWER_BUILD)/logs/power_eco.log
+	$(POWER_ENV) POWER_ECO_DB=$(ECO_BUILD)/final.odb $(OPENROAD) flow/power_eco.tcl 2>&1 | tee $(POWER_BUILD)/logs/power_eco.log
 
 # Macro clock gates on the power ECO database: gate, enable and test enable of each macro clock pin
 check-macro-gates:

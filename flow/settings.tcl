@@ -43,8 +43,8 @@ proc cell_libs {corner} {
 
 # Kit update
 # FLOW_KIT names the kit that scripts/kit_update.py derives from the installed one for the late kit
-# release. Its Liberty, layer RC and extraction rules then stand in for the platform's, and the
-# Makefile sets it for every stage.
+# release. Its Liberty, layer RC and extraction rules then stand in for the platform's, which only
+# the ECO does.
 set kit_dir [expr {[info exists ::env(FLOW_KIT)] ? $::env(FLOW_KIT) : ""}]
 set rc_script [expr {$kit_dir eq "" ? "$platform/setRC.tcl" : "$kit_dir/setRC.tcl"}]
 set rcx_rules [expr {$kit_dir eq "" ? "$platform/rcx_patterns.rules" : "$kit_dir/rcx_patterns.rules"}]

@@ -29,15 +29,6 @@ foreach pattern $dont_use {
     lappend dont_use_args -dont_use $pattern
 }
 
-# Cells that the updated kit bans, named for ABC and the flop mapper as well as marked in the Liberty
-if {$kit_dir ne ""} {
-    set file [open $kit_dir/banned.txt]
-    foreach {name class} [read $file] {
-        lappend dont_use_args -dont_use $name
-    }
-    close $file
-}
-
 # Cells and macros as black boxes
 foreach lib [concat $libs $macro_libs] {
     read_liberty -overwrite -setattr liberty_cell -lib $lib

@@ -9,19 +9,3 @@ layout = "final"
 synth = "build/whistler_lss/synth.v"
 odb = "build/whistler_lss/$layout.odb"
 gds = "build/whistler_lss/final.gds"
-
-# The updated kit, derived by scripts/kit_update.py
-[[corner]]
-name = "SS"
-lib = ["build/whistler_lss/kit_update/lib/*_SS_*.lib"]
-rcx = "build/whistler_lss/kit_update/rcx_patterns.rules"
-
-[[corner]]
-name = "TT"
-lib = ["build/whistler_lss/kit_update/lib/*_TT_*.lib"]
-rcx = "build/whistler_lss/kit_update/rcx_patterns.rules"
-
-[[corner]]
-name = "FF"
-lib = ["build/whistler_lss/kit_update/lib/*_FF_*.lib"]
-rcx = "build/whistler_lss/kit_update/rcx_patterns.rules"

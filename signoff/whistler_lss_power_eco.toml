@@ -1,4 +1,4 @@
-# Power ECO on the block's final database: clock gates in front of the macro clock pins, timed and
+# Power ECO on the kit-update ECO database: clock gates in front of the macro clock pins, timed and
 # extracted on the updated kit. The design is the patched copy of the RTL, and the synthesis netlist
 # is that copy's, so that the bench, coverage, mutants, gate-level runs and the netlist comparison
 # judge the gated function.
@@ -29,7 +29,7 @@ rcx = "build/whistler_lss/kit_update/rcx_patterns.rules"
 
 # What the ECO must leave as it was. Macro placement is held by scripts/check_floorplan.tcl.
 [frozen]
-start = "build/whistler_lss/final.odb"
+start = "build/whistler_lss_eco/final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the power ECO adds clock gates and repairs on the released block, whose outline, ports and pins are fixed in the chip"
 
