@@ -5,14 +5,37 @@ set placed [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build/p
 set start [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "$build/floorplan.odb"}]
 set failures 0
 
+# Misses listed in signoff/pending
+# A row keyed check_floorplan whose text starts with a failing item's whole line, figure included,
+# turns that item into a listed miss. A row that matches no failing item fails the check, so a row
+# outlives neither its miss nor a change of its figure.
+set pending_rows {}
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+    set file [open $pending_file]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^check_floorplan\s+(.*\S)\s*$} $line -> text]} {
+            dict set pending_rows $text 0
+        }
+    }
+    close $file
+}
+
 proc verdict {ok what} {
-    global failures
+    global failures pending_rows
     if {$ok} {
         puts "PASS $what"
-    } else {
-        puts "FAIL $what"
-        incr failures
+        return
     }
+    foreach text [dict keys $pending_rows] {
+        if {[string first $what $text] == 0} {
+            puts "PENDING $what (listed in signoff/pending)"
+            dict set pending_rows $text 1
+            return
+        }
+    }
+    puts "FAIL $what"
+    incr failures
 }
 proc um {value} {
     return [format %.3f [expr {$value / 1000.0}]]
@@ -527,8 +550,17 @@ if {!$stitched} {
     }
 }
 
+dict for {text used} $pending_rows {
+    verdict $used "signoff/pending row '[string range $text 0 59]...' names an item that fails here"
+}
+
+set listed [llength [lsearch -all [dict values $pending_rows] 1]]
 if {$failures} {
     puts "check_floorplan: $failures checks failed"
     exit 1
 }
-puts "check_floorplan: all checks passed"
+if {$listed} {
+    puts "check_floorplan: every check passed but $listed listed in signoff/pending"
+} else {
+    puts "check_floorplan: all checks passed"
+}
