@@ -95,12 +95,17 @@ flow warns above it. After timing-driven placement it is 16%. Register names fol
 Floorplan
 ---------
 
-The core is sized from the synthesised cell area and the 5,863 um2 of macros at 54% starting
-utilisation, three wide to two high, with an even number of 0.27 um rows so that the width stays
-on the site grid. The current RTL has 9,722 um2 of cells, which gives (9,722 + 5,863) / 0.54 =
-28,861 um2 and a core of 208.17 by 138.78 um (514 rows). The die adds 1.62 um on the sides and
-1.08 um at the top and bottom, so it keeps the same 3:2 shape (211.41 by 140.94 um). The outline
-is fixed from these figures at RTL freeze.
+The outline was sized at RTL freeze from the synthesised cell area and the 5,863 um2 of macros at
+54% starting utilisation, three wide to two high, with an even number of 0.27 um rows so that the
+width stays on the site grid. The RTL frozen for release 1.1 had 9,041 um2 of cells, which gave a
+core of 203.31 by 135.54 um (502 rows). The die adds 1.62 um on the sides and 1.08 um at the top and
+bottom, so it keeps the same 3:2 shape (206.55 by 137.70 um, 28,442 um2).
+
+The chip holds that outline, so ``core_rows`` in ``flow/settings.tcl`` keeps the 502 rows, and the
+floorplan stage prints beside them the row count that the current synthesis would need at 54%.
+The RTL of release 1.2 synthesises to 9,312.6 um2 of cells (run r26), which fills the core to
+55.51% with the taps, against the target of 54% +-1. The 506 rows of 54% would give a die of
+28,890 um2, over the limit of 28,800, so the miss stands in ``signoff/pending``.
 
 Every macro is flush with a core edge, since the short rows beside a macro would get no taps.
 The macros' pins are all on their west edge, so MY turns a macro's pins to the east and R0 leaves
@@ -564,7 +569,9 @@ targets above: the starting utilisation (54% +-1), the 3:2 outline, each macro's
 one M4 pitch counts as flush), orientation, halo and keep-out, every macro signal pin on an M4
 track, the pair channels and their taps, the pin sides, the routing layers, the M8 and M9 mesh,
 the scan flops with the five unscanned ones, and the 16 chains traced from ``scan_in`` to
-``scan_out``.
+``scan_out``. An item that fails is a listed miss only where a ``check_floorplan`` row of
+``signoff/pending`` starts with its whole line, figure included, and a row that matches no failing
+item fails the check.
 
 ``scripts/check_targets.tcl`` measures on the routed design what the sign-off command leaves out:
 the utilisation at the start and after routing, the SLVT share, the cell count, the insertion
