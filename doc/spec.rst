@@ -415,8 +415,8 @@ Macro clock gates
 -----------------
 
 The macros' timing views charge 1.345 pJ on every rising edge of a clock pin, whether or not the
-macro is enabled, which is 2.15 mW for a pin that is clocked in every cycle. In release 1.1 every
-macro clock pin sits on its unit's gated clock, so the tag register file and the operand RAM are
+macro is enabled, which is 2.15 mW for a pin that is clocked in every cycle. In the frozen design
+and its kit-update ECO every macro clock pin sits on its unit's gated clock, so the tag register file and the operand RAM are
 clocked in every cycle of the workload, the hit record in about 45% of cycles, the any-hit pair in
 about 42% and each ray macro in about 20%. Release 1.2 puts a clock gate of its own (``ICGx4`` in
 LVT, the cell of ``lss_clock_gate``) in front of every macro clock pin, as a functional ECO on the
@@ -475,11 +475,10 @@ high (a dropped access). The check drives nothing, and synthesis drops it with t
 The gates change only when the macro clock pins rise, so they change the macros' view power and
 nothing else. The specification's 2 mW for each active macro stays in the power and IR-drop
 analysis for every macro, gated or not. The RTL change is ``eco/power/macro_clock_gates.patch``,
-which make applies to a copy of ``rtl/`` for the power ECO, so ``rtl/`` stays the frozen design of
-release 1.1. How the ECO stage inserts the gates, and how their place in the clock tree is chosen,
+which make applies to a copy of ``rtl/`` for the power ECO, so ``rtl/`` stays the frozen design's. How the ECO stage inserts the gates, and how their place in the clock tree is chosen,
 is in :doc:`flow`.
 
-In trial run r24 the macros' views fell from 12.14 mW to 1.90 mW on the workload and the block from
+In trial run r24, on release 1.1's kit-update ECO, the macros' views fell from 12.14 mW to 1.90 mW on the workload and the block from
 54.85 mW to 44.54 mW at TT, against the power ECO's goal of at most 46 mW. The tag register file
 went from 4.43 mW to 0.44 mW, the operand RAM from 2.28 mW to 0.42 mW, each any-hit macro from
 1.80 mW to 0.14 mW, the hit record from 0.97 mW to 0.20 mW and each ray macro from 0.43 mW to
@@ -507,14 +506,14 @@ across the east and west edges (``scripts/power_sources.tcl`` writes them into t
 configuration). Over each macro the M5 straps are two and a half times denser than over the cells,
 because the drop built up in the few via stacks over the tag macro.
 
-In the sign-off run of the frozen design (run r23, as in run r18) the workload drew 54.0 mW, and
-the drop was 1.767% on VDD and 1.528% on VSS, both at the tag macro on the west edge. The table
+In the sign-off run of the frozen design of release 1.2 (run r26) the workload drew 54.4 mW, and
+the drop was 1.773% on VDD and 1.532% on VSS, both at the tag macro on the west edge. The table
 gives the five busiest bumps of each rail from that run's currents, and ``power_map_frozen.csv``
-beside this document holds every bump (77.11 mA in all on each rail). Every
+beside this document holds every bump (77.75 mA in all on each rail). Every
 figure here is an estimate, since each macro draws its typical view's own power plus the 2 mW
 above, which ``signoff`` adds to it.
 
-.. list-table:: Busiest bumps of the frozen design, run r23
+.. list-table:: Busiest bumps of the frozen design, run r26
    :header-rows: 1
 
    * - rail
@@ -523,51 +522,51 @@ above, which ``signoff`` adds to it.
      - power (mW)
    * - VDD
      - 185.2, 28.9
-     - 10.74
-     - 7.51
+     - 10.81
+     - 7.57
    * - VDD
      - 23.2, 28.9
-     - 9.21
-     - 6.45
+     - 9.25
+     - 6.48
    * - VDD
      - 23.2, 68.8
-     - 9.04
-     - 6.33
+     - 9.11
+     - 6.37
    * - VDD
      - 142.0, 28.9
-     - 6.21
-     - 4.34
+     - 6.19
+     - 4.33
    * - VDD
-     - 23.2, 108.8
-     - 4.79
-     - 3.35
+     - 142.0, 108.8
+     - 4.76
+     - 3.33
    * - VSS
      - 4.6, 48.9
-     - 6.35
-     - 4.45
+     - 6.40
+     - 4.48
    * - VSS
      - 199.0, 8.8
-     - 5.97
-     - 4.18
-   * - VSS
-     - 161.2, 8.8
-     - 5.75
-     - 4.02
+     - 5.99
+     - 4.19
    * - VSS
      - 42.4, 48.9
-     - 5.63
-     - 3.94
+     - 5.79
+     - 4.05
+   * - VSS
+     - 161.2, 8.8
+     - 5.76
+     - 4.03
    * - VSS
      - 42.4, 88.8
-     - 4.50
-     - 3.15
+     - 4.51
+     - 3.16
 
 The limit is the static IR drop of each rail. The current of each bump is the block's data for the
 chip's bump and package checks, and is not judged here. The plan first asked that no bump carry
 more than about 2.7 mW. That figure was an estimate of the drop at a single feed point, made before
 the grid was analysed with its bumps, and it stood in for the IR drop. At 54.0 mW the 15 VDD bumps
 carry 3.6 mW each on average, so no grid meets it at this power and pitch, while the analysis with
-the same bumps reads 1.767% and 1.528% against 2%. It is therefore no longer a limit of the block.
+the same bumps reads 1.773% and 1.532% against 2% (run r26). It is therefore no longer a limit of the block.
 
 Three changes were tried against it first. M9 straps on an 8 um pitch, placed so that every pad
 lands on two straps of its rail, brought the busiest bump of the previous design from 7.35 to

@@ -340,7 +340,11 @@ if {$kit_replaced > 0} {
             odb::dbWire_destroy $wire
         }
     }
-    global_route -end_incremental
+
+    # Closing the incremental session leaves every net to the incremental router, which gave up on
+    # GRT-0232 in run r26 after 5,362 swaps. The full route below cleared the same overflow in 4 of
+    # its iterations, so the closing pass may leave congestion for it.
+    global_route -end_incremental -allow_congestion
     global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion_kit_update.rpt
     estimate_parasitics -global_routing
     global_route -start_incremental

@@ -2,19 +2,19 @@ name,figure,value
 whistler_lss,bench_cycles,31739
 whistler_lss,bench_test_interval_cycles,15
 whistler_lss,bench_update_latency_cycles,64
-whistler_lss,cell_area_um2,10149.2
+whistler_lss,cell_area_um2,10446
 whistler_lss,core_area_um2,27556.6
 whistler_lss,die_area_um2,28441.9
 whistler_lss,excepted_endpoints,860
 whistler_lss,exceptions,8
-whistler_lss,hold_slack_ns,0.009836
+whistler_lss,hold_slack_ns,0.010995
 whistler_lss,max_delays_ns,10.15
 whistler_lss,period_ns,1.25
-whistler_lss,power_mw,53.9788
-whistler_lss,setup_slack_ns,0.012057
-whistler_lss,synth_cells,73663
-whistler_lss,timed_endpoints,33824
-whistler_lss,wire_length_um,570392
+whistler_lss,power_mw,54.4212
+whistler_lss,setup_slack_ns,0.015192
+whistler_lss,synth_cells,75877
+whistler_lss,timed_endpoints,34284
+whistler_lss,wire_length_um,596278
 whistler_lss_eco,bench_cycles,31739
 whistler_lss_eco,bench_test_interval_cycles,15
 whistler_lss_eco,bench_update_latency_cycles,64
