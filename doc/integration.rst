@@ -111,14 +111,22 @@ the any-hit pair) with 10.75 mA, or 7.53 mW, and its busiest VSS bump at 4.6, 48
 Release 1.2
 -----------
 
-Release 1.2 changes nothing that the chip connects to. The power ECO keeps the outline, every pin
-and the pin order of release 1.1's kit-update ECO, which the sign-off's frozen check compares, and
-the macros stay where they were. Inside, every macro clock pin now runs behind a clock gate of its
-own that opens only in cycles where that macro port is enabled, with its test enable on
-``scan_en``, so in shift mode every macro clock runs as before. The function at the ports is the
-same, and the testbench of release 1.1 passes on it unchanged. The power on the workload falls
-from 54.85 mW to 44.54 mW (trial run r24), and the busiest VDD bump from 7.53 mW to 4.66 mW. The
-scan chains are those of release 1.1.
+Release 1.2 changes nothing that the chip connects to. Its frozen design is laid out again in
+release 1.1's outline, and its floorplan puts every pin and macro where release 1.1's does (run
+r26, against release 1.1's floorplan rebuilt from commit 4b340ed). The kit-update ECO and the power
+ECO keep the outline, every pin and the pin order of the database they start from, which the
+sign-off's frozen check compares.
+
+Two things change inside. The end-marker queue now carries up to three end markers after every
+test at the full test rate (two at three and four lanes), so the traversal unit may end rays that
+have no primitives back to back (:doc:`frontend`, end-marker path). The results are those of
+release 1.1, and only the rate at which such requests are taken rises. The power ECO puts every
+macro clock pin behind a clock gate of its own that opens only in cycles where that macro port is
+enabled, with its test enable on ``scan_en``, so in shift mode every macro clock runs as before and
+the function at the ports is unchanged. On release 1.1's kit-update ECO the gates took the power on
+the workload from 54.85 mW to 44.54 mW (trial run r24), and the busiest VDD bump from 7.53 mW to
+4.66 mW. The power ECO adds no scan flop, so its chains are those of the frozen design it starts
+from.
 
 Hand-off views
 --------------

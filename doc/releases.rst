@@ -4,7 +4,7 @@ Releases
 Whistler-LSS has been released twice. Each release is one commit that carries the frozen design on
 the stock ASAP7 kit and a kit-update ECO of that design on the updated kit, and each was built and
 taken through sign-off from one clean checkout into an empty build folder. Release 1.1 is the
-current one.
+current one, and release 1.2 is in preparation.
 Slack, power and IR-drop figures on this page rest on the macros' typical-only views and are
 estimates. The specification's limits are in :doc:`spec`, and every run named here has a record in
 :doc:`../runs/index`.
@@ -339,6 +339,20 @@ r15). The bench, precision, mutant and coverage rows were measured on the releas
      - pass
    * - scan
      - chains unchanged (floorplan check)
+
+Release 1.2, in preparation
+---------------------------
+
+Release 1.2 changes the RTL once: the hit record's end-marker queue holds two markers for every
+test issued while a marker waits (10 entries at two lanes, 4 before), so that two end markers after
+every test keep one test per interval (:doc:`../runs/r25_end_marker_queue`). Its frozen design is
+laid out again on the stock kit in release 1.1's outline, and the kit-update ECO and the power ECO
+(:doc:`spec`, macro clock gates) follow on it.
+
+Run r26 built the frozen design from one clean checkout and signed it off (``SIGNOFF PASS``, 29
+checks), with the starting utilisation at 55.51% against 54% +-1 as its one listed miss. Its
+kit-update ECO stopped in the global route after the swaps, and ``flow/route_repair.tcl`` was
+changed for it (:doc:`../runs/r26_release_1_2`), so the release run is to be made again.
 
 Time of the whole sign-off
 --------------------------

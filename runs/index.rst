@@ -236,6 +236,22 @@ typical-only views are estimates.
      - not routed
      - not routed
      - not run
+   * - :doc:`r26_release_1_2`, frozen design
+     - release 1.2 RTL from one clean checkout, to GDS and the frozen sign-off on the stock kit (SIGNOFF PASS, 29 checks), starting utilisation 55.51% in the released outline (listed)
+     - +15.2 (extracted, func, SS)
+     - 0
+     - +11.0 (func, FF)
+     - 0 (no overflow)
+     - 0 router markers; DRC and LVS clean
+     - 16,309 (10,446 cells and 5,863 macros)
+   * - :doc:`r26_release_1_2`, ECO
+     - kit-update ECO route repair stopped on GRT-0232 in the global route after 5,362 swaps
+     - -13.4 before the ECO (frozen database on the updated kit)
+     - -84.9
+     - +12.1 (func, FF, before the ECO)
+     - stopped (GRT-0232)
+     - not routed
+     - not measured
 
 .. toctree::
    :maxdepth: 1
@@ -265,3 +281,4 @@ typical-only views are estimates.
    r23_release_1_1
    r24_power_eco_trial
    r25_end_marker_queue
+   r26_release_1_2

@@ -17,65 +17,66 @@ north centre. It is written by `flow/finish.tcl` and reduced to 800 pixels
 
 ## Targets
 
-The frozen design and the kit-update ECO are release 1.1 (commit cf89385), measured in run r23.
-The power ECO is the change of release 1.2, measured in trial run r24 on a copy of run r23's
-kit-update ECO database (commit b56cc2e), not yet in a release run.
+Release 1.1 (commit cf89385, run r23) is the released block. Release 1.2 mends the end-marker
+queue in the RTL and adds the power ECO. Its frozen design was built and signed off from one clean
+checkout in run r26, while its kit-update ECO and power ECO are still to be built, so the last two
+columns give release 1.1's kit-update ECO (run r23) and the power ECO trial on it (run r24, commit
+b56cc2e), both on the RTL before the mend.
 
-| target | specification | frozen design, stock kit (run r23) | kit-update ECO, updated kit (run r23) | power ECO, updated kit (trial run r24) |
+| target | specification | frozen design, release 1.2, stock kit (run r26) | kit-update ECO, release 1.1, updated kit (run r23) | power ECO on release 1.1, updated kit (trial run r24) |
 |---|---|---|---|---|
-| test interval, two lanes | at most 15 cycles | 15.00 (window cycles over TESTS, bench `test=workload`) | 15.00 | 15.00 (patched RTL, locked bench) |
+| test interval, two lanes | at most 15 cycles | 15.00 (window cycles over TESTS, bench `test=workload`), 15.000 with two end markers after every test (`test=end_markers`) | 15.00 | 15.00 (patched RTL) |
 | acceptance to update, uncontended | at most 72 cycles | 64 at the worst of 45 arrival phases (50 to 64, bench `test=latency`, edges from acceptance to `trv_upd_valid` as doc/schedule.rst counts them) | 64 | 64 |
-| setup, func, SS / TT / FF | 0 ps or better | +12.1 / +282.1 / +355.9 ps | +6.5 / +262.7 / +325.0 ps | +6.4 / +233.9 / +324.9 ps |
-| hold, func and shift, SS / TT / FF | 0 ps or better | +36.1 / +21.2 / +9.8 ps | +35.2 / +20.1 / +5.7 ps | +35.2 / +20.1 / +2.4 ps |
-| setup, shift, SS | 0 ps or better | +4.79 ns (`scan_en` timed as an input) | +4.76 ns | +4.76 ns |
-| power on the workload | at most 46 mW after the power ECO | 54.0 mW | 54.9 mW | 44.54 mW (macros' views 1.90 mW, 12.14 before) |
-| static IR drop | at most 2% per rail | VDD 1.767%, VSS 1.528% (at the tag macro) | VDD 1.770%, VSS 1.531% (at the tag macro) | VDD 0.740%, VSS 0.643% |
-| power map by bump | data for the chip (the limit is the IR drop) | 39 bumps, busiest VDD 7.51 mW (10.74 mA) at 185.2, 28.9 um, busiest VSS 4.45 mW (6.35 mA) | 39 bumps, busiest VDD 7.53 mW (10.75 mA) at the same bump, busiest VSS 4.46 mW (6.38 mA) | 39 bumps, busiest VDD 4.66 mW (6.65 mA) at the same bump, busiest VSS 3.21 mW (4.59 mA) |
-| clock-pin slew at typical | at most 60 ps | 46.4 ps | 45.6 ps | 45.5 ps |
-| core_clk insertion, skew (SS) | 350 ps, 80 ps | 319.4 ps, 62.6 ps | 335.6 ps, 69.8 ps | 335.4 ps, 69.8 ps (macro pins 287.7 to 319.3 ps) |
-| axi_clk insertion, skew (SS) | 420 ps, 80 ps | 286.6 ps, 9.4 ps | 292.8 ps, 9.7 ps | 292.4 ps, 9.7 ps |
-| port skew, core_clk | 5% of the period | 45.5 ps against 62.5 at SS | 26.4 ps against 62.5 at SS | 27.7 ps against 62.5 at SS |
-| data slew and capacitance | Liberty's 320 ps | 286.8 ps worst, 0 pins over | 317.3 ps worst at SS, 0 pins over | 0 pins over (electrical check) |
-| DRC, LVS, routing | clean | clean (258 deck rules, LVS 7 of 7, 0 router violations) | clean (258 deck rules, LVS 7 of 7, 0 router violations) | clean (0 deck violations, LVS pass, 0 router violations) |
-| cells | about 76,000 placed (two lanes), ceiling 100,000 | 73,663 synthesised, 80,172 routed standard cells | 82,186 routed standard cells | 82,192 routed standard cells (8 gates added, 2 buffers removed, 0 moved or resized) |
-| outline | 3:2, die at most 28,800 um2 | core 203.31 x 135.54 um, die 206.55 x 137.70 um (28,442 um2) | as the frozen design | as the frozen design (ports, pins, pin order and outline unchanged) |
-| starting utilisation | 54% | 54.52% (taps included), 58.54% routed | 59.30% routed | 59.31% routed |
-| SLVT share | at most 35% of cells | 14.57% | 14.85% | 14.85% |
-| banned by the kit update | 0 after the ECO | 5,078 (4,003 weak inverters and buffers, 1,075 four-input AOI and OAI) | 0 (`scripts/check_banned.tcl`) | 0 (`scripts/check_banned.tcl`) |
+| setup, func, SS / TT / FF | 0 ps or better | +15.2 / +233.2 / +318.8 ps | +6.5 / +262.7 / +325.0 ps | +6.4 / +233.9 / +324.9 ps |
+| hold, func and shift, SS / TT / FF | 0 ps or better | +36.3 / +22.6 / +11.0 ps | +35.2 / +20.1 / +5.7 ps | +35.2 / +20.1 / +2.4 ps |
+| setup, shift, SS | 0 ps or better | +4.70 ns (`scan_en` timed as an input) | +4.76 ns | +4.76 ns |
+| power on the workload | at most 46 mW after the power ECO | 54.4 mW | 54.9 mW | 44.54 mW (macros' views 1.90 mW, 12.14 before) |
+| static IR drop | at most 2% per rail | VDD 1.773%, VSS 1.532% (at the tag macro) | VDD 1.770%, VSS 1.531% | VDD 0.740%, VSS 0.643% |
+| power map by bump | data for the chip (the limit is the IR drop) | 39 bumps, busiest VDD 7.57 mW (10.81 mA) at 185.2, 28.9 um, busiest VSS 4.48 mW (6.40 mA) | busiest VDD 7.53 mW (10.75 mA) at the same bump, busiest VSS 4.46 mW (6.38 mA) | busiest VDD 4.66 mW (6.65 mA) at the same bump, busiest VSS 3.21 mW (4.59 mA) |
+| clock-pin slew at typical | at most 60 ps | 37.1 ps | 45.6 ps | 45.5 ps |
+| core_clk insertion, skew (SS) | 350 ps, 80 ps | 312.1 ps, 57.5 ps | 335.6 ps, 69.8 ps | 335.4 ps, 69.8 ps (macro pins 287.7 to 319.3 ps) |
+| axi_clk insertion, skew (SS) | 420 ps, 80 ps | 293.1 ps, 10.4 ps | 292.8 ps, 9.7 ps | 292.4 ps, 9.7 ps |
+| port skew, core_clk | 5% of the period | 13.5 ps against 62.5 at SS | 26.4 ps against 62.5 at SS | 27.7 ps against 62.5 at SS |
+| data slew and capacitance | Liberty's 320 ps | 296.1 ps worst, 0 pins over | 317.3 ps worst at SS, 0 pins over | 0 pins over |
+| DRC, LVS, routing | clean | clean (258 deck rules, LVS 7 of 7, 0 router violations) | clean | clean |
+| cells | about 76,000 placed (two lanes), ceiling 100,000 | 75,877 synthesised, 82,592 routed standard cells | 82,186 routed standard cells | 82,192 routed standard cells (8 gates added, 2 buffers removed, 0 moved or resized) |
+| outline | 3:2, die at most 28,800 um2 | core 203.31 x 135.54 um, die 206.55 x 137.70 um (28,442 um2), pins and macros as release 1.1 | as release 1.1's frozen design | as release 1.1's frozen design |
+| starting utilisation | 54% | **55.51%** (taps included, listed in `signoff/pending`), 59.62% routed | 54.52%, 59.30% routed | 59.31% routed |
+| SLVT share | at most 35% of cells | 15.22% | 14.85% | 14.85% |
+| banned by the kit update | 0 after the ECO | 5,362 in the frozen design (3,803 weak inverters and buffers, 1,559 four-input AOI and OAI) | 0 | 0 |
 | reciprocal and square root | faithful over every mantissa | max 0.88 ulp (rcp), 0.75 ulp (rsqrt), 0 failures (`model/recip_prove.sh`, commit 3338709) | same unit | same unit |
-| precision, segments 1 to 8192 radii long | hit or miss as in the exact geometry | 0 wrong of 1,680, worst error 0.0011 radii | same RTL as the frozen design | same arithmetic as the frozen design |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (the 5 survivors are undecided by the proof and equal to the RTL in lockstep runs of 1,000,000 cycles on commit ed7d126, `tests/lockstep`) | 28 of 30, 17 of 20, the same survivors | 28 of 30, 17 of 20 (patched RTL) |
-| coverage | 90% of lines and branches | 99.84% of lines, 99.66% of branches | 99.84% of lines, 99.66% of branches | 99.84% of lines, 99.66% of branches (patched RTL) |
-| scan | 16 chains, shift through every chain | 16 chains of 397 or 398 flops, 9 lockup latches, all 16 shift (`scripts/scan_shift_sim.sh`) | 16 chains (floorplan check) | 16 chains, all 16 shift (`scripts/scan_shift_sim.sh`) |
+| precision, segments 1 to 8192 radii long | hit or miss as in the exact geometry | 0 wrong of 1,680, worst error 0.0011 radii | same arithmetic | same arithmetic |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (the 4 survivors are equal to the RTL in lockstep runs of 1,000,000 cycles on commit 463df83, `tests/lockstep`) | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 |
+| coverage | 90% of lines and branches | 99.84% of lines, 99.66% of branches | 99.84%, 99.66% | 99.84%, 99.66% |
+| scan | 16 chains, shift through every chain | 16 chains of 403 or 404 flops, 9 lockup latches, all 16 shift (`scripts/scan_shift_sim.sh`) | 16 chains | 16 chains, all 16 shift |
 
 Slack, power and IR-drop figures rest on the macros' typical-only views and are estimates. The
 limit on power delivery is the static IR drop of each rail. The power of each bump is data for the
-chip ([doc/power_map_frozen.csv](doc/power_map_frozen.csv),
+chip ([doc/power_map_frozen.csv](doc/power_map_frozen.csv) from run r26,
 [doc/power_map_eco.csv](doc/power_map_eco.csv) from run r23, and
 [doc/power_map_power_eco.csv](doc/power_map_power_eco.csv) from run r24) and is not judged in the
 block, because the plan's earlier figure of about 2.7 mW a bump cannot be met at 54 mW over 15 VDD
-bumps (finding 22 of the
-[design review](doc/design_review.rst)). The kit states no current-density rule, so
-electromigration of the grid and the bumps is not judged.
+bumps (finding 22 of the [design review](doc/design_review.rst)). The kit states no current-density
+rule, so electromigration of the grid and the bumps is not judged.
 
 ## Status
 
-Release 1.1 is **signed off**. It is commit cf89385 and holds the RTL frozen from commit 441416c,
-its frozen design on the stock kit and its kit-update ECO on the updated kit. Run r23 built both
-from one clean checkout of that commit and gave `SIGNOFF PASS` for both, in `make signoff` and
-again with the release bars, and every project check passed on both databases.
+Release 1.1 is **signed off**. It is commit cf89385 and holds its frozen design on the stock kit
+and its kit-update ECO on the updated kit, both built and signed off from one clean checkout in
+run r23. Its views are the ones handed off.
 
-Release 1.2 is in preparation and is **not signed off**. Its power ECO puts clock gates in front of
-the ten macro clock pins of release 1.1's kit-update ECO database (8 gates, the any-hit pair sharing
-a read and a write gate), and its sign-off configuration is `signoff/whistler_lss_power_eco.toml`.
-The RTL change is `eco/power/macro_clock_gates.patch`, which make applies to a copy of `rtl/` in
-`build/whistler_lss_power/`, so `rtl/` stays the frozen design's. In trial run r24 the power on the
-workload fell from 54.85 mW (release 1.1's kit-update ECO, run r23) to 44.54 mW, and the static IR
-drop from 1.770% to 0.740% on VDD and from 1.531% to 0.643% on VSS. That sign-off passed every check
-but the record, which waits for a run with `--record` and stands in `signoff/pending`, and every
-project check passed. Release 1.2 is signed off only once one clean checkout of its release commit
-has built and signed off the frozen design, the kit-update ECO and the power ECO, which takes
-longer than one working session and is split at a level's boundary.
+Release 1.2 is **not signed off**. Its RTL gives the end-marker queue 10 entries (4 before), so two
+end markers after every test no longer cost issue intervals (run r25), and it keeps the power ECO
+of `eco/power/macro_clock_gates.patch`. Run r26 built it from one clean checkout:
+
+- The frozen design gave `SIGNOFF PASS` (29 checks) on the stock kit, and every project check
+  passed but the starting utilisation. The mended RTL synthesises to 9,312.6 um2 of cells, which
+  fills release 1.1's core to 55.51% against 54% +-1. The core keeps release 1.1's 502 rows,
+  because the chip holds the outline, and the 506 rows of 54% would make the die 28,890 um2 against
+  28,800. The miss stands in `signoff/pending`.
+- The kit-update ECO stopped in its global route after the swaps (GRT-0232). The fix is in
+  `flow/route_repair.tcl` (commit b08e272), and the ECO, the power ECO, their sign-offs and the
+  release runs are to be run again from one clean checkout.
 
 The history of releases 1.0 and 1.1 and of the kit update is in
 [doc/releases.rst](doc/releases.rst), and every run that decided something has a record in
