@@ -456,7 +456,9 @@ path after repair runs from ``sm_cand_ready`` (600 ps into the cycle) to the can
 
 The hit record is about twice the 2,500 cells of the plan. The 8-entry result queue alone holds 544
 of its flip-flops, each with a load multiplexer, and the candidate and verdict buffers add about 260
-more. The end-marker path (queue, token count and credit pulse) takes 66. The compare loop's slack
+more. The end-marker path (queue, token count and credit pulse) took 66 with the 4-entry queue of these
+figures. With the 10 entries of release 1.2 it takes 156 (15 for each entry), and the figures above
+were not taken again. The compare loop's slack
 depends on how the compare is mapped, and this flow has given it from +176 ps to +237 ps on the same
 loop logic.
 

@@ -217,3 +217,47 @@ Four faults were found.
      - low
      - Fixed: the ECO stage tries each gate on every net of its unit's tree above the macro's buffer and takes the feed that moves the macro pins least, so that no gate adds its delay to a pin. Skew is measured with the macros and for the registers alone.
      - the stage's report of every feed it tried, and ``scripts/check_targets.tcl`` on the power ECO database, registers and macros by clock (run r24: 335.4 ps and 69.8 ps with the macros and for the registers alone)
+
+Review of the end-marker queue
+------------------------------
+
+The resized end-marker queue of release 1.2, its documents, the bench's ``end_markers`` run and the
+floorplan kept in release 1.1's outline were read against the requirements, with simulations of the
+RTL at depths 4, 10 and 64. The tag width, the credit counters and the idle test at depths 10, 12
+and 16, the ordering of a marker behind its ray's tests, the absence of a deadlock, the bench run's
+failure on a 4-entry queue and the floorplan figures held. Three faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - outcome
+     - covered by
+   * - 27
+     - The front end gave ``floor(INTERVAL / 2) - 1`` markers per test (6, 4 and 3) as the most that
+       any queue depth carries. A marker's access fills ``sm_hit``, a one-entry register, and the
+       next marker starts only once that hit is taken, so grants come at least three cycles apart:
+       with a 64-entry queue, six markers per test at two lanes filled the queue and fell to 18
+       cycles per test, and three at four lanes kept the queue growing.
+     - medium
+     - The ceiling is ``floor(INTERVAL / 3)`` (5, 3 and 2) with that cause, and tests that hit,
+       verdicts and ray loads come on top of it.
+     - :doc:`frontend`, end-marker path, and :doc:`../runs/r25_end_marker_queue`
+   * - 28
+     - The wait was counted from the test's token. With the FIFO backed up the test issues one
+       interval after its marker leaves the head, and the credit returns ``DATAPATH_LATENCY + 8``
+       cycles after the issue for a hit (59 cycles from the marker's departure at three lanes) and
+       2 sooner for a miss, so the formula holds only through its ``+ 1`` term.
+     - low
+     - The documents and the RTL comment count the wait from the issue and give the ``+ 1`` term
+       its reason.
+     - the bench's ``end_markers`` run at 15.000 cycles per test (run r26)
+   * - 29
+     - The back end still gave the end-marker path 66 flip-flops, the figure of the 4-entry queue;
+       with 10 entries it has 156.
+     - low
+     - The back end gives both and says that its unit figures were not taken again.
+     - :doc:`backend`

@@ -178,19 +178,22 @@ cycles.
 The prim stage holds one credit for each entry of the hit record's end-marker queue, sends a marker
 only with a credit in hand, and gets the credit back with ``end_credit``. While no credit is free,
 the marker stays at the FIFO head and the requests behind it wait, so a test behind it can miss its
-decide slot. A marker holds its entry until the last test ahead of it has left the datapath, about
-``DATAPATH_LATENCY + 8`` cycles (52 at two lanes) after that test joined its token. The queue holds
-two markers for every test issued in that time and two more:
+decide slot. A marker holds its entry until the last test ahead of it has left the datapath. With
+the FIFO backed up, that test is issued one interval after the marker leaves the head, and its
+token returns the credit ``DATAPATH_LATENCY + 8`` cycles after its issue when it hits (52 at two
+lanes) and 2 cycles sooner when it misses. The queue holds two markers for every test issued in
+that wait after the issue, and two more for the interval that the test spends in the token:
 
 ``END_QUEUE_DEPTH = 2 * (ceil((DATAPATH_LATENCY + 8) / INTERVAL) + 1)``
 
 which gives 10 entries at two lanes, 12 at three and 16 at four. With the FIFO backed up and the
-outputs ready (run r25), one test per interval then holds while end markers average up to two per test at
-every lane count, and up to three at two lanes. With three markers after every test, three lanes
-issue one test every 12.4 cycles and four lanes one every 10.4, and with four markers two lanes
-issue one every 20. No queue depth carries more than ``floor(INTERVAL / 2) - 1`` markers per test
-(6, 4 and 3), because the hit record's single port starts one access every two cycles and each test
-takes one.
+outputs ready (run r25), one test per interval then holds while end markers average up to two per
+test at every lane count, and up to three at two lanes. With three markers after every test, three
+lanes issue one test every 12.4 cycles and four lanes one every 10.4, and with four markers two
+lanes issue one every 20. No queue depth carries more than ``floor(INTERVAL / 3)`` markers per test
+(5, 3 and 2). A marker's access fills ``sm_hit``, a one-entry register, and the next marker starts
+only once that hit is taken, so markers start at most every third cycle. Tests that hit, verdicts
+and ray loads take port cycles on top of that.
 
 .. list-table:: End-marker path
    :header-rows: 1

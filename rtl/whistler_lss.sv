@@ -217,10 +217,10 @@ module whistler_lss
   );
 
   // Front end
-  // A marker waits in the hit record until every test ahead of it has left the datapath, which
-  // takes about DATAPATH_LATENCY + 8 cycles from the test's token. The end-marker queue holds
-  // two markers for every test issued in that time, so two markers after each test never hold up
-  // the FIFO.
+  // A marker waits in the hit record until every test ahead of it has left the datapath: the test
+  // issues one interval after the marker leaves the FIFO head and returns the credit up to
+  // DATAPATH_LATENCY + 8 cycles after its issue. The end-marker queue holds two markers for every
+  // test issued in that time, so two markers after each test never hold up the FIFO.
   localparam int END_MARKER_WAIT = lss_schedule_pkg::DATAPATH_LATENCY + 8;
   localparam int END_QUEUE_DEPTH = 2 * ((END_MARKER_WAIT + INTERVAL - 1) / INTERVAL + 1);
   localparam int END_TAG_BITS = $clog2(RESULT_QUEUE_DEPTH + 2) + 1;

@@ -86,9 +86,14 @@ the sign-off. Cycles per test over the window:
      - 16.667
      - 13.333
 
-So the rate holds with two markers per test at every lane count and with three at two lanes. The
-hit record's port starts one access every two cycles, and each test takes one, so no depth carries
-more than ``floor(INTERVAL / 2) - 1`` markers per test (6, 4 and 3). The three- and four-marker
+So the rate holds with two markers per test at every lane count and with three at two lanes. A
+marker's access fills ``sm_hit``, a one-entry register, and the next marker starts only once that
+hit is taken, so markers start at most every third cycle and no depth carries more than
+``floor(INTERVAL / 3)`` markers per test (5, 3 and 2). The first form of this record gave
+``floor(INTERVAL / 2) - 1`` from the port's two-cycle access. Runs of a scratch copy with a
+64-entry queue showed the grants of successive markers at least three cycles apart: five markers per
+test held 15.000 cycles at two lanes, six filled the queue and fell to 18, and three at four lanes
+kept growing the queue. The three- and four-marker
 windows hold only 20 to 26 tests, and those figures are less exact than the others.
 
 What was not run
