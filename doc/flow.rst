@@ -367,7 +367,9 @@ of the global-route stage (40 ps for setup and 15 ps for hold). In run r11 the r
 extraction, on which the nets that the swaps created carried no wire at all, and the routed ECO
 then missed setup by 31 ps at SS. The guides that the routed database keeps cannot stand in for
 the new global route, because a guide need not reach every pin and the resizer then stops on
-RSZ-0074.
+RSZ-0074. With every wire taken up, the pass that closes the incremental route has every net to
+route, and in run r26 it stopped on GRT-0232 after 5,362 swaps. That pass may therefore leave
+congestion, and the full route after it, with 50 iterations, cleared the overflow in 4.
 
 In the ECO the clock-pin slew rule first tries to move a slow pin to another leaf of its own clock
 gate, one whose driver is nearer than its own, which holds fewer than 12 sinks and whose registers
