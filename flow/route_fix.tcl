@@ -64,8 +64,9 @@ proc allowed_twin {master vt} {
 # function and drive. The kit draws every threshold voltage on the same footprint and pins, so the
 # routing stays as it is and nothing moves. The ECO's last misses were a few ps over 320 ps behind
 # BUFx2 cells with long wires, which the repair on global routes had read as under its margin.
-# A register has no allowed SLVT twin, so it gets the next drive of its own threshold voltage. That
-# cell is wider, so it is legalised and its nets are routed again below.
+# A register has no allowed SLVT twin, and an SLVT cell is its own, so either gets the next drive of
+# its own threshold voltage. That cell is wider, so it is legalised and its nets are routed again
+# below. In run r26 an AND4x1 in SLVT drove a pin over the limit.
 set swapped {}
 set resized_cells {}
 foreach pin [electrical_violators] {
@@ -79,7 +80,7 @@ foreach pin [electrical_violators] {
         if {[$inst getName] in $swapped} continue
         set master [[$inst getMaster] getName]
         set faster [allowed_twin $master SL]
-        if {$faster eq {} && [regexp {^(.*x)(\d)(_ASAP7_75t_[LR])$} $master -> stem drive suffix]} {
+        if {$faster eq {} && [regexp {^(.*x)(\d)(_ASAP7_75t_(?:L|R|SL))$} $master -> stem drive suffix]} {
             for {set larger [expr {$drive + 1}]} {$larger <= 4} {incr larger} {
                 if {[[ord::get_db] findMaster $stem$larger$suffix] ne "NULL" && ![dict exists $banned $stem$larger$suffix]} {
                     set faster $stem$larger$suffix
