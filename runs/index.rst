@@ -245,12 +245,12 @@ typical-only views are estimates.
      - 0 router markers; DRC and LVS clean
      - 16,309 (10,446 cells and 5,863 macros)
    * - :doc:`r26_release_1_2`, ECO
-     - kit-update ECO route repair stopped on GRT-0232 in the global route after 5,362 swaps
-     - -13.4 before the ECO (frozen database on the updated kit)
-     - -84.9
-     - +12.1 (func, FF, before the ECO)
-     - stopped (GRT-0232)
-     - not routed
+     - kit-update ECO route repair stopped on GRT-0232 in the global route after 5,362 swaps; a scratch trial with the fix routed it and stopped in the route fix on FLW-0077, fixed in turn
+     - -8.0 (scratch trial, extracted after the route repair, SS, updated kit)
+     - -26.2
+     - +4.1 (scratch trial, flow corners)
+     - 0 (no overflow, scratch trial)
+     - 0 router markers after the route repair (scratch trial)
      - not measured
 
 .. toctree::

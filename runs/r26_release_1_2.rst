@@ -193,7 +193,28 @@ cleared the overflow in 4 iterations:
     [INFO GRT-0102] Start extra iteration 4/50
     Total          3515354       1026621           29.20%             0 /  0 /  0
 
-That change is commit b08e272. It changes ``flow/route_repair.tcl``, which the frozen design's
+That change is commit b08e272. The scratch copy then ran the rest of the stage and the route fix
+on this run's frozen database, outside make, as a trial:
+
+::
+
+    Route repair: 2526 cells added, 0 removed, 5778 resized, 3187 moved, 86346 nets routed again, 0 DRC markers
+    wns max -8.00
+    worst slack min 4.13
+
+The detailed route went from 29,869 violations to 0 in six iterations. The route fix then stopped
+on a slew miss that it had no rule for:
+
+::
+
+    [ERROR FLW-0077] _112284_ (AND4x1_ASAP7_75t_SL) drives _112300_/A over its limit and has no allowed faster cell
+
+Its electrical rule swaps a driver to its SLVT twin, or gives a register the next drive of its own
+threshold voltage, and an SLVT gate has neither. Ten pins were over 320 ps, the worst at 347.8 ps.
+The rule now gives an SLVT cell the next drive in SLVT as well (``AND4x2_ASAP7_75t_SL`` here),
+commit e1b93e4. With it the route fix went on: four drivers fixed for slew, 13 SLVT swaps on
+the discriminant unit's first multiply-add from -8.0 ps, and two registers placed beside their clock
+drivers (60.3 and 64.2 ps at SS). It changes ``flow/route_repair.tcl``, which the frozen design's
 route repair also reads, so the frozen stages from route repair on must run again in the next
 release run, with the same result since the frozen design swaps nothing. The kit-update ECO, the
 power ECO and their sign-offs did not run in this half.
@@ -241,7 +262,9 @@ Timeline
 What was not run
 ----------------
 
-The kit-update ECO stopped before its repair, so the ECO's route fix, finish, GDS, views and
-sign-off, the power ECO and its sign-off, and the ``--release`` runs of all three configurations
-are left for the next run. Slack, power and IR-drop figures rest on the macros' typical-only views
+The kit-update ECO of the release run stopped before its repair. The scratch trial is not part of
+the release and was not signed off, and its route fix had not finished when this record was
+written. The ECO's finish, GDS, views and sign-off, the power ECO and its sign-off, and the
+``--release`` runs of all three configurations are left for the next release run, which starts
+from an empty build folder at a commit that holds both fixes. Slack, power and IR-drop figures rest on the macros' typical-only views
 and are estimates.

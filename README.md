@@ -74,9 +74,11 @@ of `eco/power/macro_clock_gates.patch`. Run r26 built it from one clean checkout
   fills release 1.1's core to 55.51% against 54% +-1. The core keeps release 1.1's 502 rows,
   because the chip holds the outline, and the 506 rows of 54% would make the die 28,890 um2 against
   28,800. The miss stands in `signoff/pending`.
-- The kit-update ECO stopped in its global route after the swaps (GRT-0232). The fix is in
-  `flow/route_repair.tcl` (commit b08e272), and the ECO, the power ECO, their sign-offs and the
-  release runs are to be run again from one clean checkout.
+- The kit-update ECO stopped in its global route after the swaps (GRT-0232). With the fix in
+  `flow/route_repair.tcl` (commit b08e272) a trial outside the release routed it (-8.0 ps at SS
+  after the route repair) and then stopped in the route fix on a slew miss behind an SLVT gate,
+  which `flow/route_fix.tcl` now upsizes (commit e1b93e4). The ECO, the power ECO, their sign-offs
+  and the release runs are to be run again from one clean checkout.
 
 The history of releases 1.0 and 1.1 and of the kit update is in
 [doc/releases.rst](doc/releases.rst), and every run that decided something has a record in
