@@ -209,7 +209,13 @@ precision:
 # updated kit, which make -j3 runs side by side with the frozen database's timing on that kit, and
 # the power ECO on the kit-update ECO's database. Each check runs even when one before it failed,
 # and the target fails if any did.
-signoff: signoff-frozen signoff-eco signoff-power
+# The power ECO starts only after the kit-update ECO's sign-off: its detailed route takes about
+# 29 GB, and beside that sign-off it ran out of memory on a 47 GB machine (run r27).
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -k signoff-frozen signoff-eco || status=1; \
+	$(MAKE) --no-print-directory -k signoff-power || status=1; \
+	exit $$status
 
 signoff-frozen: $(BUILD)/final.gds power-sources
 	@status=0; \

@@ -99,12 +99,14 @@ IR-drop currents with the sign-off workload. It is data for the chip's bump and 
 The block judges only the static IR drop per rail. The kit states no current-density rule, so
 electromigration of the block's grid and of its bumps is not judged in the block, and the chip must
 judge it from this map. ``make power-map``, ``make power-map-eco`` and ``make power-map-power`` write it to
-``power_map.csv`` in each build folder. The maps of release 1.1 (run r23) are committed beside this
-document as ``power_map_frozen.csv`` and ``power_map_eco.csv``, each with a header line that names
-its run and generator. The map of the power ECO of trial run r24 is ``power_map_power_eco.csv``:
+``power_map.csv`` in each build folder. The maps of release 1.2's frozen design (run r26, which
+run r27 repeated to the bump) and kit-update ECO (run r27) are committed beside this document as
+``power_map_frozen.csv`` and ``power_map_eco.csv``, each with a header line that names its run and
+generator. On the kit-update ECO of release 1.2 the busiest VDD bump is the same one, with 10.83 mA
+(7.58 mW), and the busiest VSS bump is at 4.6, 48.9 um with 6.42 mA (4.50 mW). The map of the power ECO of trial run r24 is ``power_map_power_eco.csv``:
 its busiest VDD bump is the same one, at 185.2, 28.9 um, with 6.65 mA (4.66 mW), and its busiest
-VSS bump is at 42.4, 48.9 um with 4.59 mA (3.21 mW). The map of the released database goes with
-the views handed off. Its busiest VDD bump is at 185.2, 28.9 um (over
+VSS bump is at 42.4, 48.9 um with 4.59 mA (3.21 mW). The map of the released database (release 1.1, run r23) goes
+with the views handed off. Its busiest VDD bump is at 185.2, 28.9 um (over
 the any-hit pair) with 10.75 mA, or 7.53 mW, and its busiest VSS bump at 4.6, 48.9 um with
 6.38 mA, or 4.46 mW, out of 78.36 mA on each rail with the sign-off workload.
 
@@ -113,7 +115,8 @@ Release 1.2
 
 Release 1.2 changes nothing that the chip connects to. Its frozen design is laid out again in
 release 1.1's outline, and its floorplan puts every pin and macro where release 1.1's does (run
-r26, against release 1.1's floorplan rebuilt from commit 4b340ed). The kit-update ECO and the power
+r26, against release 1.1's floorplan rebuilt from commit 4b340ed). Run r27 built it again, with
+its kit-update ECO, and signed both off. The kit-update ECO and the power
 ECO keep the outline, every pin and the pin order of the database they start from, which the
 sign-off's frozen check compares.
 

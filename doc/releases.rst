@@ -354,6 +354,14 @@ checks), with the starting utilisation at 55.51% against 54% +-1 as its one list
 kit-update ECO stopped in the global route after the swaps, and ``flow/route_repair.tcl`` was
 changed for it (:doc:`../runs/r26_release_1_2`), so the release run is to be made again.
 
+Run r27 made it from one clean checkout of commit ad6b9e2 (:doc:`../runs/r27_release_1_2`). The
+frozen design repeated run r26's figures, and the kit-update ECO signed off on the updated kit
+(``SIGNOFF PASS``, 30 checks, setup +4.8 ps and hold +4.2 ps at their worst corners, 55.3 mW, IR
+drop 1.776% and 1.535%). Its project checks miss two targets, both listed in ``signoff/pending``:
+the starting utilisation of 55.51%, and 85,118 routed standard cells against the project's 83,600,
+since the ECO adds 2,526 cells to a frozen design of 82,592. The power ECO, its sign-off and the
+release runs are still to come.
+
 Time of the whole sign-off
 --------------------------
 

@@ -252,6 +252,22 @@ typical-only views are estimates.
      - 0 (no overflow, scratch trial)
      - 0 router markers after the route repair (scratch trial)
      - not measured
+   * - :doc:`r27_release_1_2`, frozen design
+     - release 1.2 (commit ad6b9e2) from one clean checkout, to GDS and the frozen sign-off on the stock kit (SIGNOFF PASS, 29 checks), every figure as in run r26
+     - +15.2 (extracted, func, SS)
+     - 0
+     - +11.0 (func, FF)
+     - 0 (no overflow)
+     - 0 router markers; DRC and LVS clean
+     - 16,309 (10,446 cells and 5,863 macros)
+   * - :doc:`r27_release_1_2`, ECO
+     - kit-update ECO on the updated kit (SIGNOFF PASS, 30 checks), 0 banned cells, 85,118 routed cells against the project's 83,600 (listed); the power ECO's detailed route ran out of memory beside the ECO sign-off
+     - +4.8 (extracted, func, SS, updated kit)
+     - 0
+     - +4.2 (func, FF)
+     - 0 (no overflow)
+     - 0 router markers; DRC and LVS clean
+     - 16,554 (10,691 cells and 5,863 macros)
 
 .. toctree::
    :maxdepth: 1
@@ -282,3 +298,4 @@ typical-only views are estimates.
    r24_power_eco_trial
    r25_end_marker_queue
    r26_release_1_2
+   r27_release_1_2

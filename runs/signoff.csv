@@ -18,16 +18,16 @@ whistler_lss,wire_length_um,596278
 whistler_lss_eco,bench_cycles,31739
 whistler_lss_eco,bench_test_interval_cycles,15
 whistler_lss_eco,bench_update_latency_cycles,64
-whistler_lss_eco,cell_area_um2,10359
+whistler_lss_eco,cell_area_um2,10690.9
 whistler_lss_eco,core_area_um2,27556.6
 whistler_lss_eco,die_area_um2,28441.9
 whistler_lss_eco,excepted_endpoints,860
 whistler_lss_eco,exceptions,8
-whistler_lss_eco,hold_slack_ns,0.005745
+whistler_lss_eco,hold_slack_ns,0.004159
 whistler_lss_eco,max_delays_ns,10.15
 whistler_lss_eco,period_ns,1.25
-whistler_lss_eco,power_mw,54.8542
-whistler_lss_eco,setup_slack_ns,0.00645
-whistler_lss_eco,synth_cells,73663
-whistler_lss_eco,timed_endpoints,33824
-whistler_lss_eco,wire_length_um,579108
+whistler_lss_eco,power_mw,55.2669
+whistler_lss_eco,setup_slack_ns,0.004829
+whistler_lss_eco,synth_cells,75877
+whistler_lss_eco,timed_endpoints,34284
+whistler_lss_eco,wire_length_um,601028
