@@ -359,8 +359,9 @@ frozen design repeated run r26's figures, and the kit-update ECO signed off on t
 (``SIGNOFF PASS``, 30 checks, setup +4.8 ps and hold +4.2 ps at their worst corners, 55.3 mW, IR
 drop 1.776% and 1.535%). Its project checks miss two targets, both listed in ``signoff/pending``:
 the starting utilisation of 55.51%, and 85,118 routed standard cells against the project's 83,600,
-since the ECO adds 2,526 cells to a frozen design of 82,592. The power ECO, its sign-off and the
-release runs are still to come.
+since the ECO adds 2,526 cells to a frozen design of 82,592. The power ECO routed clean, but its
+ray gates put the ray macros' clock pins at 353.9 and 350.5 ps against 350 ps, so they are to come
+out of its patch. Its sign-off and the release runs are still to come.
 
 Time of the whole sign-off
 --------------------------

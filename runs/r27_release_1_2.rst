@@ -198,7 +198,26 @@ again alone in the same checkout and build folder at 09:13, with
 
     make -k signoff-power THREADS=8 "SIGNOFF_ARGS=-j 4 --record"
 
-It placed the same 8 gates, and its detailed route was running when this record was written.
+This time it finished at 09:53 with the same feeds: 8 gates added, the 4 macro clock buffers that
+gates took the place of removed, 33 nets routed again and 0 DRC markers, with ``worst slack max
+5.01`` and ``worst slack min -1.06`` at the flow's corners. Its own report of the macro clock pins
+at SS, after extraction, shows the ray macros over the insertion limit:
+
+::
+
+    Power ECO: u_hit_record.u_hit_ram.u_macro/clk at 301.8 ps
+    Power ECO: u_prim_stage.u_tag_rf.u_macro/rclk at 305.8 ps
+    Power ECO: u_ray_stage.u_ray_ram0.u_macro/clk at 353.9 ps
+    Power ECO: u_ray_stage.u_ray_ram1.u_macro/clk at 350.5 ps
+
+The other eight macro pins lie between 287.9 and 305.8 ps. The ray gates can only be fed from
+``ray_clk``, the output of the ray stage's own gate, and the earliest feed still moved the ray
+macros' pins by +22.6 and +24.1 ps. On release 1.1's kit-update ECO the same feed left them at
+319.3 and 316.4 ps (run r24), but this kit-update ECO clocks them about 30 ps later, so they end
+3.9 and 0.5 ps past 350 ps. Finding 25 of the design review keeps a ray gate only where its arrival leaves 30 ps under
+the insertion limit, so both ray gates must come out of the patch for release 1.2, at a cost of
+about 0.3 mW (0.15 mW each in run r24). The power sign-off was started on this database at 09:58
+to measure the rest, and had not ended when this record was written.
 
 Release runs
 ------------
@@ -257,9 +276,9 @@ Timeline
    * - power ECO beside the ECO sign-off, stopped for memory in its detailed route
      - about 08:56
      - 19 minutes
-   * - power ECO again, alone, from 09:13
-     - running when this record was written
-     - not known
+   * - power ECO again, alone, from 09:13, finish, GDS, views
+     - 09:58
+     - 45 minutes
 
 What was not run
 ----------------

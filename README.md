@@ -79,8 +79,12 @@ of `eco/power/macro_clock_gates.patch`. Run r27 built it from one clean checkout
   85,118 routed standard cells against the project's 83,600 (about 76,000 planned), because the
   frozen design starts at 82,592 and the ECO adds 2,526.
 - The power ECO's detailed route was stopped by the machine running out of memory beside the ECO
-  sign-off. It was started again, and its sign-off and the `--release` runs of all three
-  configurations are still to be run.
+  sign-off, and `make signoff` now runs the power ECO after the first two levels. Run alone, the
+  power ECO routed clean, but its gates put the two ray macros' clock pins at 353.9 and 350.5 ps
+  at SS, past the insertion limit of 350 ps, because this kit-update ECO clocks them about 30 ps
+  later than release 1.1's. The design review keeps a ray gate only with 30 ps to spare, so the ray
+  gates are to come out of the power ECO's patch. Its sign-off and the `--release` runs of all
+  three configurations are still to be run.
 
 The history of releases 1.0 and 1.1 and of the kit update is in
 [doc/releases.rst](doc/releases.rst), and every run that decided something has a record in
