@@ -360,7 +360,7 @@ $(POWER_BUILD)/synth.v: $(POWER_BUILD)/synth.md5
 # The stage adds the gates, places only them, routes what they touch and reports the timing on the
 # updated kit's extraction.
 $(POWER_BUILD)/power_eco.md5: STAMP_VARIABLES = $(THREADS) $(call settings_before,Finishing)
-$(POWER_BUILD)/power_eco.md5: $(ECO_BUILD)/final.odb $(KIT_UPDATE)/setRC.tcl flow/power_eco.tcl flow/common.tcl $(SDC_FILES) FORCE
+$(POWER_BUILD)/power_eco.md5: $(ECO_BUILD)/final.odb $(POWER_BUILD)/synth.v $(KIT_UPDATE)/setRC.tcl flow/power_eco.tcl flow/common.tcl $(SDC_FILES) FORCE
 	@mkdir -p $(POWER_BUILD)/logs $(POWER_BUILD)/reports
 	$(stamp)
 $(POWER_BUILD)/power_eco.odb: $(POWER_BUILD)/power_eco.md5

@@ -67,6 +67,26 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         dict set gate_clock $gate $wrapper.$clock_name
     }
 }
+
+# Only the gates that the patched synthesis has
+# A macro whose wrapper has no gate in the patch stays on its unit's gated clock, as the ray pair
+# does, because its gate would put it over the insertion limit.
+set synth_file $::env(FLOW_BUILD)/synth.v
+if {![file exists $synth_file]} {
+    utl::error FLW 98 "$synth_file is missing, so the patched design's gates are unknown"
+}
+set channel [open $synth_file]
+set synth_text [read $channel]
+close $channel
+dict for {gate pins} $gates {
+    if {[string first "\\$gate.u_icg " $synth_text] < 0} {
+        utl::report "Power ECO: $gate is not in the patched design, [llength $pins] macro clock pins stay ungated"
+        set gates [dict remove $gates $gate]
+    }
+}
+if {![dict size $gates]} {
+    utl::error FLW 99 "no gate of the patched design matches a macro clock pin"
+}
 utl::report "Power ECO: [dict size $gates] gates for [llength [concat {*}[dict values $gates]]] macro clock pins"
 
 # Clock paths

@@ -1,5 +1,7 @@
 # Clock gate, enable and test enable of each macro clock pin, run by openroad -exit from the project root
 set check_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/whistler_lss_power/final.odb"}]
+set check_synth [expr {[info exists ::env(CHECK_SYNTH)] ? $::env(CHECK_SYNTH) : "build/whistler_lss_power/synth.v"}]
+set gate_names {clk u_gate rclk u_read_gate wclk u_write_gate}
 set enable_pins {clk ce_in rclk ren_in wclk wen_in}
 
 proc stop {message} {
@@ -131,6 +133,14 @@ proc macro_clock_only {net} {
     return 1
 }
 
+# Gates of the patched design, from its synthesis
+if {![file exists $check_synth]} {
+    stop "$check_synth is missing"
+}
+set channel [open $check_synth]
+set synth_text [read $channel]
+close $channel
+
 # Database
 if {![file exists $check_db]} {
     stop "$check_db is missing"
@@ -166,22 +176,30 @@ foreach pin $clock_pins {
     set reasons {}
 
     # Gate in front of the pin
+    # A pin whose wrapper has no gate in the patched design must stay on its unit's clock.
+    set wrapper [join [lrange [split $macro .] 0 end-1] .]
+    set design_gate ""
+    if {[dict exists $gate_names $pin_label]} {
+        set design_gate $wrapper.[dict get $gate_names $pin_label].u_icg
+    }
+    set gated_in_design [expr {$design_gate ne "" && [string first "\\$design_gate " $synth_text] >= 0}]
     set gate ""
+    set gate_reasons {}
     set net [$pin getNet]
     set buffers 0
     while {1} {
         set source [driver $net]
         if {$source eq "unconnected"} {
-            lappend reasons "no gate, clock pin unconnected"
+            lappend gate_reasons "no gate, clock pin unconnected"
             break
         }
         if {![macro_clock_only $net]} {
-            lappend reasons "no gate, net [$net getName] from [describe $source] also clocks other cells"
+            lappend gate_reasons "no gate, net [$net getName] from [describe $source] also clocks other cells"
             break
         }
         lassign $source kind object
         if {$kind ne "cell"} {
-            lappend reasons "no gate, clock pin on [describe $source]"
+            lappend gate_reasons "no gate, clock pin on [describe $source]"
             break
         }
         set inst [$object getInst]
@@ -190,11 +208,19 @@ foreach pin $clock_pins {
             break
         }
         if {![is_buffer $inst]} {
-            lappend reasons "no gate, clock from [describe $source]"
+            lappend gate_reasons "no gate, clock from [describe $source]"
             break
         }
         incr buffers
         set net [input_net $inst]
+    }
+
+    if {$gated_in_design} {
+        set reasons [concat $reasons $gate_reasons]
+    } elseif {$gate ne ""} {
+        lappend reasons "gate [$gate getName] in front of a pin that the patched design leaves ungated"
+    } elseif {[$pin getNet] eq "NULL"} {
+        lappend reasons "clock pin unconnected"
     }
 
     # Macro enable
@@ -270,7 +296,7 @@ foreach pin $clock_pins {
     }
     puts "[expr {$ok ? "PASS" : "FAIL"}] $macro $pin_label: gate $gate_name, $ena_text,\
         $enable_label from $enable_text, $se_text, $clk_text;\
-        [expr {$ok ? "gated, [count_of $buffers buffer] from gate to pin" : [join $reasons {; }]}]"
+        [expr {!$ok ? [join $reasons {; }] : $gate ne "" ? "gated, [count_of $buffers buffer] from gate to pin" : "ungated as in the patched design"}]"
 }
 
 # Gates
@@ -283,4 +309,5 @@ dict for {name driven} $gates {
 if {$failures} {
     stop "$failures of [llength $clock_pins] macro clock pins failed in $check_db"
 }
-puts "check_macro_gates: PASS, [llength $clock_pins] macro clock pins behind [count_of [dict size $gates] gate] in $check_db"
+set gated_pins [llength [concat {*}[dict values $gates]]]
+puts "check_macro_gates: PASS, $gated_pins of [llength $clock_pins] macro clock pins behind [count_of [dict size $gates] gate] in $check_db"

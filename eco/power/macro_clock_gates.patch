@@ -60,7 +60,7 @@ index 5d96b4c..45235c1 100644
      .rst        (reset_q),
      .push       (send_candidate),
      .push_slot  (op_slot),
-diff --git b/rtl/lss_macro_clock_gate.sv b/rtl/lss_macro_clock_gate.sv
+diff --git a/rtl/lss_macro_clock_gate.sv b/rtl/lss_macro_clock_gate.sv
 new file mode 100644
 index 0000000..88c19ee
 --- /dev/null
@@ -217,69 +217,6 @@ index cecf708..4a70fde 100644
      .ce_in   (ce_in),
      .we_in   (we_in),
      .addr_in (addr_in),
-diff --git a/rtl/lss_ram_ray.sv b/rtl/lss_ram_ray.sv
-index d228717..e5f0a3f 100644
---- a/rtl/lss_ram_ray.sv
-+++ b/rtl/lss_ram_ray.sv
-@@ -1,6 +1,7 @@
- // Ray geometry store on one fakeram_256x128 macro
- module lss_ram_ray (
-   input  logic           clk,
-+  input  logic           scan_en,
-   input  logic           ce_in,
-   input  logic           we_in,
-   input  logic [7:0]     addr_in,
-@@ -8,8 +9,21 @@ module lss_ram_ray (
-   output logic [127:0]   rd_out
- );
- 
-+  // Macro clock, gated by the chip enable
-+  // The clock runs only in enabled cycles, because the macro's view charges every edge whether or
-+  // not the macro is enabled.
-+  logic macro_clk;
-+
-+  lss_macro_clock_gate u_gate (
-+    .clk          (clk),
-+    .enable       (ce_in),
-+    .scan_en      (scan_en),
-+    .macro_enable (ce_in),
-+    .gated_clk    (macro_clk)
-+  );
-+
-   fakeram_256x128 u_macro (
--    .clk     (clk),
-+    .clk     (macro_clk),
-     .ce_in   (ce_in),
-     .we_in   (we_in),
-     .addr_in (addr_in),
-diff --git a/rtl/lss_ray_stage.sv b/rtl/lss_ray_stage.sv
-index 20764dd..3c432d6 100644
---- a/rtl/lss_ray_stage.sv
-+++ b/rtl/lss_ray_stage.sv
-@@ -6,6 +6,7 @@ module lss_ray_stage
-   import lss_pkg::*;
- (
-   input  logic                 clk,
-+  input  logic                 scan_en,
-   input  logic                 rst,
- 
-   // Ray loads from the SM
-@@ -89,6 +90,7 @@ module lss_ray_stage
- 
-   lss_ram_ray u_ray_ram0 (
-     .clk     (clk),
-+    .scan_en (scan_en),
-     .ce_in   (ram_ce),
-     .we_in   (accept),
-     .addr_in (ram_addr),
-@@ -98,6 +100,7 @@ module lss_ray_stage
- 
-   lss_ram_ray u_ray_ram1 (
-     .clk     (clk),
-+    .scan_en (scan_en),
-     .ce_in   (ram_ce),
-     .we_in   (accept),
-     .addr_in (ram_addr),
 diff --git a/rtl/lss_rf_anyhit.sv b/rtl/lss_rf_anyhit.sv
 index 3a481e4..dbc71d1 100644
 --- a/rtl/lss_rf_anyhit.sv
@@ -395,7 +332,7 @@ index 519796c..149953c 100644
      .waddr_in  (waddr),
      .wdata_in  ({30'd0, wdata}),
 diff --git a/rtl/whistler_lss.sv b/rtl/whistler_lss.sv
-index 0136eb8..be4fc16 100644
+index bba3028..4d69b97 100644
 --- a/rtl/whistler_lss.sv
 +++ b/rtl/whistler_lss.sv
 @@ -262,6 +262,7 @@ module whistler_lss
@@ -406,15 +343,7 @@ index 0136eb8..be4fc16 100644
      .rst             (core_reset_gates),
      .trv_prim_valid  (trv_prim_valid),
      .trv_prim_ready  (trv_prim_ready),
-@@ -304,6 +305,7 @@ module whistler_lss
- 
-   lss_ray_stage u_ray_stage (
-     .clk            (ray_clk),
-+    .scan_en        (scan_en),
-     .rst            (core_reset_gates),
-     .sm_ray_valid   (sm_ray_valid),
-     .sm_ray_ready   (sm_ray_ready),
-@@ -379,6 +381,7 @@ module whistler_lss
+@@ -379,6 +380,7 @@ module whistler_lss
      .END_TAG_BITS    (END_TAG_BITS)
    ) u_hit_record (
      .clk                 (hit_clk),
