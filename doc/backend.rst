@@ -454,13 +454,13 @@ path after repair runs from ``sm_cand_ready`` (600 ps into the cycle) to the can
      - +176 ps (arrival 986 ps, required 1,162 ps)
      -
 
-The hit record is about twice the 2,500 cells of the plan. The 8-entry result queue alone holds 544
-of its flip-flops, each with a load multiplexer, and the candidate and verdict buffers add about 260
-more. The end-marker path (queue, token count and credit pulse) took 66 with the 4-entry queue of these
-figures. With the 10 entries of release 1.2 it takes 156 (15 for each entry), and the figures above
-were not taken again. The compare loop's slack
-depends on how the compare is mapped, and this flow has given it from +176 ps to +237 ps on the same
-loop logic.
+The figures above come from the unit synthesis at commit 12c8c40, with a 4-entry end-marker queue,
+and were not taken again. The hit record is about twice the 2,500 cells of the plan. The 8-entry
+result queue alone holds 544 of its flip-flops, each with a load multiplexer, and the candidate and
+verdict buffers add about 260 more. The end-marker path (queue, token count and credit pulse) has
+156 flip-flops at the 10 entries of release 1.2, 15 for each entry (run r27's synthesis). The
+compare loop's slack depends on how the compare is mapped, and this flow has given it from +176 ps
+to +237 ps on the same loop logic.
 
 The placement of the whole block at the slow corner (not timing-driven, wire estimates) first gave
 the valid and ready outputs only 3 to 25 ps, because their reset gate hung at a leaf of the wide

@@ -259,5 +259,5 @@ failure on a 4-entry queue and the floorplan figures held. Three faults were fou
      - The back end still gave the end-marker path 66 flip-flops, the figure of the 4-entry queue;
        with 10 entries it has 156.
      - low
-     - The back end gives both and says that its unit figures were not taken again.
+     - The back end gives the 10-entry path's 156 and names the synthesis of its other unit figures.
      - :doc:`backend`

@@ -139,8 +139,8 @@ the cycle in which a test's operands are read (the operand RAM has one port).
 Requests leave the FIFO head in arrival order, one per cycle at most. A test moves into the next
 token, which holds exactly one test, as soon as the token is free. An end marker leaves the head in
 any cycle in which an end-queue credit is free and goes to the hit record on the end-marker path.
-It takes no token, so it costs no issue interval as long as end markers average at most two per
-test (see End-marker path below). For example, with all five waiting,
+It takes no token, so it costs no issue interval while at most two end markers follow each test,
+or three at two lanes (see End-marker path below). For example, with all five waiting,
 the requests test 5, test 7, last 5, last 7, test 9 become the tokens {test 5}, {test 7} and
 {test 9} in three consecutive intervals, and the two end markers leave in the cycles after test 7
 has joined its token.
@@ -187,13 +187,13 @@ that wait after the issue, and two more for the interval that the test spends in
 ``END_QUEUE_DEPTH = 2 * (ceil((DATAPATH_LATENCY + 8) / INTERVAL) + 1)``
 
 which gives 10 entries at two lanes, 12 at three and 16 at four. With the FIFO backed up and the
-outputs ready (run r25), one test per interval then holds while end markers average up to two per
-test at every lane count, and up to three at two lanes. With three markers after every test, three
-lanes issue one test every 12.4 cycles and four lanes one every 10.4, and with four markers two
-lanes issue one every 20. No queue depth carries more than ``floor(INTERVAL / 3)`` markers per test
-(5, 3 and 2). A marker's access fills ``sm_hit``, a one-entry register, and the next marker starts
-only once that hit is taken, so markers start at most every third cycle. Tests that hit, verdicts
-and ray loads take port cycles on top of that.
+outputs ready (run r25), one test per interval then holds while at most two end markers follow each
+test at every lane count, and three at two lanes. Longer runs of markers cost issue intervals. With
+three markers after every test, three lanes issue one test every 12.4 cycles and four lanes one
+every 10.4, and with four markers two lanes issue one every 20. No queue depth carries more than
+``floor(INTERVAL / 3)`` markers per test (5, 3 and 2). A marker's access fills ``sm_hit``, a
+one-entry register, and the next marker starts only once that hit is taken, so markers start at most
+every third cycle. Tests that hit, verdicts and ray loads take port cycles on top of that.
 
 .. list-table:: End-marker path
    :header-rows: 1

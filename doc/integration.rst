@@ -120,9 +120,9 @@ its kit-update ECO, and signed both off. The kit-update ECO and the power
 ECO keep the outline, every pin and the pin order of the database they start from, which the
 sign-off's frozen check compares.
 
-Two things change inside. The end-marker queue now carries up to three end markers after every
-test at the full test rate (two at three and four lanes), so the traversal unit may end rays that
-have no primitives back to back (:doc:`frontend`, end-marker path). The results are those of
+Two things change inside. The end-marker queue now keeps the full test rate while at most three end
+markers follow each test (two at three and four lanes). Longer runs of markers cost issue intervals
+(:doc:`frontend`, end-marker path). The results are those of
 release 1.1, and only the rate at which such requests are taken rises. The power ECO puts every
 macro clock pin behind a clock gate of its own that opens only in cycles where that macro port is
 enabled, with its test enable on ``scan_en``, so in shift mode every macro clock runs as before and
