@@ -211,7 +211,7 @@ Four faults were found.
      - The views' share of the power was given as 12.3 mW and each ray macro's gain as 0.43 mW, but the views take 12.1 mW and the ray macros are clocked in about 20% of cycles, so a ray gate gains about 0.28 mW.
      - low
      - Fixed: figures corrected, and a ray gate stays only where its arrival leaves 30 ps under the insertion limit.
-     - the power by macro before and after, and the macro pins' arrivals from ``scripts/check_targets.tcl``, in :doc:`../runs/r24_power_eco_trial` (each ray gate gains 0.15 mW, its pins at 319.3 and 316.4 ps)
+     - the power by macro before and after, and the macro pins' arrivals from ``scripts/check_targets.tcl``, in :doc:`../runs/r24_power_eco_trial` (each ray gate gains 0.15 mW, its pins at 319.3 and 316.4 ps). On release 1.2's kit-update ECO the gated ray pins reached 353.9 and 350.5 ps (:doc:`../runs/r27_release_1_2`), so the patch no longer gates the ray macros.
    * - 26
      - The rule to feed a gate from an earlier point of its unit's tree fired on setup and insertion but not on skew. A gate that adds 25 ps to a macro already late in a 69.8 ps skew passes 80 ps.
      - low

@@ -415,20 +415,22 @@ corner to a session.
 Power ECO
 ---------
 
-Release 1.2 adds clock gates in front of the macro clock pins of the kit-update ECO's final
-database (:doc:`spec`, macro clock gates). The block is not implemented again, and outline, pins,
+Release 1.2 adds clock gates in front of eight of the ten macro clock pins of the kit-update ECO's
+final database (:doc:`spec`, macro clock gates). The block is not implemented again, and outline, pins,
 pin order, macro placement and every cell of that database stay where they are.
 
 ``make power-rtl`` copies ``rtl/`` to ``build/whistler_lss_power/rtl`` and applies
 ``eco/power/macro_clock_gates.patch`` to the copy, and ``scripts/patched_design.py`` writes the
 copy's design description, which the power ECO's sign-off configuration names as its design.
 ``make power-synth`` synthesises the copy with ``flow/synth.tcl``, and that netlist is the one
-against which the sign-off compares the ECO's final netlist. The stage itself does not read it.
+against which the sign-off compares the ECO's final netlist. The stage reads it only to learn
+which gates the patch puts in.
 
 ``flow/power_eco.tcl`` reads the kit-update ECO's final database on the updated kit, takes the
 fillers out and loads the global routes from the guides that the database keeps. It finds every
 macro clock pin by query and names each gate as the patched RTL's synthesis does, from the macro's
-wrapper (``u_hit_record.u_hit_ram.u_gate.u_icg`` for ``u_hit_record.u_hit_ram.u_macro``, say). The
+wrapper (``u_hit_record.u_hit_ram.u_gate.u_icg`` for ``u_hit_record.u_hit_ram.u_macro``, say). A
+gate that the patched synthesis does not have is left out, so the ray macros keep their clock. The
 two members of the any-hit pair share their wrapper's read gate and write gate. A gate's enable
 joins the net that already drives the macro's enable pin, and its test enable joins the
 scan-enable net whose driver stands nearest.
@@ -450,9 +452,10 @@ hand-off views into ``build/whistler_lss_power``.
 
 ``scripts/check_macro_gates.tcl`` finds on the final database each macro clock pin, the gate in
 front of it through its buffer, the gate's enable traced to the same driver as the macro's enable
-pin and its test enable traced to ``scan_en``. It fails on a pin without a gate, on a net between
-gate and pin that clocks anything else, and on an enable that is tied or comes from another
-driver. The sign-off plants ``tests/faults/tie_gate_enable.tcl`` (the hit record gate's enable on
+pin and its test enable traced to ``scan_en``. It takes from the patched synthesis which pins have
+a gate. It fails on such a pin without a gate, on a gate in front of a pin that the patch leaves
+ungated, on a net between gate and pin that clocks anything else, and on an enable that is tied or
+comes from another driver. The sign-off plants ``tests/faults/tie_gate_enable.tcl`` (the hit record gate's enable on
 a tie cell) and expects the check to fail with "enable tied".
 
 Constraints

@@ -419,9 +419,10 @@ macro is enabled, which is 2.15 mW for a pin that is clocked in every cycle. In 
 and its kit-update ECO every macro clock pin sits on its unit's gated clock, so the tag register file and the operand RAM are
 clocked in every cycle of the workload, the hit record in about 45% of cycles, the any-hit pair in
 about 42% and each ray macro in about 20%. Release 1.2 puts a clock gate of its own (``ICGx4`` in
-LVT, the cell of ``lss_clock_gate``) in front of every macro clock pin, as a functional ECO on the
-kit-update ECO's database. The gate opens in a cycle where the macro's own enable for that port is
-high, and its test enable is ``scan_en``, as for every other gate of the block.
+LVT, the cell of ``lss_clock_gate``) in front of the clock pins of the tag register file, the
+operand RAM, the any-hit pair and the hit record, as a functional ECO on the kit-update ECO's
+database. The gate opens in a cycle where the macro's own enable for that port is high, and its
+test enable is ``scan_en``, as for every other gate of the block.
 
 .. list-table:: Macro clock gates of the power ECO
    :header-rows: 1
@@ -447,9 +448,10 @@ high, and its test enable is ``scan_en``, as for every other gate of the block.
    * - hit record ``clk``
      - ``u_hit_record.u_hit_ram.u_gate``
      - ``ram_ce``, the chip enable
-   * - each ray macro ``clk``
-     - ``u_ray_stage.u_ray_ram0.u_gate``, ``u_ray_stage.u_ray_ram1.u_gate``
-     - ``accept | ray_read_valid``, the chip enable
+
+The two ray macros stay on the ray stage's gated clock. A ray gate is kept only where its macro pin
+arrives at least 30 ps under the insertion limit of 350 ps, and on the kit-update ECO of release
+1.2 the gated ray pins arrived at 353.9 and 350.5 ps at SS (run r27), for about 0.15 mW each.
 
 Every macro model and view acts on a rising clock edge only where its enable is high, and holds its
 output and contents otherwise. A gate passes exactly the edges at which that enable is high, so each
