@@ -21,9 +21,9 @@ core mean is 299.6 ps at SS, 225.6 ps at TT and 185.2 ps at FF, and the AXI mean
 Those two databases are release 1.0's. On the ECO database of release 1.1 (run r23, the same as
 run r22's) the sign-off's port-skew check gives a core mean of 304.8 ps at SS, 228.5 ps at TT and 186.8 ps at FF,
 and an AXI mean of 291.9 ps at SS.
-On the power ECO database of trial run r24 the core mean is 306.0 ps at SS, 229.4 ps at TT and
-187.6 ps at FF, and the AXI mean 291.6 ps at SS, within 1.2 ps of release 1.1's. These rest on the
-memories' typical views and are estimates.
+On the power ECO database of release 1.2 (run r28) the core mean is 289.9 ps at SS, 217.6 ps at TT
+and 178.2 ps at FF, and the AXI mean 295.2 ps at SS. These rest on the memories' typical views and
+are estimates.
 
 ``core_rst_n`` and ``axi_rst_n`` are asynchronous and may be asserted and released in any order.
 Each is synchronised inside, so release takes effect two clock edges of its domain later. A core
@@ -103,9 +103,10 @@ judge it from this map. ``make power-map``, ``make power-map-eco`` and ``make po
 run r27 repeated to the bump) and kit-update ECO (run r27) are committed beside this document as
 ``power_map_frozen.csv`` and ``power_map_eco.csv``, each with a header line that names its run and
 generator. On the kit-update ECO of release 1.2 the busiest VDD bump is the same one, with 10.83 mA
-(7.58 mW), and the busiest VSS bump is at 4.6, 48.9 um with 6.42 mA (4.50 mW). The map of the power ECO of trial run r24 is ``power_map_power_eco.csv``:
-its busiest VDD bump is the same one, at 185.2, 28.9 um, with 6.65 mA (4.66 mW), and its busiest
-VSS bump is at 42.4, 48.9 um with 4.59 mA (3.21 mW). The map of the released database (release 1.1, run r23) goes
+(7.58 mW), and the busiest VSS bump is at 4.6, 48.9 um with 6.42 mA (4.50 mW). The map of release
+1.2's power ECO (run r28) is ``power_map_power_eco.csv``. Its busiest VDD bump is the same one, at
+185.2, 28.9 um, with 6.74 mA (4.71 mW), and its busiest VSS bump is at 42.4, 48.9 um with 4.76 mA
+(3.33 mW), out of 64.63 mA on each rail. The map of the released database (release 1.1, run r23) goes
 with the views handed off. Its busiest VDD bump is at 185.2, 28.9 um (over
 the any-hit pair) with 10.75 mA, or 7.53 mW, and its busiest VSS bump at 4.6, 48.9 um with
 6.38 mA, or 4.46 mW, out of 78.36 mA on each rail with the sign-off workload.
@@ -116,19 +117,21 @@ Release 1.2
 Release 1.2 changes nothing that the chip connects to. Its frozen design is laid out again in
 release 1.1's outline, and its floorplan puts every pin and macro where release 1.1's does (run
 r26, against release 1.1's floorplan rebuilt from commit 4b340ed). Run r27 built it again, with
-its kit-update ECO, and signed both off. The kit-update ECO and the power
+its kit-update ECO, and signed both off, and run r28 signed off its power ECO. The kit-update ECO
+and the power
 ECO keep the outline, every pin and the pin order of the database they start from, which the
 sign-off's frozen check compares.
 
 Two things change inside. The end-marker queue now keeps the full test rate while at most three end
 markers follow each test (two at three and four lanes). Longer runs of markers cost issue intervals
 (:doc:`frontend`, end-marker path). The results are those of
-release 1.1, and only the rate at which such requests are taken rises. The power ECO puts every
-macro clock pin behind a clock gate of its own that opens only in cycles where that macro port is
-enabled, with its test enable on ``scan_en``, so in shift mode every macro clock runs as before and
-the function at the ports is unchanged. On release 1.1's kit-update ECO the gates took the power on
-the workload from 54.85 mW to 44.54 mW (trial run r24), and the busiest VDD bump from 7.53 mW to
-4.66 mW. The power ECO adds no scan flop, so its chains are those of the frozen design it starts
+release 1.1, and only the rate at which such requests are taken rises. The power ECO puts the
+clock pins of the tag register file, the operand RAM, the any-hit pair and the hit record behind
+clock gates of their own that open only in cycles where that macro port is enabled, with their test
+enable on ``scan_en``, so in shift mode every macro clock runs as before and the function at the
+ports is unchanged. The ray pair stays on the ray stage's clock. On release 1.2's kit-update ECO the
+gates took the power on the workload from 55.27 mW to 45.24 mW (run r28), and the busiest VDD bump
+from 7.58 mW to 4.71 mW. The power ECO adds no scan flop, so its chains are those of the frozen design it starts
 from.
 
 Hand-off views
@@ -136,8 +139,9 @@ Hand-off views
 
 From release 1.2 the views handed off are those of the power ECO, on the updated kit. ``make views``
 builds the power ECO from the kit-update ECO's database and writes them into
-``build/whistler_lss_power/views/``. Until release 1.2 is signed off, the views handed off remain
-release 1.1's, those of its kit-update ECO (run r23). The files are:
+``build/whistler_lss_power/views/``. Release 1.2's views are those of run r28. Release 1.2 passes
+the sign-off at every level but misses two of the project's own targets (README, status), so the
+signed-off views remain release 1.1's, those of its kit-update ECO (run r23). The files are:
 
 .. list-table::
    :header-rows: 1
@@ -160,11 +164,10 @@ release 1.1's, those of its kit-update ECO (run r23). The files are:
      - the scan chains: length, order of flops and lockup latches, and polarity
 
 Every view is rebuilt by make from the committed files: ``make views`` reruns the flow where its
-inputs changed, then the kit-update ECO and the power ECO, and writes the files above. Trial run r24
-wrote them from its power ECO database, and the release run of release 1.2 writes the ones to be
-handed off. The views of the release
-were written this way by ``make signoff`` in a clean checkout of release 1.1 (commit cf89385,
-run r23), and those are the views handed off. Release 1.0's views (run r15) predate the two-lane
+inputs changed, then the kit-update ECO and the power ECO, and writes the files above. Run r28
+wrote release 1.2's from its power ECO database. Release 1.1's views were written this way by
+``make signoff`` in a clean checkout of commit cf89385 (run r23), and those are the signed-off
+views. Release 1.0's views (run r15) predate the two-lane
 cone frame of commit 441416c, whose frozen design has a larger outline (206.55 by 137.70 um). The memories have a
 typical timing view only, which stands in at every corner, so the timing models and every slack
 figure that rests on them are estimates until the memories have slow and fast views.

@@ -87,8 +87,8 @@ A reset of one domain leaves the other domain running:
 A port may be used in the first cycle after its domain's reset has been released, which is the
 first rising edge at which its ``ready`` output is 1.
 
-From release 1.2 every macro clock pin runs behind a clock gate that opens only in cycles where
-that macro port is enabled (:doc:`spec`, macro clock gates). A macro sees the same enables,
+From release 1.2 every macro clock pin but those of the ray pair runs behind a clock gate that
+opens only in cycles where that macro port is enabled (:doc:`spec`, macro clock gates). A macro sees the same enables,
 addresses and data at every edge where its clock rises, so nothing at the ports, in the registers
 or in the memory contents differs from release 1.1, and the reset rules above hold as they are.
 

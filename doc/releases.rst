@@ -360,8 +360,16 @@ frozen design repeated run r26's figures, and the kit-update ECO signed off on t
 drop 1.776% and 1.535%). Its project checks miss two targets, both listed in ``signoff/pending``:
 the starting utilisation of 55.51%, and 85,118 routed standard cells against the project's 83,600,
 since the ECO adds 2,526 cells to a frozen design of 82,592. The power ECO routed clean, but its
-ray gates put the ray macros' clock pins at 353.9 and 350.5 ps against 350 ps, so they are to come
-out of its patch. Its sign-off and the release runs are still to come.
+ray gates put the ray macros' clock pins at 353.9 and 350.5 ps against 350 ps, so commit c320e9d
+took them out of its patch.
+
+Run r28 built the power ECO without the ray gates on run r27's kit-update ECO
+(:doc:`../runs/r28_power_eco_release_1_2`): 6 gates for 8 macro clock pins, 4 buffers removed, 0
+DRC markers. It signed off on the updated kit (``SIGNOFF PASS``, 31 checks, setup +4.8 ps and hold
++4.1 ps at their worst corners, 45.24 mW against 46, IR drop 0.741% and 0.634%) and carries the
+cell count over the project's check by 2 (85,120). The ``--release`` runs of the frozen design, the
+kit-update ECO and the power ECO then passed (``SIGNOFF PASS``, 30, 31 and 32 checks). Release 1.2
+stays unsigned while the project's checks miss the starting utilisation and the cell count.
 
 Time of the whole sign-off
 --------------------------

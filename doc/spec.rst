@@ -480,11 +480,11 @@ analysis for every macro, gated or not. The RTL change is ``eco/power/macro_cloc
 which make applies to a copy of ``rtl/`` for the power ECO, so ``rtl/`` stays the frozen design's. How the ECO stage inserts the gates, and how their place in the clock tree is chosen,
 is in :doc:`flow`.
 
-In trial run r24, on release 1.1's kit-update ECO, the macros' views fell from 12.14 mW to 1.90 mW on the workload and the block from
-54.85 mW to 44.54 mW at TT, against the power ECO's goal of at most 46 mW. The tag register file
-went from 4.43 mW to 0.44 mW, the operand RAM from 2.28 mW to 0.42 mW, each any-hit macro from
-1.80 mW to 0.14 mW, the hit record from 0.97 mW to 0.20 mW and each ray macro from 0.43 mW to
-0.28 mW. These rest on the macros' typical views and are estimates.
+In run r28, on release 1.2's kit-update ECO, the macros' views fell from 12.15 mW to 2.20 mW on
+the workload and the block from 55.27 mW to 45.24 mW at TT, against the power ECO's goal of at most
+46 mW. The tag register file went from 4.43 mW to 0.44 mW, the operand RAM from 2.29 mW to 0.43 mW,
+each any-hit macro from 1.80 mW to 0.14 mW and the hit record from 0.97 mW to 0.20 mW, and each ray
+macro stayed at 0.44 mW. These rest on the macros' typical views and are estimates.
 
 Floorplan and power
 -------------------

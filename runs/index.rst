@@ -268,6 +268,14 @@ typical-only views are estimates.
      - 0 (no overflow)
      - 0 router markers; DRC and LVS clean
      - 16,554 (10,691 cells and 5,863 macros)
+   * - :doc:`r28_power_eco_release_1_2`
+     - power ECO of release 1.2 without the ray gates, on run r27's kit-update ECO (SIGNOFF PASS, 31 checks), 6 gates for 8 macro clock pins, 45.24 mW against 46; ``--release`` runs of all three configurations passed; the own checks still miss the starting utilisation and the cell count (listed)
+     - +4.8 (extracted, func, SS, updated kit)
+     - 0
+     - +4.1 (func, FF)
+     - 0 (no overflow)
+     - 0 router markers; DRC and LVS clean
+     - 16,555 (10,692 cells and 5,863 macros)
 
 .. toctree::
    :maxdepth: 1
@@ -299,3 +307,4 @@ typical-only views are estimates.
    r25_end_marker_queue
    r26_release_1_2
    r27_release_1_2
+   r28_power_eco_release_1_2

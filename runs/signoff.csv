@@ -31,3 +31,19 @@ whistler_lss_eco,setup_slack_ns,0.004829
 whistler_lss_eco,synth_cells,75877
 whistler_lss_eco,timed_endpoints,34284
 whistler_lss_eco,wire_length_um,601028
+whistler_lss_power_eco,bench_cycles,31739
+whistler_lss_power_eco,bench_test_interval_cycles,15
+whistler_lss_power_eco,bench_update_latency_cycles,64
+whistler_lss_power_eco,cell_area_um2,10691.8
+whistler_lss_power_eco,core_area_um2,27556.6
+whistler_lss_power_eco,die_area_um2,28441.9
+whistler_lss_power_eco,excepted_endpoints,862
+whistler_lss_power_eco,exceptions,8
+whistler_lss_power_eco,hold_slack_ns,0.004119
+whistler_lss_power_eco,max_delays_ns,10.15
+whistler_lss_power_eco,period_ns,1.25
+whistler_lss_power_eco,power_mw,45.2434
+whistler_lss_power_eco,setup_slack_ns,0.00483
+whistler_lss_power_eco,synth_cells,75385
+whistler_lss_power_eco,timed_endpoints,34302
+whistler_lss_power_eco,wire_length_um,601144

@@ -9,7 +9,7 @@ and AXI4-Lite registers.
 
 ![Routed block](doc/images/routed.png)
 
-The picture is the routed power ECO database of trial run r24: the primitive FIFO macros in the
+The picture is the routed power ECO database of release 1.2 (run r28): the primitive FIFO macros in the
 south-west corner, the ray pair, the hit record and the any-hit pair along the south edge,
 traversal pins on the west edge, SM pins on the east edge and AXI, clock, resets and scan at the
 north centre. It is written by `flow/finish.tcl` and reduced to 800 pixels
@@ -17,36 +17,35 @@ north centre. It is written by `flow/finish.tcl` and reduced to 800 pixels
 
 ## Targets
 
-Release 1.1 (commit cf89385, run r23) is the released block. Release 1.2 mends the end-marker
+Release 1.1 (commit cf89385, run r23) is the signed-off block. Release 1.2 mends the end-marker
 queue in the RTL and adds the power ECO. Its frozen design and its kit-update ECO were built and
-signed off from one clean checkout of commit ad6b9e2 in run r27. Its power ECO has not been signed
-off yet, so the last column gives the power ECO trial on release 1.1 (run r24, commit b56cc2e), on
-the RTL before the mend.
+signed off from one clean checkout of commit ad6b9e2 in run r27, and its power ECO, without the ray
+gates, was built on that kit-update ECO and signed off from commit c320e9d in run r28.
 
-| target | specification | frozen design, release 1.2, stock kit (run r27) | kit-update ECO, release 1.2, updated kit (run r27) | power ECO on release 1.1, updated kit (trial run r24) |
+| target | specification | frozen design, release 1.2, stock kit (run r27) | kit-update ECO, release 1.2, updated kit (run r27) | power ECO, release 1.2, updated kit (run r28) |
 |---|---|---|---|---|
 | test interval, two lanes | at most 15 cycles | 15.00 (window cycles over TESTS, bench `test=workload`), 15.000 with two end markers after every test (`test=end_markers`) | 15.00 (same RTL) | 15.00 (patched RTL) |
 | acceptance to update, uncontended | at most 72 cycles | 64 at the worst of 45 arrival phases (50 to 64, bench `test=latency`, edges from acceptance to `trv_upd_valid` as doc/schedule.rst counts them) | 64 | 64 |
-| setup, func, SS / TT / FF | 0 ps or better | +15.2 / +233.2 / +318.8 ps | +4.8 / +231.9 / +322.1 ps | +6.4 / +233.9 / +324.9 ps |
-| hold, func and shift, SS / TT / FF | 0 ps or better | +36.3 / +22.6 / +11.0 ps | +32.8 / +19.4 / +4.2 ps | +35.2 / +20.1 / +2.4 ps |
-| setup, shift, SS | 0 ps or better | +4.70 ns (`scan_en` timed as an input) | +4.70 ns | +4.76 ns |
-| power on the workload | at most 46 mW after the power ECO | 54.4 mW | 55.3 mW | 44.54 mW (macros' views 1.90 mW, 12.14 before) |
-| static IR drop | at most 2% per rail | VDD 1.773%, VSS 1.532% (at the tag macro) | VDD 1.776%, VSS 1.535% | VDD 0.740%, VSS 0.643% |
-| power map by bump | data for the chip (the limit is the IR drop) | 39 bumps, busiest VDD 7.57 mW (10.81 mA) at 185.2, 28.9 um, busiest VSS 4.48 mW (6.40 mA) | busiest VDD 7.58 mW (10.83 mA) at the same bump, busiest VSS 4.50 mW (6.42 mA) | busiest VDD 4.66 mW (6.65 mA) at the same bump, busiest VSS 3.21 mW (4.59 mA) |
-| clock-pin slew at typical | at most 60 ps | 37.1 ps | 45.1 ps | 45.5 ps |
-| core_clk insertion, skew (SS) | 350 ps, 80 ps | 312.1 ps, 57.5 ps | 325.9 ps, 70.0 ps | 335.4 ps, 69.8 ps (macro pins 287.7 to 319.3 ps) |
-| axi_clk insertion, skew (SS) | 420 ps, 80 ps | 293.1 ps, 10.4 ps | 296.8 ps, 11.3 ps | 292.4 ps, 9.7 ps |
-| port skew, core_clk | 5% of the period | 13.5 ps against 62.5 at SS | 13.7 ps against 62.5 at SS | 27.7 ps against 62.5 at SS |
-| data slew and capacitance | Liberty's 320 ps | 296.1 ps worst, 0 pins over | 316.6 ps worst at SS, 0 pins over | 0 pins over |
-| DRC, LVS, routing | clean | clean (258 deck rules, LVS 7 of 7, 0 router violations) | clean (258 deck rules, LVS 7 of 7, 0 router violations) | clean |
-| cells | about 76,000 placed (two lanes), ceiling 100,000 | 75,877 synthesised, 82,592 routed standard cells | **85,118** routed standard cells (2,526 added), over the project check's 83,600 and listed in `signoff/pending` | 82,192 routed standard cells (8 gates added, 2 buffers removed, 0 moved or resized) |
-| outline | 3:2, die at most 28,800 um2 | core 203.31 x 135.54 um, die 206.55 x 137.70 um (28,442 um2), pins and macros as release 1.1 | as the frozen design (0 changes of ports, pins, pin order or outline) | as release 1.1's frozen design |
-| starting utilisation | 54% | **55.51%** (taps included, listed in `signoff/pending`), 59.62% routed | as the frozen design, 60.51% routed | 59.31% routed |
-| SLVT share | at most 35% of cells | 15.22% | 15.36% | 14.85% |
+| setup, func, SS / TT / FF | 0 ps or better | +15.2 / +233.2 / +318.8 ps | +4.8 / +231.9 / +322.1 ps | +4.8 / +232.1 / +321.9 ps |
+| hold, func and shift, SS / TT / FF | 0 ps or better | +36.3 / +22.6 / +11.0 ps | +32.8 / +19.4 / +4.2 ps | +32.8 / +19.4 / +4.1 ps |
+| setup, shift, SS | 0 ps or better | +4.70 ns (`scan_en` timed as an input) | +4.70 ns | +4.70 ns |
+| power on the workload | at most 46 mW after the power ECO | 54.4 mW | 55.3 mW | 45.2 mW (macros' views 2.20 mW, 12.15 before) |
+| static IR drop | at most 2% per rail | VDD 1.773%, VSS 1.532% (at the tag macro) | VDD 1.776%, VSS 1.535% | VDD 0.741%, VSS 0.634% |
+| power map by bump | data for the chip (the limit is the IR drop) | 39 bumps, busiest VDD 7.57 mW (10.81 mA) at 185.2, 28.9 um, busiest VSS 4.48 mW (6.40 mA) | busiest VDD 7.58 mW (10.83 mA) at the same bump, busiest VSS 4.50 mW (6.42 mA) | busiest VDD 4.71 mW (6.74 mA) at the same bump, busiest VSS 3.33 mW (4.76 mA) |
+| clock-pin slew at typical | at most 60 ps | 37.1 ps | 45.1 ps | 45.1 ps |
+| core_clk insertion, skew (SS) | 350 ps, 80 ps | 312.1 ps, 57.5 ps | 325.9 ps, 70.0 ps | 325.9 ps, 70.0 ps (macro pins 269.6 to 301.7 ps) |
+| axi_clk insertion, skew (SS) | 420 ps, 80 ps | 293.1 ps, 10.4 ps | 296.8 ps, 11.3 ps | 297.1 ps, 11.7 ps |
+| port skew, core_clk | 5% of the period | 13.5 ps against 62.5 at SS | 13.7 ps against 62.5 at SS | 9.6 ps against 62.5 at SS |
+| data slew and capacitance | Liberty's 320 ps | 296.1 ps worst, 0 pins over | 316.6 ps worst at SS, 0 pins over | 316.6 ps worst at SS, 0 pins over |
+| DRC, LVS, routing | clean | clean (258 deck rules, LVS 7 of 7, 0 router violations) | clean (258 deck rules, LVS 7 of 7, 0 router violations) | clean (258 deck rules, LVS 7 of 7, 0 router violations) |
+| cells | about 76,000 placed (two lanes), ceiling 100,000 | 75,877 synthesised, 82,592 routed standard cells | **85,118** routed standard cells (2,526 added), over the project check's 83,600 and listed in `signoff/pending` | **85,120** routed standard cells (6 gates added, 4 buffers removed, 0 moved or resized), listed with the kit-update ECO's |
+| outline | 3:2, die at most 28,800 um2 | core 203.31 x 135.54 um, die 206.55 x 137.70 um (28,442 um2), pins and macros as release 1.1 | as the frozen design (0 changes of ports, pins, pin order or outline) | as the frozen design (0 changes) |
+| starting utilisation | 54% | **55.51%** (taps included, listed in `signoff/pending`), 59.62% routed | as the frozen design, 60.51% routed | as the frozen design, 60.51% routed |
+| SLVT share | at most 35% of cells | 15.22% | 15.36% | 15.36% |
 | banned by the kit update | 0 after the ECO | 5,362 in the frozen design (3,803 inverters below drive 2, 1,559 four-input AOI and OAI) | 0 | 0 |
 | reciprocal and square root | faithful over every mantissa | max 0.88 ulp (rcp), 0.75 ulp (rsqrt), 0 failures (`model/recip_prove.sh`, commit 3338709) | same unit | same unit |
 | precision, segments 1 to 8192 radii long | hit or miss as in the exact geometry | 0 wrong of 1,680, worst error 0.0011 radii | same arithmetic | same arithmetic |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (the 4 survivors are equal to the RTL in lockstep runs of 1,000,000 cycles on commit 463df83, `tests/lockstep`) | 28 of 30, 18 of 20 | 28 of 30, 17 of 20 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (the 4 survivors are equal to the RTL in lockstep runs of 1,000,000 cycles on commit 463df83, `tests/lockstep`) | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
 | coverage | 90% of lines and branches | 99.84% of lines, 99.66% of branches | 99.84%, 99.66% | 99.84%, 99.66% |
 | scan | 16 chains, shift through every chain | 16 chains of 403 or 404 flops, 9 lockup latches, all 16 shift (`scripts/scan_shift_sim.sh`) | 16 chains | 16 chains, all 16 shift |
 
@@ -54,7 +53,7 @@ Slack, power and IR-drop figures rest on the macros' typical-only views and are 
 limit on power delivery is the static IR drop of each rail. The power of each bump is data for the
 chip ([doc/power_map_frozen.csv](doc/power_map_frozen.csv) from run r26,
 [doc/power_map_eco.csv](doc/power_map_eco.csv) from run r27, and
-[doc/power_map_power_eco.csv](doc/power_map_power_eco.csv) from run r24) and is not judged in the
+[doc/power_map_power_eco.csv](doc/power_map_power_eco.csv) from run r28) and is not judged in the
 block, because the plan's earlier figure of about 2.7 mW a bump cannot be met at 54 mW over 15 VDD
 bumps (finding 22 of the [design review](doc/design_review.rst)). The kit states no current-density
 rule, so electromigration of the grid and the bumps is not judged.
@@ -63,28 +62,28 @@ rule, so electromigration of the grid and the bumps is not judged.
 
 Release 1.1 is **signed off**. It is commit cf89385 and holds its frozen design on the stock kit
 and its kit-update ECO on the updated kit, both built and signed off from one clean checkout in
-run r23. Its views are the ones handed off.
+run r23. Its views are the signed-off ones.
 
-Release 1.2 is **not signed off**. Its RTL gives the end-marker queue 10 entries (4 before), so two
-end markers after every test no longer cost issue intervals (run r25), and it keeps the power ECO
-of `eco/power/macro_clock_gates.patch`. Run r27 built it from one clean checkout of commit ad6b9e2:
+Release 1.2 is **not signed off**, because two targets of the project's own checks are missed.
+Its RTL gives the end-marker queue 10 entries (4 before), so two end markers after every test no
+longer cost issue intervals (run r25), and its power ECO gates the tag register file, the operand
+RAM, the any-hit pair and the hit record (`eco/power/macro_clock_gates.patch`).
 
-- The frozen design gave `SIGNOFF PASS` (29 checks) on the stock kit, and the kit-update ECO gave
-  `SIGNOFF PASS` (30 checks) on the updated kit, with no banned cell and no change of ports, pins
-  or outline.
+- The frozen design gave `SIGNOFF PASS` (29 checks) on the stock kit and the kit-update ECO
+  `SIGNOFF PASS` (30 checks) on the updated kit in run r27, from one clean checkout of commit
+  ad6b9e2. The power ECO gave `SIGNOFF PASS` (31 checks) on the updated kit in run r28, from commit
+  c320e9d on run r27's kit-update ECO, whose inputs that commit did not change. The `--release`
+  runs of all three configurations passed in run r28 (30, 31 and 32 checks). Release 1.2's views
+  are those of run r28's power ECO.
+- The ray gates are left out. On this kit-update ECO they put the ray macros' clock pins at 353.9
+  and 350.5 ps against the insertion limit of 350 ps (run r27), and the design review keeps a ray
+  gate only with 30 ps to spare. They would have saved about 0.3 mW.
 - Two targets of the project's own checks are missed, and both stand in `signoff/pending`. The
   mended RTL synthesises to 9,312.6 um2 of cells, which fills release 1.1's core to 55.51%
   against 54% +-1. The core keeps release 1.1's 502 rows, because the chip holds the outline, and
   the 506 rows of 54% would make the die 28,890 um2 against 28,800. The kit-update ECO ends at
-  85,118 routed standard cells against the project's 83,600 (about 76,000 planned), because the
-  frozen design starts at 82,592 and the ECO adds 2,526.
-- The power ECO's detailed route was stopped by the machine running out of memory beside the ECO
-  sign-off, and `make signoff` now runs the power ECO after the first two levels. Run alone, the
-  power ECO routed clean, but its gates put the two ray macros' clock pins at 353.9 and 350.5 ps
-  at SS, past the insertion limit of 350 ps, because this kit-update ECO clocks them about 30 ps
-  later than release 1.1's. The design review keeps a ray gate only with 30 ps to spare, so the ray
-  gates are to come out of the power ECO's patch. Its sign-off and the `--release` runs of all
-  three configurations are still to be run.
+  85,118 routed standard cells and the power ECO at 85,120, against the project's 83,600 (about
+  76,000 planned), because the frozen design starts at 82,592 and the kit-update ECO adds 2,526.
 
 The history of releases 1.0 and 1.1 and of the kit update is in
 [doc/releases.rst](doc/releases.rst), and every run that decided something has a record in
