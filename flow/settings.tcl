@@ -60,10 +60,12 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set clock_period_ps 1250
 set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.898
+# ABC does no buffering. It cannot see the wires, and in run r27 the timing-driven placement took
+# out over 4,000 of its 6,164 buffers and buffered those nets again.
 set abc_script {
     &get -n ; &st ; &dch ; &nf ; &st ; &syn2 ; &if -g -K 6 ; &synch2 ; &nf ;
     &st ; &syn2 ; &if -g -K 6 ; &synch2 ; &nf ; &st ; &syn2 ; &if -g -K 6 ; &synch2 ; &nf ;
-    &put ; buffer -c ; topo ; stime -c ; upsize -c ; dnsize -c
+    &put ; topo ; stime -c ; upsize -c ; dnsize -c
 }
 set slvt_cell_limit 0.35
 
