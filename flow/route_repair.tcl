@@ -357,6 +357,13 @@ if {$kit_replaced > 0} {
 # slower than their extraction. The resizer's own slack figures are then pessimistic, and the
 # extracted timing at the end is the one to judge.
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+
+# After the kit swaps, setup is first repaired in place, by sizing and threshold voltage alone, and
+# buffers go only where that falls short. In run r27 this repair added 830 buffers, which took the
+# kit-update ECO over the cell target.
+if {$kit_replaced > 0} {
+    repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
+}
 repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $route_repair_buffer_percent
 
