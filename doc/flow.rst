@@ -65,7 +65,11 @@ Synthesis
 Synthesis maps to the slow corner (SS, 0.63 V, 100 C) with LVT, RVT and SLVT cells. LVT comes
 first, so the flops and ties are LVT. ``DFFHQx4`` is barred because it has no scan twin, and so
 are the clock gates, except the ``ICGx4_ASAP7_75t_L`` that the RTL instantiates. There is no adder
-map, and ABC runs its delay script once on the whole design.
+map, and ABC runs its delay script once on the whole design. The script does no buffering, because
+ABC cannot see the wires. In run r27 the timing-driven placement took out over 4,000 of ABC's
+6,164 buffers and buffered those nets again. Without its buffering step, ABC's sizing steps leave
+the mapping as it is, so the netlist is LVT but for a few cells, and the repairs in the layout
+choose the threshold voltage where a path needs it.
 
 The generic part of synthesis keeps the hierarchy, and ``reports/synth_units.txt`` gives the
 generic gate count of every unit from it. The design is then flattened before ABC. Mapping each
@@ -363,7 +367,11 @@ for the frozen design, with only new and changed cells free to move. The ECO cha
 cells, and the router twice stopped on DRT-1231 at a pin whose kept wire met none of its new access
 points, so in the ECO every signal wire is taken up after the swaps and the whole block is routed
 again, first globally. The repair then judges every net on its new global route, with the margins
-of the global-route stage (40 ps for setup and 15 ps for hold). In run r11 the repair had read the
+of the global-route stage (40 ps for setup and 15 ps for hold). Setup is repaired in place first,
+by sizing, threshold voltage and pin swaps, and a second pass adds buffers only where that falls
+short, since every new cell moves its neighbours and counts against the cell target. On run r27's
+frozen database the first pass alone took setup from -36.7 to +36.7 ps on the global route, with
+670 cells resized, where the repair had added 830 buffers before. In run r11 the repair had read the
 extraction, on which the nets that the swaps created carried no wire at all, and the routed ECO
 then missed setup by 31 ps at SS. The guides that the routed database keeps cannot stand in for
 the new global route, because a guide need not reach every pin and the resizer then stops on
