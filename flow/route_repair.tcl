@@ -349,7 +349,7 @@ if {$kit_replaced > 0} {
     estimate_parasitics -global_routing
     global_route -start_incremental
     set repair_setup_margin $route_setup_margin
-    set repair_hold_margin $hold_margin
+    set repair_hold_margin $eco_hold_margin
 }
 
 # Repair

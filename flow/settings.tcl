@@ -151,9 +151,14 @@ set divider_instance u_clock_divider.u_clock_gate.u_icg
 set axi_gate_instance u_axi_clock_gate.u_icg
 # A macro's clock pin is 25 fF.
 set macro_clock_buffer BUFx12_ASAP7_75t_SL
-# The macros' pins need about 50 ps of hold at every corner, and the fast corner's hold is
-# judged with the slow corner's latency up to the divider, so some margin is kept.
-set hold_margin 15
+# Hold is repaired to 5 ps on the estimates after the tree and at global route, and the route
+# repair then mends, to the same margin, what the extraction still shows. At 15 ps, run r27 put
+# 5,783 hold buffers in before routing. Before that repair 1,356 scan inputs had less than 15 ps
+# but only 188 less than 10 ps, and its sign-off read nothing under 11 ps on a scan input.
+set hold_margin 5
+# The kit-update ECO repairs hold on its global route only, not on an extraction, so it keeps a
+# larger margin.
+set eco_hold_margin 15
 set setup_margin 5
 set hold_buffer BUFx2_ASAP7_75t_R
 
