@@ -66,8 +66,8 @@ Synthesis maps to the slow corner (SS, 0.63 V, 100 C) with LVT, RVT and SLVT cel
 first, so the flops and ties are LVT. ``DFFHQx4`` is barred because it has no scan twin, and so
 are the clock gates, except the ``ICGx4_ASAP7_75t_L`` that the RTL instantiates. There is no adder
 map, and ABC runs its delay script once on the whole design. The script does no buffering, because
-ABC cannot see the wires. In run r27 the timing-driven placement took out over 4,000 of ABC's
-6,164 buffers and buffered those nets again. Without its buffering step, ABC's sizing steps leave
+ABC cannot see the wires. In run r27 the first electrical repair of the timing-driven placement
+took out all 6,164 of ABC's buffers and inserted 2,827 of its own. Without its buffering step, ABC's sizing steps leave
 the mapping as it is, so the netlist is LVT but for a few cells, and the repairs in the layout
 choose the threshold voltage where a path needs it.
 
@@ -93,7 +93,9 @@ critical.
      - 22%
 
 The SLVT share must stay at or under 35% of the cells, so the placement report prints it and the
-flow warns above it. After timing-driven placement it is 16%. Register names follow the RTL
+flow warns above it. After timing-driven placement it was 16% in run r27 and is 0.0% since the
+synthesis leaves its mapping unsized (run r29), and the repairs after the tree swap cells to SLVT
+where a path needs it. Register names follow the RTL
 (``splitnets`` and ``rename -wire``) to help equivalence.
 
 Floorplan
@@ -107,9 +109,10 @@ bottom, so it keeps the same 3:2 shape (206.55 by 137.70 um, 28,442 um2).
 
 The chip holds that outline, so ``core_rows`` in ``flow/settings.tcl`` keeps the 502 rows, and the
 floorplan stage prints beside them the row count that the current synthesis would need at 54%.
-The RTL of release 1.2 synthesises to 9,312.6 um2 of cells (run r26), which fills the core to
-55.51% with the taps, against the target of 54% +-1. The 506 rows of 54% would give a die of
-28,890 um2, over the limit of 28,800, so the miss stands in ``signoff/pending``.
+The RTL of release 1.2 synthesises to 8,848.8 um2 of cells without ABC's buffers, which fills the
+core to 53.82% with the taps (run r31), within the target of 54% +-1. The placement then adds
+about 6,000 buffers, so at the end of placement the cells take 57% of the core, as they did with
+ABC's buffers (run r29).
 
 Every macro is flush with a core edge, since the short rows beside a macro would get no taps.
 The macros' pins are all on their west edge, so MY turns a macro's pins to the east and R0 leaves

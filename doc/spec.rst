@@ -492,8 +492,8 @@ Floorplan and power
 The outline was fixed at RTL freeze from the two-lane synthesis. With 9,041 um2 of cells and
 5,863 um2 of macros at 54% utilisation, three wide to two high, the core is 203.31 by 135.54 um
 (502 rows) and the die 206.55 by 137.70 um, 28,442 um2 against the limit of 28,800. The chip holds
-that outline. Release 1.2 synthesises to 9,312.6 um2 of cells, which fills the same core to 55.51%
-with the taps (run r26), above the target of 54% +-1. The macros stand flush with the south and
+that outline. Release 1.2 synthesises to 8,848.8 um2 of cells without ABC's buffers, which fills
+the same core to 53.82% with the taps (run r31). The macros stand flush with the south and
 west edges in the order of the data flow, with 10.8 um channels between the members of each pair,
 and the pins of each interface stand on its edge. :doc:`flow` derives these sizes and lists the
 pins per edge, the power grid and the constraints by mode.

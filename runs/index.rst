@@ -276,7 +276,30 @@ typical-only views are estimates.
      - 0 (no overflow)
      - 0 router markers; DRC and LVS clean
      - 16,555 (10,692 cells and 5,863 macros)
-
+   * - :doc:`r29_synthesis_without_buffers`, frozen design
+     - synthesis without ABC's buffers (commit eb50bfb), starting utilisation 53.82%; detailed route, then stopped in the route repair (767 hold buffers on the extraction) to build the tree repair again
+     - +0.4 (extracted before the route repair, SS, flow corners)
+     - 0
+     - -41.6 before the route repair (flow corners)
+     - 0 (no overflow)
+     - 0 router markers after the detailed route
+     - not measured
+   * - :doc:`r29_synthesis_without_buffers`, ECO trial
+     - kit-update ECO route repair with setup repaired in place first (commit 651a1af), on run r27's frozen database in a scratch folder, stopped after the repair: 1,690 cells added against 2,526
+     - +40.0 (global route, updated kit, after both passes)
+     - 0
+     - +15.0 (global route, after the repair)
+     - not measured
+     - not routed
+     - not measured
+   * - :doc:`r31_hold_margin`, frozen design
+     - hold repaired to 5 ps before routing (commit 2228cde); route repair with 1,494 hold buffers (81,311 cells), stopped in its third detailed routing after two pins without access point
+     - -7.0 (extracted before the route repair, SS, flow corners)
+     - -11.9
+     - -51.0 before the route repair (flow corners)
+     - 0 (no overflow)
+     - 0 router markers after the detailed route
+     - not measured
 .. toctree::
    :maxdepth: 1
 
@@ -308,3 +331,5 @@ typical-only views are estimates.
    r26_release_1_2
    r27_release_1_2
    r28_power_eco_release_1_2
+   r29_synthesis_without_buffers
+   r31_hold_margin

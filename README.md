@@ -20,7 +20,9 @@ north centre. It is written by `flow/finish.tcl` and reduced to 800 pixels
 Release 1.1 (commit cf89385, run r23) is the signed-off block. Release 1.2 mends the end-marker
 queue in the RTL and adds the power ECO. Its frozen design and its kit-update ECO were built and
 signed off from one clean checkout of commit ad6b9e2 in run r27, and its power ECO, without the ray
-gates, was built on that kit-update ECO and signed off from commit c320e9d in run r28.
+gates, was built on that kit-update ECO and signed off from commit c320e9d in run r28. The table
+gives those runs. The flow has changed since (commits eb50bfb to 2228cde), and its new frozen
+design (run r31) is described under Status.
 
 | target | specification | frozen design, release 1.2, stock kit (run r27) | kit-update ECO, release 1.2, updated kit (run r27) | power ECO, release 1.2, updated kit (run r28) |
 |---|---|---|---|---|
@@ -78,12 +80,18 @@ RAM, the any-hit pair and the hit record (`eco/power/macro_clock_gates.patch`).
 - The ray gates are left out. On this kit-update ECO they put the ray macros' clock pins at 353.9
   and 350.5 ps against the insertion limit of 350 ps (run r27), and the design review keeps a ray
   gate only with 30 ps to spare. They would have saved about 0.3 mW.
-- Two targets of the project's own checks are missed, and both stand in `signoff/pending`. The
-  mended RTL synthesises to 9,312.6 um2 of cells, which fills release 1.1's core to 55.51%
-  against 54% +-1. The core keeps release 1.1's 502 rows, because the chip holds the outline, and
-  the 506 rows of 54% would make the die 28,890 um2 against 28,800. The kit-update ECO ends at
-  85,118 routed standard cells and the power ECO at 85,120, against the project's 83,600 (about
-  76,000 planned), because the frozen design starts at 82,592 and the kit-update ECO adds 2,526.
+- Two targets of the project's own checks are missed on those databases. The mended RTL
+  synthesised to 9,312.6 um2 of cells there, which fills release 1.1's core to 55.51% against
+  54% +-1, and the kit-update ECO ends at 85,118 routed standard cells and the power ECO at 85,120,
+  against the project's 83,600 (about 76,000 planned).
+- The flow now synthesises without ABC's buffers, which the placement replaced anyway, so the same
+  RTL starts at 53.82% in release 1.1's core (runs r29 and r31). It repairs hold to 5 ps before
+  routing, as the route repair does on the extraction, in place of 15 ps, and the kit-update ECO
+  repairs setup in place before it adds buffers (830 fewer cells on run r27's frozen design). The
+  new frozen design, run r31, counted 81,311 standard cells in its route repair (82,592 in run
+  r27), but its route repair had not finished its detailed routing when the run was stopped, and
+  it has not been signed off. Its kit-update ECO and power ECO have not been built yet, so the cell count of the ECOs stands in `signoff/pending` with run r27's
+  and run r28's figures, and release 1.2's views are still run r28's.
 
 The history of releases 1.0 and 1.1 and of the kit update is in
 [doc/releases.rst](doc/releases.rst), and every run that decided something has a record in
